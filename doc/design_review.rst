@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second reading of the plan and the requirements added
+four cases (S1 to S4). Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The lanes read a tile row at the edge where the stall is sampled. The frozen stage keeps
+       its old word while a waiting return beat is written to the bank, so the word on the macro
+       output is another one when the stall lifts, and one partial sum is wrong. The same holds
+       for every macro read.
+     - high
+     - Superseded by S2: capture registers freeze with the stage after them, and the last read
+       before the freeze is repeated in the last stalled cycle.
+     - ``test=stalls`` and ``test=workload`` check every score bit for bit under random result
+       stalls.
+   * - R2
+     - A query with 32 results is followed 1 to 16 cycles later by a query with one or no
+       candidate. No stall condition holds, so the second query overwrites unsent results. With
+       a registered ``m_axis_tready`` two more beats arrive after the refused one against room
+       for one.
+     - high
+     - An end marker that meets an occupied result buffer stalls the slice; the result buffer
+       readout is controlled by room in the output queue (S3).
+     - ``test=stalls``: a full query followed by empty and one-candidate queries under long
+       ``m_axis_tready`` low stretches.
+   * - R3
+     - With a whole document in one bank, the lanes hold a bank for 8 cycles and about 23% of
+       bursts collide with a lane read under random return order. A small return buffer then
+       costs up to two thirds of the dense rate.
+     - high
+     - Beat i of slot s goes to bank (s + i) mod 4, row 2s + (i div 4), so a colliding beat waits
+       one cycle; ``m_axi_rready`` falls two entries before the return buffer is full.
+     - ``test=inorder`` (fixed latency, in order) and ``test=workload`` (random, out of order)
+       both meet the dense-rate goal.
+   * - R4
+     - The lanes read the single-port query memory every cycle, so ingress cannot write a new
+       query without pausing the array or waiting for the ring to drain.
+     - medium
+     - Each lane keeps its bytes of the active query in local registers, loaded while the
+       query's first document is scored; the query memory is read 8 cycles a query.
+     - ``test=phases`` sends query packets at every phase of a document; ``test=workload``
+       meets the dense-rate goal with queries arriving while the array is busy.
+   * - R5
+     - Eight terms whose lists share their documents advance all eight cursors on every
+       candidate, which needs two blocks a cycle against one read a cycle.
+     - medium
+     - None to the memories, which the requirements fix. The specification states the walker
+       rate as one candidate a cycle while at most four cursors advance together, and 4/k for k.
+     - ``test=walker`` with eight identical lists checks the results; the rate statement is
+       held by an assertion in the walker.
+   * - R6
+     - ``m_axi_arready`` seen one cycle late leaves a request on the bus after its handshake, so
+       a second read with the same ID is accepted. A freeze while valid and ready are high
+       repeats a beat likewise.
+     - high
+     - An incoming ready enables its own port register in the same cycle; outgoing readies are
+       registered and fall two entries before full; port registers are never frozen.
+     - ``test=protocol`` toggles ``m_axi_arready`` and ``m_axis_tready`` at random every cycle
+       under the bench's AXI and AXI-Stream assertions.
+   * - R7
+     - Reset in mid-traffic with the top 32 full: the list's clock gate is closed, so the list
+       keeps its entries and the next query is pruned by a stale threshold. At power-up the
+       enables start unknown.
+     - high
+     - Reset forces every clock-gate enable on (inside the clock-gate wrapper); the stall
+       registers reset to 0; the minimum reset length is 4 cycles.
+     - ``test=reset``: reset with the top 32 full and a stall held, then a beat in the first
+       cycle after reset; the four-state simulation after reset.
+   * - R8
+     - Five 33.25 um macros in 195 um leave three 9.6 um channels, too small for the R register,
+       return buffer, write select and hold buffers and for 1,024 macro pins on each wall.
+     - medium
+     - Tile channels of about 20 um, the dense region widened, return buffer and write select
+       at the channel mouths, and R pins spread over about 40 um a channel on M5 and M7.
+     - The placed floorplan's congestion map and the layout picture in the run records.
+   * - R9
+     - Straps reaching the macros' M4 supply stripes would sit on M5 to M7, which carry the
+       signal buses across the macros.
+     - medium
+     - Straps on M8 and M9 only; rails and macro stripes reach them by via stacks with legal cut
+       pitches.
+     - The floorplan check's layer list; sign-off's routing top layer, grid and IR checks.
+   * - S1
+     - A block with a wide range and a small maximum is skipped because the summed bounds are
+       low, while another cursor's block ends earlier and its next block has a large maximum. A
+       document in both lists then loses the skipped impact or is lost. A late skip decision can
+       also apply to a cursor that has moved to another block or query.
+     - high
+     - Only cursors whose current block ends at the smallest last ID among the active cursors'
+       current blocks may drop it; decisions carry the walker's block epoch and are discarded if
+       it moved.
+     - ``test=walker`` with the blocks of the failing case.
+   * - S2
+     - Reads issued in consecutive cycles: when the stall freezes the stage after a capture
+       register, the capture register still loads the next word and the word it held is lost.
+     - high
+     - Capture registers freeze with the stage after them. In the last stalled cycle the last
+       read before the freeze is repeated, with writes to that macro held back, so the word is
+       on the macro output when the stages restart.
+     - ``test=stalls`` and ``test=workload``, every score checked.
+   * - S3
+     - A short query behind a full result buffer requests the stall until the buffer is empty,
+       but the stall also froze the buffer's readout, so it never empties. The freeze also
+       arrived one cycle after the end marker had copied its list.
+     - high
+     - The result buffer readout runs during the stall, controlled only by room in the output
+       queue; the request is raised while a marker is within two stages of top K.
+     - ``test=stalls``: a full query followed by one-document queries with ``m_axis_tready``
+       held low.
+   * - S4
+     - A configuration packet changes the embedding base while 40 candidates of an earlier query
+       still wait to be gathered, so they are read from the new table with no error reported.
+     - high
+     - Each query slot keeps a copy of the base in effect when the query's header arrived, and
+       the gather engine forms the address from the candidate's slot.
+     - ``test=index``: a base change while an earlier query's candidates are still queued.

@@ -1,0 +1,237 @@
+Kudus-HRS specification
+=======================
+
+Kudus-HRS is one scoring slice of a search query accelerator that carries 64 slices, one for each
+HBM3E pseudo-channel. The slice holds a working set of posting lists on chip, walks them
+document-at-a-time for one query at a time, reads the int8 embedding of each candidate that can
+still reach the top 32 from its pseudo-channel, and fuses the lexical and dense scores into a
+sorted top-32 list. Its results equal exhaustive scoring of every document in the union of the
+query's lists, bit for bit.
+
+It is hardened as one flat block in ASAP7 at 1.1 GHz (909 ps), timed at SS (0.63 V, 100 C) with
+5% OCV and at FF for hold. The ports, packets and results are in Kudus-HRS interface. The
+limits that sign-off holds it to are the specification's, in ``signoff/kudus_hrs.limits.toml``.
+
+Scoring
+-------
+
+For a query with terms ``t`` (weight ``w_t``, posting list ``P_t``) the candidate set is the
+union of the lists. For each document ``d`` in it:
+
+* the lexical score is ``L = sum of w_t x impact_t(d)`` over the terms whose list holds ``d``,
+  an unsigned 19-bit integer, read as Q5.14;
+* the dense score ``x`` is the dot product of the query's and the document's 256 int8
+  elements, a signed 24-bit integer, read as Q10.14;
+* the fused score ``s`` follows from the steps below.
+
+Every step works on integers that carry 14 fraction bits. ``rnd(p)`` takes an exact product
+with 28 fraction bits to 14, to nearest with ties away from zero:
+``rnd(p) = sign(p) x floor((|p| + 2^13) / 2^14)``. ``sat(v)`` clamps ``v`` to the signed 24-bit
+range, -2^23 to 2^23 - 1. The coefficients are sign-extended Q2.14.
+
+=====  ====================================  =====================================
+Step   Operation                             Note
+=====  ====================================  =====================================
+1      ``m1 = sat(rnd(a2 x x))``             Horner, first product
+2      ``h1 = sat(m1 + a1)``                 Horner, first sum
+3      ``m0 = sat(rnd(h1 x x))``             Horner, second product
+4      ``c  = sat(m0 + a0)``                 calibrated dense score
+5      ``l  = sat(rnd(b x L))``              lexical term
+6      ``s  = sat(c + l)``                   fused score
+=====  ====================================  =====================================
+
+This is Horner's rule for ``a2 x^2 + a1 x + a0`` in the order of the linearizer in Low vs High
+Level Programming for FPGA (Examples, Example 1), with a rounding and saturation after each
+multiply and add as its fixed-point stages have. Each step is monotone in its inputs.
+
+The top 32 of a query are the 32 documents with the highest ``s``, and between equal scores
+the lower document ID ranks first. A document whose read failed is left out (Kudus-HRS
+interface, Read master). If ``c`` of any scored document is above the query's dense bound, the
+trailer's bound-exceeded bit is set, because pruning is then no longer rank-safe for that
+query.
+
+Pruning
+-------
+
+The fused upper bound of a lexical bound ``Lb`` is ``U(Lb) = sat(B + sat(rnd(b x Lb)))`` for
+``b >= 0`` and ``U(Lb) = B`` for ``b < 0``, where ``B`` is the query's dense bound. It is at least
+``s`` of every document whose lexical score is at most ``Lb`` and whose ``c`` is at most ``B``.
+
+The threshold of a query is the score of its 32nd entry, valid only once the list holds 32
+entries. A document may be pruned only by its own query's valid threshold ``T`` and only when
+``U <= T``. Such a document cannot enter: the list is full, and every entry in it has a lower
+document ID, because the walker emits each query's documents in increasing ID order, so an equal
+score loses the tie. The threshold of a query never falls, so a compare against an older
+threshold only prunes less.
+
+Pruning happens in three places:
+
+* the walker skips a block when the summed block bounds cannot win (Term walker);
+* the lexical scorer drops a candidate when ``U(L) <= T``;
+* the gather engine compares ``U(L)`` again, against the newer threshold, before it reads.
+
+A top-K insert reaches the compares of the walker, the scorer and the gather engine within 4
+cycles (RTL assertion in the top-K unit).
+
+Units and data flow
+-------------------
+
+The data flow runs west to east: ingress, query slots, term walker, lexical scorer, candidate
+queue, gather engine, return path and tiles, dot-product array, fusion, top K and result
+buffer, egress.
+
+Ingress and query slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingress parses one packet at a time. A query takes one of 8 query slots in a ring. Its term
+descriptors, dense bound, coefficients, query ID and the embedding base address in effect at its
+header are kept in the slot's flops, and its embedding goes to the query memory as two beats a
+row (slot ``q``, rows ``8q`` to ``8q + 7``). The query becomes visible to the walker when its
+last beat is accepted. A slot is freed when the query's end marker reaches top K and its result
+has been copied to the result buffer. Configuration writes the base register at once, and each
+query uses its own copy, so a new base never applies to an earlier query's reads.
+
+An index load waits until every earlier query has left the walker, then writes one block a
+cycle: postings 0 and 1 to word ``b`` of posting buffer 0, postings 2 and 3 to word ``b`` of
+posting buffer 1, and ``{count - 1, max impact, last ID}`` to entry ``b`` of the block-maxima
+table.
+
+Term walker
+~~~~~~~~~~~
+
+The walker runs one query at a time with 8 cursors, one for each term. Each cursor holds its
+current block (4 postings and its block maximum) and a prefetched next block in flops, read from
+both posting buffers and the block-maxima table at one address in one cycle. Each cycle the
+smallest current document ID over the active cursors is found with a pairwise compare matrix
+(28 comparators and a one-hot select), every cursor on that document advances, and one
+candidate leaves with its match mask.
+
+Rate. The memories give one block (up to 4 postings) a cycle. The walker emits one candidate a
+cycle while at most four cursors advance together on full blocks, and ``4/k`` a cycle when ``k``
+cursors do. It also waits when the candidate queue is nearly full and while the stall holds.
+
+Block skip. Each cursor's block bound ``w x block maximum`` is formed when the block is
+loaded. The walker sums the bounds of the active cursors' current blocks (``S``) and finds the
+smallest last document ID over those blocks (``Lmin``). If the query's threshold is valid and
+``U(S) <= T``, every cursor whose current block ends at ``Lmin`` drops the rest of that block.
+No document up to ``Lmin`` can win, because each of its postings lies in a current block, so its
+lexical score is at most ``S``. Cursors whose blocks end later keep their postings, and the
+documents among them up to ``Lmin`` are pruned by the scorer, which reads the same or a newer
+threshold. The decision is pipelined and carries the walker's block epoch, a count that moves
+whenever any cursor loads a block or a query starts. A decision whose epoch has moved is
+discarded.
+
+Lexical scorer and candidate queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scorer sums ``w x impact`` over the matched cursors into the 19-bit ``L`` and drops the
+candidate if ``U(L) <= T``. Survivors, and one end marker a query, go into the candidate queue
+(the 64 x 64 register file): document ID, ``L``, query slot and end marker. The walker stops
+when the queue has fewer free entries than the candidates in flight to it.
+
+Gather engine, return path and tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gather engine pops the queue, compares ``U(L)`` with the newer threshold, takes the next
+position of a ring of 32 gather slots and issues one read with ``arid`` equal to the slot. An end
+marker takes a ring position without a read. A slot is reused only after its document has been
+scored. Beat ``i`` of slot ``s`` is written to tile bank ``(s + i) mod 4``, row
+``2s + (i div 4)``, counted by a per-slot beat counter. A beat whose bank is being read by the
+lanes in that cycle waits in the return buffer and is written in a later cycle.
+``m_axi_rready`` falls two entries before the return buffer is full. The return path and the
+tile writes are not frozen by the stall.
+
+Dot-product array
+~~~~~~~~~~~~~~~~~
+
+Documents are scored in ring order. The array starts a document when all 8 of its beats are in
+the tiles, and otherwise inserts a bubble. Each cycle ``LANES`` int8 lanes multiply one slice of
+a tile row by the same slice of the query row, an adder tree reduces them and an accumulator
+gives the 24-bit dot product after ``256 / LANES`` cycles. Each lane keeps its bytes of the
+active query's embedding in its own registers (2,048 bits in all), loaded from the query memory
+while the query's first document is scored, so the query memory is read only 8 cycles a query.
+
+Fusion, top K and egress
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fusion evaluates the six steps of Scoring with one pipelined multiplier used in turn for the
+three products. Top K keeps 32 entries sorted by score and then by lower document ID, and
+inserts with 32 parallel compares. At an end marker the list, the query ID and the status bits
+are copied into the result buffer and the list is cleared, so the next query starts at once. The
+result buffer is read into the output queue in front of ``m_axis`` whenever the queue has room,
+also while the stall holds.
+
+Stall
+-----
+
+The global stall is the OR of two requests:
+
+* result side: an end marker is within two stages of top K while the result buffer still holds
+  a result, or a marker ahead of it will fill the buffer;
+* return side: the return buffer has reached its high-water mark.
+
+The request is registered, and the registered stall freezes every pipeline stage through its
+clock gates in the next cycle, with no skid buffer between stages. The stall register is
+replicated, one copy a region, each driving only its own clock-gate enables. Port registers,
+the return path, the tile writes, the result-buffer readout and the output queue are never
+frozen.
+
+Memory reads and the stall. A macro's read data is on its output for one cycle, and any access
+changes it. A capture register after each macro freezes with the stage after it, so the word
+that was on the macro's output in the first stalled cycle is lost. In the last stalled cycle the
+slice therefore repeats the last read issued before the freeze, and holds back any write to that
+macro in that cycle, so the same word is on the output when the pipeline restarts. The stall
+lasts at least two cycles for this reason. Reads to a macro never meet writes to the same word
+while a stall holds, because a tile row is written only before its document is scored and a
+query row only before its query starts.
+
+Clocking, reset, test and clock gating
+--------------------------------------
+
+There is one clock, ``clk``. Mode ``func`` runs it at 909 ps with ``scan_en`` at 0, and
+``scan_shift`` at 10 ns with ``scan_en`` at 1. Nothing is asynchronous.
+
+Reset is synchronous and active low. ``rst_n`` lands in a port register, whose output clears
+the port handshake registers at the next edge, and then passes through a replicated reset stage
+to every other register. The internal reset therefore starts two cycles after ``rst_n`` is first
+sampled low and ends two cycles after it is first sampled high. Reset forces every clock-gate
+enable on, so a register behind a closed gate is reset too, and the stall registers reset to 0.
+
+The minimum reset length is 4 cycles. One cycle of internal reset clears every register, since
+the gates open in the same cycle. The other three cover the port register and the reset stage,
+so that the port handshakes are closed before the internal reset starts and the memory
+controller and network endpoint, which reset with the slice, see ``rst_n`` low for as long.
+
+Every flop is a scan flop on one of 16 chains, stitched by placement; the SRAMs are not scanned.
+Register groups sit behind the clock-gate wrapper (ICGx1 with SE on ``scan_en``) with enables
+from valid and stall, so that at least 80% of flops are gated.
+
+Memories
+--------
+
+==========================  ===================  =====  ==================================================
+Role                        Macro                Count  Organisation
+==========================  ===================  =====  ==================================================
+posting buffers             fakeram_256x64       2      word b: two postings of block b, 30 bits each
+block maxima                fakeram7_256x32      1      entry b: last ID [21:0], max impact [29:22],
+                                                        posting count - 1 [31:30]
+embedding tiles             fakeram7_64x256      4      beat i of slot s in bank (s + i) mod 4,
+                                                        row 2s + (i div 4)
+query embeddings            fakeram7_64x256      1      slot q in rows 8q to 8q + 7
+candidate queue             fakeregfile_64x64    1      document ID, L, query slot, end marker
+==========================  ===================  =====  ==================================================
+
+Each macro sits behind a wrapper module. The project has its own behavioural models of the
+macros, because the kit ships an empty stub for fakeram7_64x256 and a model with other ports for
+the register file. The SRAM views are typical only, so sign-off derates them by 10%, and their
+218 ps clock-to-output (240 ps derated) is counted in every budget.
+
+Throughput figures
+------------------
+
+The sustained-workload run of the testbench prints ``FIGURE dense_lanes N`` (the ``LANES``
+parameter) and ``FIGURE dense_cycles_per_document X``. ``X`` is counted at the read master: the
+number of cycles from the first R beat to the last R beat of the run, inclusive, divided by the
+number of bursts completed in that window. Every cycle of the window counts, stalled or not, so
+``X`` is never better than the rate in unstalled cycles. Because R carries one beat a cycle at
+most, ``X`` is at least 8. The specification's goal is ``X x LANES / 256 <= 1.03``.

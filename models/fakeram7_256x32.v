@@ -1,0 +1,24 @@
+// Behavioural model of the 256x32 single-port SRAM macro.
+module fakeram7_256x32 (
+  output reg [31:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [31:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  // A write also reads the old word; a cycle without ce_in leaves the output unknown.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
