@@ -134,7 +134,8 @@ Beat      Bits         Field
 
 Beat k writes block (first + k - 1). ``tlast`` is set on the last block beat only. The slice
 derives each block's maximum (its last document ID and largest impact over the valid postings)
-as it writes the block.
+as it writes the block. Postings at or above the posting count are ignored, as are header bits
+[7:4].
 
 A posting list is the blocks first to first + count - 1 of a term descriptor. The host must
 keep document IDs strictly increasing within a list, across its blocks. The slice does not check
@@ -161,13 +162,16 @@ Malformed packets
 A packet is malformed when:
 
 * its type is not 1, 2 or 3 (unknown type);
-* a query's term count is above 8, or an index load's first block plus block count passes
-  block 255, or a query term's first block plus block count passes block 256 (field error);
+* a query's term count is above 8, or the blocks of an index load or of a query term's list
+  would run past block 255 (field error);
 * ``tlast`` is set before the packet's last beat, or is clear on it (length error).
 
 A malformed packet is dropped up to and including its ``tlast`` beat and answered by one status
-beat on the result stream. A malformed query never takes effect. An index load with a length
-error found after its header keeps the blocks that were already written.
+beat on the result stream. A packet found malformed at its header (unknown type or field error)
+is dropped without a length check, so its status has only the header's error bit. A malformed
+query never takes effect, and a configuration with a length error leaves the base unchanged. An
+index load with a length error keeps every block beat it received, the beat that carries an
+early ``tlast`` included; beats after a missing ``tlast`` are dropped.
 
 Result stream
 -------------
@@ -243,7 +247,8 @@ beat ``k`` holds elements ``32k`` to ``32k + 31``, element ``32k + e`` at ``rdat
 outstanding. The memory may return bursts in any order and interleave beats of different IDs,
 but the beats of one burst arrive in order. ``rlast`` is not used to count beats. A beat with
 ``rresp`` other than 0 marks the document as failed: it is not entered into the top 32, and the
-query's trailer has its read-error bit set. A document that pruning removes is never read.
+query's trailer has its read-error bit set. A failed document does not count towards the
+bound-exceeded bit. A document that pruning removes is never read.
 
 Where requests meet
 -------------------

@@ -42,7 +42,10 @@ Step   Operation                             Note
 
 This is Horner's rule for ``a2 x^2 + a1 x + a0`` in the order of the linearizer in Low vs High
 Level Programming for FPGA (Examples, Example 1), with a rounding and saturation after each
-multiply and add as its fixed-point stages have. Each step is monotone in its inputs.
+multiply and add as its fixed-point stages have. Each step is monotone in its inputs. With
+int8 embeddings and 8-bit weights and impacts (``|x| <= 2^22``, ``L < 2^19``), steps 1 and 5
+never saturate, and step 2 only when almost every element of both vectors is -128, so steps 3,
+4 and 6 are where saturation is seen.
 
 The top 32 of a query are the 32 documents with the highest ``s``, and between equal scores
 the lower document ID ranks first. A document whose read failed is left out (Kudus-HRS

@@ -1,0 +1,540 @@
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from kudus_hrs_model import (SCORE_MAX, SCORE_MIN, TOP_K, Beat, Block, Coefficients, ModelError,  # noqa: E402
+                             Query, Slice, Term, config_packet, cut_early, document_word,
+                             embedding, fuse, index_header_packet, index_packet, query_packet,
+                             score, unknown_packet, without_last)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+README = """Test cases
+==========
+
+Every folder here is written by ``model/make_cases.py`` from the reference model
+(``model/kudus_hrs_model.py``). The files are inputs and expected results for the testbench,
+read with ``$readmemh``. They must not be edited by hand. We change the generator and run
+``python3 model/make_cases.py`` again instead.
+"""
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed, junk=False):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.junk = junk
+        self.beats = []
+        self.resets = []
+        self.error_words = set()
+        self.shadow = Slice()
+        self.next_id = 0
+
+    def noise(self, width=128):
+        return self.rng.getrandbits(width) if self.junk else 0
+
+    def send(self, packet):
+        self.beats.extend(packet)
+        for beat in packet:
+            self.shadow.accept(beat)
+
+    def reset(self):
+        self.resets.append(len(self.beats))
+        self.shadow.reset()
+
+    # Index
+    def blocks(self, postings, sizes=None):
+        blocks = []
+        position = 0
+        while position < len(postings):
+            size = 4 if sizes is None else self.rng.randint(1, 4)
+            chunk = tuple(postings[position:position + size])
+            spare = tuple(self.noise(30) for _ in range(4 - len(chunk)))
+            blocks.append(Block(chunk, spare, self.noise()))
+            position += len(chunk)
+        return blocks
+
+    def load(self, first, lists, sizes=None):
+        """One index load holding the lists one after another, giving their (first, count)."""
+        blocks = []
+        ranges = []
+        for postings in lists:
+            list_blocks = self.blocks(postings, sizes)
+            ranges.append((first + len(blocks), len(list_blocks)))
+            blocks += list_blocks
+        self.send(index_packet(first, blocks, self.noise()))
+        return ranges
+
+    def config(self, base_address):
+        self.send(config_packet(base_address, self.noise()))
+
+    # Queries
+    def preview(self, terms, query_embedding, coefficients):
+        lists = []
+        for term in terms:
+            blocks = self.shadow.blocks[term.first:term.first + term.count]
+            if any(block is None for block in blocks):
+                raise ModelError(f"{self.name}: a query reads a block that is not loaded")
+            lists.append(tuple(posting for block in blocks for posting in block))
+        query = Query(0, terms, 0, coefficients, tuple(query_embedding), self.shadow.base, lists)
+        return score(query, frozenset(self.error_words))
+
+    def ask(self, terms, query_embedding, coefficients, bound="loose", query_id=None, ignored=()):
+        terms = [Term(first, count, weight, self.noise(8)) for first, count, weight in terms]
+        documents = self.preview(terms, query_embedding, coefficients)
+        if bound == "loose":
+            # above every fused score, so that nothing is pruned
+            bound = min(SCORE_MAX, max([d.fusion.c for d in documents]
+                                       + [d.fusion.s for d in documents] + [0]) + 1000)
+        elif bound == "tight":
+            bound = max([d.fusion.c for d in documents] + [SCORE_MIN])
+        if query_id is None:
+            query_id = self.next_id
+            self.next_id = (self.next_id + 1) & 0xFF
+        descriptors = terms + [Term(*d, self.noise(8)) for d in ignored]
+        self.send(query_packet(query_id, descriptors, bound, coefficients, query_embedding,
+                               term_count=len(terms), junk=self.noise()))
+        return documents
+
+    # Output
+    def write(self):
+        model = Slice(self.error_words)
+        results = model.run(self.beats, self.resets)
+        expected = [beat for result in results for beat in result.beats]
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+
+        def lines(name, rows, empty):
+            (folder / name).write_text("\n".join(rows or [empty]) + "\n")
+
+        lines("input.hex", [f"{int(b.last)}{b.data:032x}" for b in self.beats], None)
+        lines("expect.hex", [f"{int(b.last)}{b.care:016x}{b.value:016x}" for b in expected], None)
+        lines("status.hex", [f"{int(b.last)}{b.care:016x}{b.value:016x}" for b in model.statuses],
+              "0" * 33)
+        lines("errors.hex", [f"{word:06x}" for word in sorted(self.error_words)], "000000")
+        lines("resets.hex", [f"{index:08x}" for index in self.resets], "00000000")
+        meta = [len(self.beats), len(expected), len(model.statuses), len(self.error_words),
+                len(results), len(self.resets)] + [0] * 10
+        lines("meta.hex", [f"{word:08x}" for word in meta], None)
+
+        # Documents read for certain: no pruning below 32 documents or under a loose bound
+        scored = sum(len(result.documents) for result in results)
+        certain = sum(len(result.documents) for result in results
+                      if len(result.documents) < TOP_K
+                      or result.query.dense_bound > max(d.fusion.s for d in result.documents))
+        return (self.name, len(self.beats), len(expected), len(model.statuses), len(results),
+                scored, certain)
+
+
+# SHARED HELPERS
+
+def postings(rng, count, low, high, impacts=(1, 255)):
+    return [(doc, rng.randint(*impacts)) for doc in sorted(rng.sample(range(low, high), count))]
+
+
+def random_embedding(rng):
+    return [rng.randint(-128, 127) for _ in range(256)]
+
+
+def aimed_embedding(rng, word, strength, jitter=0):
+    """Query that follows the signs of one document, which gives that document a large x."""
+    result = []
+    for element in embedding(word):
+        value = strength if element >= 0 else -strength
+        result.append(max(-128, min(127, value + rng.randint(-jitter, jitter))))
+    return result
+
+
+def typical(rng, negative_b=False):
+    b = rng.randint(-12000, -1000) if negative_b else rng.randint(0, 16384)
+    return Coefficients(rng.randint(-8000, 8000), rng.randint(4096, 20000), rng.randint(-400, 400), b)
+
+
+def lexical_only(b=16384):
+    return Coefficients(0, 0, 0, b)
+
+
+def union_size(lists, choice):
+    return len({doc for index in choice for doc, _ in lists[index]})
+
+
+def sustained(name, seed, list_sizes, low, high, target):
+    """Long queries under a loose bound, for the dense rate."""
+    case = Case(name, seed)
+    rng = case.rng
+    lists = [postings(rng, size, low, high) for size in list_sizes]
+    ranges = case.load(0, lists)
+    total = 0
+    while total < target[0]:
+        choice = rng.sample(range(len(lists)), rng.choice([1, 2, 2, 3]))
+        size = union_size(lists, choice)
+        if total + size > target[1]:
+            continue
+        terms = [(*ranges[index], rng.randint(1, 255)) for index in choice]
+        case.ask(terms, random_embedding(rng), typical(rng, negative_b=rng.random() < 0.2))
+        total += size
+    return case
+
+
+# CASES
+
+def workload():
+    return sustained("workload", 1, [120, 126, 110, 130, 124, 118, 128, 124], 0, 3000, (1350, 1550))
+
+
+def inorder():
+    return sustained("inorder", 2, [80, 70, 90, 64, 76, 84], 10000, 12000, (420, 520))
+
+
+def stalls():
+    case = Case("stalls", 3)
+    rng = case.rng
+    lists = [postings(rng, size, 0, 800) for size in (52, 44, 40)]
+    singles = [[(doc, rng.randint(1, 255))] for doc in (17, 333, 4095, 70000)]
+    (a, b, c), (s1, s2, s3, s4) = case.load(0, lists), case.load(100, singles)
+    empty = (5, 0, 200)
+
+    def one(single):
+        case.ask([(*single, rng.randint(1, 255))], random_embedding(rng), typical(rng))
+
+    case.ask([(*a, 90)], random_embedding(rng), typical(rng))
+    case.ask([], random_embedding(rng), typical(rng))
+    one(s1)
+    case.ask([(*s2, 10), (*s2, 20)], random_embedding(rng), typical(rng))
+    case.ask([empty, empty], random_embedding(rng), typical(rng))
+    one(s3)
+    case.ask([(*c, 120)], random_embedding(rng), typical(rng), bound="tight")
+    one(s4)
+    one(s1)
+    case.ask([], random_embedding(rng), typical(rng))
+    one(s2)
+    case.ask([(*b, 200), (*a, 30)], random_embedding(rng), typical(rng, negative_b=True))
+    for single in (s3, s4, s1, s2):
+        one(single)
+    case.ask([empty], random_embedding(rng), typical(rng))
+    case.ask([(*b, 60), (*c, 60)], random_embedding(rng), typical(rng))
+    one(s3)
+    return case
+
+
+def phases():
+    case = Case("phases", 4)
+    rng = case.rng
+    lists = [postings(rng, size, 0, 5000) for size in (3, 5, 9, 14, 20, 26, 33, 7, 11, 16)]
+    ranges = case.load(0, lists)
+    for index in range(18):
+        choice = [index % len(lists)] if index % 3 else rng.sample(range(len(lists)), 2)
+        terms = [(*ranges[i], rng.randint(1, 255)) for i in choice]
+        case.ask(terms, random_embedding(rng), typical(rng))
+    return case
+
+
+def protocol():
+    case = Case("protocol", 5, junk=True)
+    rng = case.rng
+    lists = [postings(rng, size, 0, 4000) for size in (20, 30, 12, 36, 5)]
+    ranges = case.load(10, lists, sizes="random")
+    for index in range(5):
+        terms = [(*ranges[i], rng.randint(1, 255)) for i in rng.sample(range(len(lists)), 2)]
+        case.ask(terms, random_embedding(rng), typical(rng))
+    case.send(unknown_packet(9, 0x3C, [rng.getrandbits(128)], junk=rng.getrandbits(128)))
+    case.config(0x0345_6700 | 0x5A)
+    replacement, = case.load(200, [postings(rng, 45, 4000, 8000)], sizes="random")
+    for index in range(5):
+        terms = [(*ranges[i], rng.randint(1, 255)) for i in rng.sample(range(len(lists)), 2)]
+        case.ask(terms, random_embedding(rng), typical(rng, negative_b=index == 2), query_id=0x77)
+    case.ask([(*replacement, 255)], random_embedding(rng), typical(rng), bound="tight")
+    return case
+
+
+def index():
+    case = Case("index", 6, junk=True)
+    rng = case.rng
+    lists = [postings(rng, size, 0, 3000) for size in (40, 20, 20)]
+    small = [postings(rng, rng.randint(3, 9), 5000, 6000) for _ in range(6)]
+    (a, b, c), small_ranges = case.load(0, lists), case.load(40, small)
+
+    # Queries before and after a reload of list a
+    case.ask([(*a, 100), (*b, 80)], random_embedding(rng), typical(rng))
+    case.ask([(*a, 255)], random_embedding(rng), typical(rng))
+    old = case.ask([(*a, 40)], random_embedding(rng), typical(rng))
+    case.load(a[0], [postings(rng, 40, 3000, 6000)])
+    fresh = case.ask([(*a, 40)], random_embedding(rng), typical(rng))
+    if {d.doc for d in old} & {d.doc for d in fresh}:
+        raise ModelError("the reload must change every document of list a")
+
+    # Base change while earlier queries still gather
+    query_embedding, coefficients = random_embedding(rng), typical(rng)
+    case.ask([(*a, 70), (*c, 90)], query_embedding, coefficients)
+    case.ask([(*a, 70), (*c, 90)], query_embedding, coefficients)
+    case.config(0x0012_3400 | 0xC3)
+    case.ask([(*a, 70), (*c, 90)], query_embedding, coefficients)
+
+    # More than 8 queries back to back, then a reload behind them
+    for index in range(12):
+        choice = rng.sample(range(len(small)), 1 + index % 2)
+        terms = [(*small_ranges[i], rng.randint(1, 255)) for i in choice]
+        case.ask(terms, random_embedding(rng), typical(rng), query_id=0x40 + index % 5)
+    reloaded, = case.load(small_ranges[2][0], [postings(rng, len(small[2]), 6000, 7000)])
+    case.ask([(*reloaded, 33), (*small_ranges[3], 44)], random_embedding(rng), typical(rng))
+    case.ask([(*b, 12)], random_embedding(rng), typical(rng, negative_b=True), bound="tight")
+    return case
+
+
+def walker():
+    case = Case("walker", 8, junk=True)
+    rng = case.rng
+    flat = Coefficients(0, 0, 0, 16384)
+
+    # Block-skip lists
+    filler, = case.load(0, [[(doc, 100) for doc in range(10, 210)]])
+    long_block, = case.load(50, [[(300, 10), (500, 60), (700, 60), (1000, 5)]])
+    case.send(index_packet(51, [Block(((300, 30), (310, 20), (320, 10))),
+                                Block(((330, 40), (500, 200), (700, 50), (900, 20)))]))
+    case.send(index_packet(53, [Block(((300, 20), (320, 20))),
+                                Block(((330, 10), (500, 150), (700, 30), (800, 5))),
+                                Block(((310, 10), (320, 10))),
+                                Block(((340, 5), (500, 50), (700, 20), (950, 1)))]))
+    case.send(index_packet(57, [Block(((300, 255), (310, 1), (320, 1), (330, 1))),
+                                Block(((340, 1), (350, 255), (360, 2), (370, 1))),
+                                Block(((380, 1), (390, 1), (400, 1), (410, 255)))]))
+    weight = 64
+    skip_cases = [
+        [(*long_block, weight), (51, 2, weight), (*filler, weight)],
+        [(51, 2, weight), (0, 0, weight), (*filler, weight), (*long_block, weight)],
+        [(*long_block, weight), (53, 2, weight), (55, 2, weight), (*filler, weight)],
+    ]
+    zeros = [0] * 256
+    for terms in skip_cases:
+        documents = case.ask(terms, zeros, flat, bound=0)
+        ranked = sorted(documents, key=lambda d: (-d.fusion.s, d.doc))
+        if [d.doc for d in ranked[:2]] != [500, 700] or ranked[1].fusion.s <= ranked[TOP_K - 1].fusion.s:
+            raise ModelError("skip case must rank 500 and 700 above the threshold")
+    documents = case.ask([(*filler, weight), (57, 3, weight)], zeros, lexical_only(-16384), bound=0)
+    ranked = sorted(documents, key=lambda d: (-d.fusion.s, d.doc))[:TOP_K]
+    if sum(d.doc >= 300 for d in ranked) != 9:
+        raise ModelError("b < 0 skip case must keep the nine small scenario documents")
+
+    # Eight identical lists
+    identical = postings(rng, 39, 2000, 2500) + [(2600, 255)]
+    same, = case.load(70, [identical], sizes="random")
+    case.ask([(*same, 255)] * 8, random_embedding(rng), Coefficients(0, 16384, 0, 16384), bound="tight")
+    case.ask([(*same, w) for w in (1, 2, 3, 5, 8, 13, 21, 34)], random_embedding(rng),
+             typical(rng), bound="tight")
+
+    # Eight different lists, empty lists and term count 0
+    distinct = case.load(90, [postings(rng, rng.randint(3, 8), 3000, 3060) for _ in range(8)],
+                         sizes="random")
+    case.ask([(*r, rng.randint(1, 255)) for r in distinct], random_embedding(rng), typical(rng))
+    case.ask([(90, 0, 7), (*distinct[3], 200), (255, 0, 9)], random_embedding(rng), typical(rng),
+             ignored=[(255, 255, 255), distinct[0] + (1,), (0, 40, 3), (200, 100, 5), (1, 2, 3)])
+    case.ask([], random_embedding(rng), typical(rng),
+             ignored=[(*distinct[i], 9) for i in range(7)] + [(*filler, 1)])
+    case.ask([(0, 0, 1), (40, 0, 2), (100, 0, 3), (255, 0, 4)], random_embedding(rng), typical(rng))
+    case.ask([(*distinct[5], 17), (*distinct[5], 0), (*distinct[6], 255)], random_embedding(rng),
+             typical(rng))
+    return case
+
+
+def tune_m0(x, target):
+    """Coefficients a2 and a1 that bring m0 of a document with x > 0 next to target."""
+    a2 = max(-32768, min(32767, round(target * (1 << 28) / (x * x))))
+    low, high = -32768, 32767
+    while low < high:
+        middle = (low + high) // 2
+        if fuse(x, 0, Coefficients(0, middle, a2, 0)).m0 < target:
+            low = middle + 1
+        else:
+            high = middle
+    return a2, low
+
+
+def fusion():
+    case = Case("fusion", 9)
+    rng = case.rng
+    plain = [postings(rng, 14, 20000 * i, 20000 * i + 3000, (200, 255)) for i in range(8)]
+    ranges = case.load(0, plain)
+    tie_list = [(doc, 10) for doc in sorted(rng.sample(range(200000, 210000), 45))]
+    flat_list = [(doc, 33) for doc in sorted(rng.sample(range(220000, 230000), 40))]
+    wide = postings(rng, 40, 240000, 250000)
+    tie_range, flat_range, wide_range = case.load(100, [tie_list, flat_list, wide])
+
+    def aimed(index):
+        doc, _ = plain[index][rng.randrange(len(plain[index]))]
+        word = document_word(0, doc)
+        query_embedding = aimed_embedding(rng, word, 127)
+        return doc, query_embedding, sum(a * e for a, e in zip(query_embedding, embedding(word)))
+
+    def saturating(index, step, direction, make, bound, weight=1):
+        doc, query_embedding, x = aimed(index)
+        documents = case.ask([(*ranges[index], weight)], query_embedding, make(x), bound=bound)
+        clamped = [0] * 6
+        clamped[step - 1] = direction
+        target = next(d for d in documents if d.doc == doc)
+        if list(target.fusion.clamped) != clamped:
+            raise ModelError(f"fusion list {index} does not saturate step {step} alone: {target.fusion}")
+
+    def tuned(target, a0, b):
+        return lambda x: Coefficients(a0, *reversed(tune_m0(x, target)), b)
+
+    # Saturation of steps 3, 4 and 6 at both ends
+    saturating(0, 3, 1, lambda x: Coefficients(-8000, 0, 16384, 256), "tight")
+    saturating(1, 3, -1, lambda x: Coefficients(8000, 0, -16384, 256), SCORE_MIN)
+    saturating(2, 4, 1, tuned(SCORE_MAX - 10000, 32767, -4096), "tight")
+    saturating(3, 4, -1, tuned(SCORE_MIN + 10000, -32768, 4096), SCORE_MAX)
+    saturating(4, 6, 1, tuned(SCORE_MAX - 60000, 0, 32767), "tight", weight=255)
+    saturating(5, 6, -1, tuned(SCORE_MIN + 60000, 0, -32768), SCORE_MAX, weight=255)
+
+    # Ties at the 32nd place
+    for a1 in range(1, 200):
+        query_embedding = random_embedding(rng)
+        coefficients = Coefficients(rng.randint(-50, 50), a1, 0, 16384)
+        documents = case.preview([Term(*tie_range, 1)], query_embedding, coefficients)
+        ranked = sorted(documents, key=lambda d: (-d.fusion.s, d.doc))
+        if ranked[TOP_K - 1].fusion.s == ranked[TOP_K].fusion.s:
+            break
+    else:
+        raise ModelError("no tie at the 32nd place")
+    case.ask([(*tie_range, 1)], query_embedding, coefficients, bound="tight")
+    case.ask([(*flat_range, 7)], [0] * 256, lexical_only(), bound=0)
+
+    # b < 0, extreme coefficients and the bound-exceeded bit
+    case.ask([(*wide_range, 150)], random_embedding(rng), Coefficients(2000, 16384, 300, -8000),
+             bound="tight")
+    case.ask([(*ranges[6], 255)], random_embedding(rng), Coefficients(32767, 32767, -32768, -32768),
+             bound="tight")
+    query_embedding, coefficients = random_embedding(rng), Coefficients(100, 9000, 50, 2000)
+    documents = case.preview([Term(*ranges[7], 5)], query_embedding, coefficients)
+    case.ask([(*ranges[7], 5)], query_embedding, coefficients,
+             bound=max(d.fusion.c for d in documents) - 1)
+    case.ask([(*ranges[7], 3)], random_embedding(rng), typical(rng), bound=SCORE_MIN)
+    return case
+
+
+def errors():
+    case = Case("errors", 10)
+    rng = case.rng
+    p, q, r, s = (postings(rng, size, 1000 * i, 1000 * i + 900) for i, size in
+                  enumerate((50, 20, 60, 30)))
+    (p_range, q_range, r_range, s_range) = case.load(0, [p, q, r, s])
+    old_y = postings(rng, 24, 4000, 4900)
+    y_range, = case.load(100, [old_y])
+    edge_list = postings(rng, 22, 5000, 5900)
+    edge, = case.load(250, [edge_list])
+    if edge != (250, 6):
+        raise ModelError("edge list must fill blocks 250 to 255")
+
+    def ranked_docs(terms, query_embedding, coefficients):
+        documents = case.preview([Term(*t) for t in terms], query_embedding, coefficients)
+        return sorted(documents, key=lambda d: (-d.fusion.s, d.doc))
+
+    def good(terms, **options):
+        query_embedding, coefficients = random_embedding(rng), typical(rng)
+        return case.ask(terms, query_embedding, coefficients, **options)
+
+    # Failed reads inside the top 32, below 32 documents and outside the top 32
+    query_embedding, coefficients = random_embedding(rng), typical(rng)
+    ranked = ranked_docs([(*p_range, 90)], query_embedding, coefficients)
+    case.error_words |= {ranked[3].doc, ranked[40].doc}
+    case.ask([(*p_range, 90)], query_embedding, coefficients)
+    case.send(unknown_packet(0, 0x11, junk=rng.getrandbits(128)))
+
+    query_embedding, coefficients = random_embedding(rng), typical(rng)
+    ranked = ranked_docs([(*q_range, 200)], query_embedding, coefficients)
+    case.error_words.add(ranked[-1].doc)
+    case.ask([(*q_range, 200)], query_embedding, coefficients)
+    bad = query_packet(0x21, [Term(*p_range, 1)], 0, typical(rng), random_embedding(rng), term_count=9)
+    case.send(bad)
+
+    query_embedding, coefficients = random_embedding(rng), typical(rng)
+    ranked = ranked_docs([(*r_range, 60)], query_embedding, coefficients)
+    case.error_words |= {ranked[45].doc, ranked[59].doc}
+    case.ask([(*r_range, 60)], query_embedding, coefficients, bound="tight")
+    case.send(unknown_packet(15, 0xA5, [rng.getrandbits(128), rng.getrandbits(128)]))
+    case.send(query_packet(0x22, [Term(*s_range, 1), Term(251, 6, 1)], 0, typical(rng),
+                           random_embedding(rng)))
+
+    # Field limits at block 255
+    good([(*s_range, 77)], ignored=[(255, 255, 1), (251, 6, 2), (0, 0, 0)])
+    case.send(index_header_packet(250, 9, case.blocks(postings(rng, 40, 9000, 9900))))
+    case.send(index_header_packet(255, 1, case.blocks(postings(rng, 8, 9000, 9900))))
+    good([(*edge, 123), (*q_range, 3)])
+    case.send(query_packet(0x23, [Term(*s_range, 1)], 0, typical(rng), random_embedding(rng),
+                           term_count=15))
+
+    # Length errors
+    case.send(cut_early(query_packet(0x24, [Term(*p_range, 9)], 0, typical(rng),
+                                     random_embedding(rng)), 6))
+    case.send(cut_early(query_packet(0x25, [], 0, typical(rng), random_embedding(rng)), 1))
+    new_y = postings(rng, 24, 6000, 6900)
+    case.send(cut_early(index_packet(100, case.blocks(new_y)), 4))
+    good([(100, 2, 50)])
+    good([(103, 3, 60), (100, 0, 9)])
+    tail = config_packet(0x0055_0000)
+    case.send(without_last(query_packet(0x26, [Term(*r_range, 9)], 0, typical(rng),
+                                        random_embedding(rng)), tail))
+    good([(*p_range, 10), (*s_range, 20)])
+    case.send(without_last(config_packet(0), config_packet(0x0077_0000)))
+    z = postings(rng, 8, 7000, 7900)
+    stray = query_packet(0x27, [], 0, typical(rng), random_embedding(rng))[0]
+    case.send(without_last(index_packet(60, case.blocks(z)), [Beat(stray.data, True)]))
+    case.send(cut_early(index_packet(70, case.blocks(z)), 1))
+    good([(60, 1, 99)])
+
+    # A new base moves the failed words away from list p
+    case.config(0x0000_1000)
+    good([(*p_range, 90)])
+    case.config(0)
+    good([(*r_range, 60), (*q_range, 2)], bound="tight")
+    return case
+
+
+def reset():
+    case = Case("reset", 11)
+    rng = case.rng
+    lists = [postings(rng, size, 0, 1500) for size in (60, 50, 45)]
+
+    # Traffic cut by the first reset
+    (a, b, c) = case.load(0, lists)
+    case.config(0x00AB_C000)
+    for terms in ([(*a, 50), (*b, 60)], [(*c, 80)], [(*a, 20), (*c, 30)], [(*b, 99)]):
+        case.ask(terms, random_embedding(rng), typical(rng))
+    case.send(query_packet(0x55, [Term(*a, 1)], 0, typical(rng), random_embedding(rng))[:7])
+    case.reset()
+
+    # A query cut by the second reset, then an index load cut by the third
+    case.load(0, lists)
+    case.ask([(*a, 50), (*b, 60), (*c, 70)], random_embedding(rng), typical(rng))
+    case.reset()
+    case.send(index_packet(0, case.blocks(lists[0] + lists[1]))[:6])
+    case.reset()
+
+    # Reloaded index, base back at 0
+    (a, b, c) = case.load(0, lists)
+    case.ask([(*a, 50), (*b, 60)], random_embedding(rng), typical(rng))
+    case.ask([(*c, 80)], random_embedding(rng), typical(rng), bound="tight")
+    case.config(0x0000_2000)
+    case.ask([(*a, 20)], random_embedding(rng), typical(rng))
+    case.ask([(*b, 1), (*c, 255)], random_embedding(rng), typical(rng, negative_b=True))
+    return case
+
+
+BUILDERS = [workload, inorder, stalls, reset, errors, index, walker, fusion, protocol, phases]
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    (CASES / "README.rst").write_text(README)
+    print(f"{'case':10} {'beats':>6} {'results':>7} {'status':>6} {'queries':>7} "
+          f"{'scored':>6} {'read':>6}")
+    for builder in BUILDERS:
+        name, beats, results, statuses, queries, scored, certain = builder().write()
+        print(f"{name:10} {beats:6} {results:7} {statuses:6} {queries:7} {scored:6} {certain:6}")
+
+
+if __name__ == "__main__":
+    main()
