@@ -167,11 +167,12 @@ A packet is malformed when:
 * ``tlast`` is set before the packet's last beat, or is clear on it (length error).
 
 A malformed packet is dropped up to and including its ``tlast`` beat and answered by one status
-beat on the result stream. A packet found malformed at its header (unknown type or field error)
-is dropped without a length check, so its status has only the header's error bit. A malformed
-query never takes effect, and a configuration with a length error leaves the base unchanged. An
-index load with a length error keeps every block beat it received, the beat that carries an
-early ``tlast`` included; beats after a missing ``tlast`` are dropped.
+beat on the result stream. The status beat sets every error bit that applies, except that a
+packet of unknown type is dropped without a length check. A malformed query never takes effect,
+and a configuration with a length error leaves the base unchanged. An index load with a length
+error keeps the blocks of the beats before the one where the error shows. That beat (the one
+with an early ``tlast``, or the last block beat without ``tlast``) and every beat after it are
+not written.
 
 Result stream
 -------------
