@@ -44,7 +44,9 @@ Port                   Dir    Bits   Function
 ``scan_out``           out    16     scan chain outputs
 =====================  =====  =====  ==========================================================
 
-Every output comes straight from a register. Every input except ``clk`` lands in a register.
+Every output comes straight from a register, except the constants ``m_axi_arlen``,
+``m_axi_arsize`` and ``m_axi_arburst`` and the tied-off ``scan_out`` of the RTL. Every input
+except ``clk`` lands in a register, and ``m_axi_rlast`` is not used.
 The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched during
 layout.
 

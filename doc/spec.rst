@@ -109,9 +109,23 @@ smallest current document ID over the active cursors is found with a pairwise co
 (28 comparators and a one-hot select), every cursor on that document advances, and one
 candidate leaves with its match mask.
 
-Rate. The memories give one block (up to 4 postings) a cycle. The walker emits one candidate a
-cycle while at most four cursors advance together on full blocks, and ``4/k`` a cycle when ``k``
-cursors do. It also waits when the candidate queue is nearly full and while the stall holds.
+Rate. The memories give one block (up to 4 postings) a cycle. The walker's target is one
+candidate a cycle while at most four cursors advance together on full blocks, and ``4/k`` a
+cycle when ``k`` cursors do. It also waits when the candidate queue is full and while the stall
+holds. With one prefetched block a cursor and a refill of three cycles, cursors that change
+block together wait for their refills, so the present walker stays below the target when two or
+more cursors advance together. These figures were measured over 64 documents, including about 5
+cycles of start-up, in a scratch unit harness of the front half that is not kept in the
+repository, so they are estimates that no committed test repeats:
+
+=========================  ====  ====  ====  ====
+Cursors advancing (k)      1     2     4     8
+Candidates a cycle         0.93  0.83  0.69  0.41
+Target                     1     1     1     0.5
+=========================  ====  ====  ====  ====
+
+The dense array needs one candidate every ``256 / LANES`` cycles, so this does not limit the
+dense rate. A second prefetched block a cursor (about 1,200 flops) would reach the target.
 
 Block skip. Each cursor's block bound ``w x block maximum`` is formed when the block is
 loaded. The walker sums the bounds of the active cursors' current blocks (``S``) and finds the
@@ -130,7 +144,7 @@ Lexical scorer and candidate queue
 The scorer sums ``w x impact`` over the matched cursors into the 19-bit ``L`` and drops the
 candidate if ``U(L) <= T``. Survivors, and one end marker a query, go into the candidate queue
 (the 64 x 64 register file): document ID, ``L``, query slot and end marker. The walker stops
-when the queue has fewer free entries than the candidates in flight to it.
+when the queue's free entries do not exceed the candidates in flight to it.
 
 Gather engine, return path and tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,9 +183,13 @@ Stall
 
 The global stall is the OR of two requests:
 
-* result side: an end marker is within two stages of top K while the result buffer still holds
-  a result, or a marker ahead of it will fill the buffer;
-* return side: the return buffer has reached its high-water mark.
+* result side: an end marker is in top K's score or insert stage while the result buffer still
+  holds a result, or the marker is in the score stage while the marker ahead of it copies its
+  list (the copy itself is used, because a frozen marker ahead copies nothing and a request made
+  from it alone would hold the stall for ever);
+* return side: the return buffer has reached its high-water mark (one entry below full). Because
+  ``m_axi_rready`` already falls two entries before full, this request is a backstop that normal
+  traffic does not reach.
 
 The request is registered, and the registered stall freezes every pipeline stage through its
 clock gates in the next cycle, with no skid buffer between stages. The stall register is

@@ -1,0 +1,166 @@
+Kudus-HRS physical design
+=========================
+
+The slice is hardened flat in ASAP7 with OpenROAD-flow-scripts, from the flow settings in
+``flow/config.mk``, the hooks beside them and the constraints in ``constraints/``. The block is a
+4:1 rectangle whose long edges face the memory controller (north) and the network endpoint
+(south). Data flows west to east, and all nine memories stand in one row along the north edge, so
+that the logic between them and the south edge is one band of rows.
+
+Size
+----
+
+The core is sized from synthesis at 53% utilization. We count the synthesized cells and the
+macros' LEF area:
+
+========================================  ==============
+Item                                      Area (um2)
+========================================  ==============
+Standard cells at synthesis               14,519
+Two fakeram_256x64                        1,404
+One fakeram7_256x32                       351
+Five fakeram7_64x256                      7,781
+One fakeregfile_64x64                     234
+Sum                                       24,289
+Core at 53%                               45,829
+========================================  ==============
+
+A 4:1 core of that area is 428 x 107 um. We take 7,918 sites by 396 rows, 427.572 x 106.92 um
+(45,716 um2), inside a die margin of 1.08 um. Swapping every flop for its scan twin adds
+0.073 um2 a flop (20,294 flops, 1,480 um2), and taps, port buffers and repair add more, so we plan
+for 60% after placement. The floorplan check holds the placed database to that figure.
+
+Floorplan
+---------
+
+Every macro is flush with the north core edge, so no short row is left above it, and its pins
+(all on M4 at one edge) face a channel. R0 puts the pins on the west edge, MY on the east edge.
+
+===================  =====================  ===========  ==================================
+Region               Macros                 Orientation  Pin edge faces
+===================  =====================  ===========  ==================================
+West, x 1 to 75      two posting buffers,   MY           a 16 um channel to the east
+                     block-maxima table
+Middle, x 92 to 101  candidate queue        R0           the block-maxima channel
+East, x 202 to 429   tiles 0 and 1          MY, R0       one shared 20 um channel
+                     query memory           R0           its own 20 um channel
+                     tiles 2 and 3          MY, R0       one shared 20 um channel
+===================  =====================  ===========  ==================================
+
+The query memory abuts tile 2 with their plain edges, and tile 3 is flush with the east core
+edge. Ingress sits near the ``s_axis`` pins, the walker and scorer under the posting buffers, the
+gather engine under the ``m_axi_ar*`` pins, and lanes, fusion, top K and egress in the band south
+of the tiles, with egress near the ``m_axis`` pins.
+
+Each channel carries a soft placement blockage from the macros' south edge to the core edge, so
+global placement leaves it to the pin escapes and their hold buffers, while repair and
+legalization may still use it. Rows keep 2 um from every macro.
+
+Channel width. A tile has 521 signal pins on its 46.8 um edge, 0.09 um apart. A 20 um channel
+holds 416 M5 and 312 M7 tracks, 674 once the supply stacks are taken out. The two read buses of
+a tile pair (512 bits) leave it southwards and the R data (133 bits) enters from the north, so 20
+um is the least that carries both. The west macros have 75 to 208 pins each, and 16 um channels
+leave them the same margin.
+
+Pins
+----
+
+==================  =========  ==================================================  ===========
+Ports               Edge       Place                                               Layers
+==================  =========  ==================================================  ===========
+``m_axi_r*``        north      40 um over each tile channel: ``rdata[127:0]``      M5, M7
+                               and the R controls over tiles 0 and 1,
+                               ``rdata[255:128]`` over tiles 2 and 3
+``m_axi_ar*``       north      between the candidate queue and tile 0              M5, M7
+``s_axis_*``        south      west half                                           M5, M7
+``clk``, ``rst_n``  south      middle, within 3 um                                 M5, M7
+``m_axis_*``        south      60% to 95% of the width                             M5, M7
+``scan_*``          west       below the posting buffers                           M4, M6
+==================  =========  ==================================================  ===========
+
+The 138 pins over the first tile channel stand 0.29 um apart on average, every sixth M5 track
+and every fifth M7 track. The placer orders the pins inside each region.
+
+Power grid
+----------
+
+VDD and VSS run as M1 and M2 rails along the rows and as M9 straps across them. The M9 straps are
+the block's supply pins. M3 to M7 carry no straps and are left to the signal buses.
+
+* M9 straps are 0.4 um wide, VDD and VSS alternating every 5.4 um (10.8 um pitch for each net).
+* Rails reach M9 by via stacks where they cross a strap of their net.
+* Each macro's M4 supply stripes reach M9 the same way, where an M9 strap of their net passes
+  over them.
+* M8 straps, 1.6 um wide at a 10.8 um pitch, lie over the macros only and tie the M9 straps
+  across each memory. Over rows they would run along the rails and cut the stacks of every rail of
+  the other net beneath them.
+
+Strap pitch. A row segment gets power only where both nets' M9 straps cross it. The shortest
+segments lie in the 16 um channels, 12 um long once the 2 um keep-outs are taken off, and hold two
+neighbouring straps wherever they fall if the pitch plus a strap width is under 12 um: we take
+10.8 um (40 rows). The two macros that are only 8.36 um wide are moved east, by less than one
+pitch, until a VDD and a VSS strap both pass over them; every wider macro always has both.
+
+Via stacks. pdngen's generated arrays put V6 cuts 34 nm apart, where the deck wants 45 nm. One
+cut pitch serves all cut layers of a stack, so we give every connection a 0.114 um pitch, which
+also meets V8 (40 nm cuts, 57 nm apart).
+
+IR drop estimate. Sign-off feeds each net at its M9 pins, so the drop lies in the rails, the
+stacks and the macro stripes. We estimate 0.10 W in the cells at the typical corner (0.7 V,
+switching activity 0.1, before the clock tree) and 3 mW in each SRAM.
+
+* Cell current density: 0.10 W / 0.7 V over 36,000 um2 of rows, 4.0 uA/um2.
+* Rails: M1 (70 ohm/um) beside M2 (46 ohm/um) give 28 ohm/um. A rail feeds a 0.27 um strip and
+  is fed every 10.8 um, so it drops J h r L^2 / 8 = 0.44 mV.
+* Stacks: three cuts a level and one on V5 give about 35 ohm, carrying 12 uA, 0.41 mV.
+* The 8.36 um register file is crossed by one strap of each net: 18 stripes of M4 in parallel
+  through their stacks (1.2 ohm) and 4 um of stripe to each side, 6.5 mV in all.
+
+Rows thrice as dense as the mean reach 2.6 mV, and the register file 6.5 mV, 0.9% of the supply
+against the specification's 3%.
+
+Clocking
+--------
+
+One clock, ``clk``, enters at the middle of the south edge. The RTL instantiates 199 clock gates
+(ICGx1 with SE on ``scan_en``), and all flops and clock buffers are LVT. Up to placement the clock
+is ideal.
+
+Synthesis and scan
+------------------
+
+Synthesis reads the SystemVerilog with read_slang and maps at the slow corner. The choices follow
+what was seen with ASAP7 designs of this size:
+
+* LVT first, then SLVT, so that flops and clock buffers are LVT. No RVT.
+* No adder map, and ``-noabc`` so that ABC maps the whole design once with its speed script.
+  ABC's area script was not used: it mapped for delay in a like design and gave 57% more area
+  with 36% SLVT, against a 28% limit, for a clock faster than ours.
+* DFFHQx4 and every other flop without a scan twin are barred, so synthesis maps all flops to
+  DFFHQN. After the floorplan each is rebuilt as the SDFH of the same drive with the same name,
+  SE on ``scan_en``. SDFH has only QN, like DFFHQN, so the function is unchanged.
+
+After global placement without pins, the scan flops are cut into 16 bands of equal count from
+south to north. Chain *c* runs east through the lower half of band *c* and back west through its
+upper half, from ``scan_in[c]`` to ``scan_out[c]``, so both ends lie near the scan pins. The
+chains invert at each flop. The order is written to the flow's ``scan_chains.rpt``.
+
+Constraints
+-----------
+
+``kudus_hrs_func.sdc`` times 909 ps with ``scan_en`` held at 0, and ``kudus_hrs_scan_shift.sdc``
+times 10 ns with ``scan_en`` held at 1. Both have 30 ps of setup and 10 ps of hold uncertainty,
+5% derates on cells and nets, 10% on the macros, whose views are typical only, BUFx4 drivers and
+5 fF loads. Port delays count from the mean clock arrival at the registers.
+
+The flow reads the functional file with ``scan_en`` left free (``SCAN_ENABLE_FREE``), so that
+placement and repair see the shift paths too. Sign-off's modes hold it. No exception is needed.
+
+Checks
+------
+
+``make place`` ends with a check stage that fails the flow on a constraint naming nothing, an
+unconstrained endpoint (functional mode), an illegal placement or macro, or a supply pin or grid
+that does not reach the M9 pins. ``make check-floorplan`` holds the placed database and the flow
+settings to this note: utilization, channels and keep-outs, macro orientation and pin edges, pin
+sides, routing and supply layers, and scan.
