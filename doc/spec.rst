@@ -251,8 +251,9 @@ Throughput figures
 ------------------
 
 The sustained-workload run of the testbench prints ``FIGURE dense_lanes N`` (the ``LANES``
-parameter) and ``FIGURE dense_cycles_per_document X``. ``X`` is counted at the read master: the
-number of cycles from the first R beat to the last R beat of the run, inclusive, divided by the
-number of bursts completed in that window. Every cycle of the window counts, stalled or not, so
-``X`` is never better than the rate in unstalled cycles. Because R carries one beat a cycle at
-most, ``X`` is at least 8. The specification's goal is ``X x LANES / 256 <= 1.03``.
+parameter) and ``FIGURE dense_cycles_per_document X``. ``X`` is counted at the ports: the
+number of cycles from the first R beat of the run to the first cycle in which the last query's
+trailer is offered on ``m_axis``, inclusive, divided by the number of bursts completed on R.
+Every document must be scored before its query's trailer leaves, and every cycle of the window
+counts, stalled or not, so ``X`` is never better than the array's rate in unstalled cycles. The
+specification's goal is ``X x LANES / 256 <= 1.03``.

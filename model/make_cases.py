@@ -6,8 +6,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from kudus_hrs_model import (SCORE_MAX, SCORE_MIN, TOP_K, Beat, Block, Coefficients, ModelError,  # noqa: E402
                              Query, Slice, Term, config_packet, cut_early, document_word,
-                             embedding, fuse, index_header_packet, index_packet, query_packet,
-                             score, unknown_packet, without_last)
+                             embedding, fuse, fused_bound, index_header_packet, index_packet,
+                             query_packet, rank_key, rnd, sat, score, unknown_packet,
+                             without_last)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -19,6 +20,38 @@ Every folder here is written by ``model/make_cases.py`` from the reference model
 read with ``$readmemh``. They must not be edited by hand. We change the generator and run
 ``python3 model/make_cases.py`` again instead.
 """
+
+
+# READ LIMIT
+# The walker emits a query's documents in increasing ID order and the candidate queue and the
+# gather ring keep that order, so reads are issued in ID order and documents reach top K in it.
+# A read whose document has not reached top K yet holds one of the 32 gather slots (a slot is
+# reused only after its document has been scored), waits in the fusion pipeline, or sits in a
+# gather stage behind the compare. Because the dense array takes 256 / LANES cycles a document,
+# at least 8 for up to 32 lanes, each of the last two holds only a few documents, and the 4
+# cycles in which an insert reaches the compares add at most one more. We allow 16 documents for
+# all of them, which covers 128 cycles of such latency. So when the gather compares a candidate, every document read more than
+# READ_LAG reads earlier is in top K and the threshold seen is at least the 32nd score among
+# them. A candidate with U(L) at or below that score is certainly not read, and every other one
+# is counted as read. The count is exact for queries that nothing can prune.
+READ_LAG = 32 + 16
+
+
+def read_limit(documents, dense_bound, b):
+    read = []
+    settled = []
+    entered = 0
+    for document in documents:
+        while entered < len(read) - READ_LAG:
+            if not read[entered].failed:
+                settled = sorted(settled + [read[entered]], key=rank_key)[:TOP_K]
+            entered += 1
+        if len(settled) == TOP_K:
+            bound = fused_bound(dense_bound, b, document.lex)
+            if bound <= settled[-1].fusion.s:
+                continue
+        read.append(document)
+    return len(read)
 
 
 # CASE BUILDER
@@ -33,6 +66,7 @@ class Case:
         self.error_words = set()
         self.shadow = Slice()
         self.next_id = 0
+        self.hold = 0           # input beats taken before the result stream opens
 
     def noise(self, width=128):
         return self.rng.getrandbits(width) if self.junk else 0
@@ -117,8 +151,10 @@ class Case:
               "0" * 33)
         lines("errors.hex", [f"{word:06x}" for word in sorted(self.error_words)], "000000")
         lines("resets.hex", [f"{index:08x}" for index in self.resets], "00000000")
+        reads = sum(read_limit(result.documents, result.query.dense_bound, result.query.coefficients.b)
+                    for result in results)
         meta = [len(self.beats), len(expected), len(model.statuses), len(self.error_words),
-                len(results), len(self.resets)] + [0] * 10
+                len(results), len(self.resets), reads, self.hold] + [0] * 8
         lines("meta.hex", [f"{word:08x}" for word in meta], None)
 
         # Documents read for certain: no pruning below 32 documents or under a loose bound
@@ -127,7 +163,7 @@ class Case:
                       if len(result.documents) < TOP_K
                       or result.query.dense_bound > max(d.fusion.s for d in result.documents))
         return (self.name, len(self.beats), len(expected), len(model.statuses), len(results),
-                scored, certain)
+                scored, certain, reads)
 
 
 # SHARED HELPERS
@@ -218,6 +254,18 @@ def stalls():
     case.ask([empty], random_embedding(rng), typical(rng))
     case.ask([(*b, 60), (*c, 60)], random_embedding(rng), typical(rng))
     one(s3)
+
+    # Status beats while results wait
+    for index in range(6):
+        case.send(unknown_packet(rng.choice([0, 4, 9, 15]), 0x60 + index, junk=rng.getrandbits(128)))
+        case.ask([(*a, 40 + index)], random_embedding(rng), typical(rng))
+        case.send(cut_early(query_packet(0x70 + index, [Term(*b, 3)], 0, typical(rng),
+                                         random_embedding(rng)), 3))
+        one(s1)
+
+    # One-candidate queries back to back, so that stalls of every length meet their reads
+    for index in range(240):
+        one((s1, s2, s3, s4)[index % 4])
     return case
 
 
@@ -253,7 +301,21 @@ def protocol():
 
 def index():
     case = Case("index", 6, junk=True)
-    rng = case.rng
+
+    # Eight slots taken with the result stream held
+    # The testbench holds m_axis_tready low until the ninth query is in. The first query is
+    # short and the second long, so the first result is copied to the result buffer while the
+    # second still scores, and the ninth header must then take the freed slot. A random source
+    # of its own keeps the rest of the case as it was.
+    rng, case.rng = case.rng, random.Random(60)
+    short, long_list, *rest = case.load(200, [postings(case.rng, 6, 7000, 7100),
+                                              postings(case.rng, 120, 7100, 9000)]
+                                        + [postings(case.rng, case.rng.randint(2, 5), 9000, 9100)
+                                           for _ in range(7)])
+    for terms in [short, long_list] + rest:
+        case.ask([(*terms, case.rng.randint(1, 255))], random_embedding(case.rng), typical(case.rng))
+    case.hold = len(case.beats)
+    case.rng = rng
     lists = [postings(rng, size, 0, 3000) for size in (40, 20, 20)]
     small = [postings(rng, rng.randint(3, 9), 5000, 6000) for _ in range(6)]
     (a, b, c), small_ranges = case.load(0, lists), case.load(40, small)
@@ -337,7 +399,72 @@ def walker():
     case.ask([(0, 0, 1), (40, 0, 2), (100, 0, 3), (255, 0, 4)], random_embedding(rng), typical(rng))
     case.ask([(*distinct[5], 17), (*distinct[5], 0), (*distinct[6], 255)], random_embedding(rng),
              typical(rng))
+
+    # Tight block bounds
+    # The filler sets T at 6400. Each scenario block ends on a winner at 6656, and the block
+    # maxima have bit 3 set, so a maximum that loses 8 lets the walker skip the winner. Spacer
+    # lists of weight 1 hold the walker on the block while their own small bounds keep U(S)
+    # above T.
+    single, = case.load(120, [[(1100, 20), (1110, 30), (1120, 40), (1200, 104)]])
+    pair = case.load(121, [[(1400, 5), (1410, 6), (1420, 7), (1500, 44)],
+                           [(1405, 3), (1415, 2), (1425, 1), (1500, 60)]])
+    spacers = case.load(123, [[(start + 10 * s + k, rng.randint(1, 7)) for k in range(3)]
+                              + [(start + 200 + s, rng.randint(1, 7))]
+                              for start in (1130, 1430) for s in range(6)])
+    tight_cases = [
+        ([(*filler, weight), (*single, weight)] + [(*r, 1) for r in spacers[:6]], flat, 1200),
+        ([(*filler, weight), (*pair[0], weight), (*pair[1], weight)]
+         + [(*r, 1) for r in spacers[6:11]], flat, 1500),
+        ([(*filler, weight), (*single, weight)] + [(*r, 1) for r in spacers[:6]], lexical_only(8192),
+         1200),
+    ]
+    for terms, coefficients, winner in tight_cases:
+        documents = case.ask(terms, zeros, coefficients, bound=0)
+        ranked = sorted(documents, key=lambda d: (-d.fusion.s, d.doc))
+        threshold = ranked[TOP_K - 1].fusion.s
+        maxima = [(w, max(i for _, i in case.shadow.blocks[first])) for first, _, w in terms[1:]]
+        bound = sum(w * maximum for w, maximum in maxima)
+        lowered = bound - 8 * maxima[0][0]
+        if (ranked[0].doc != winner or not maxima[0][1] & 8
+                or not fused_bound(0, coefficients.b, lowered) <= threshold
+                or not threshold < fused_bound(0, coefficients.b, bound)):
+            raise ModelError("tight skip case must rank its winner first and lose it to a lower maximum")
+
+    # Compare matrix
+    # Every ordered pair of cursors is adjacent once in the tour, so each cursor holds the
+    # smallest head while each other one holds the next. Unions stay below 32 documents, so
+    # every candidate shows in the result.
+    tour = cursor_tour(rng)
+    groups = [[{t} for t in tour[:29]], [{t} for t in tour[28:]],
+              [set(p) for p in rng.sample([(i, j) for i in range(8) for j in range(i + 1, 8)], 28)]]
+    first = 140
+    for index, group in enumerate(groups):
+        doc = 5000 + 1000 * index
+        lists = [[] for _ in range(8)]
+        for cursors in group + [set(range(8))]:
+            doc += rng.randint(1, 3)
+            for t in cursors:
+                lists[t].append((doc, rng.randint(1, 255)))
+        ranges = case.load(first, lists, sizes="random" if index == 1 else None)
+        first = ranges[-1][0] + ranges[-1][1]
+        documents = case.ask([(*r, rng.randint(1, 255)) for r in ranges], random_embedding(rng),
+                             typical(rng))
+        if len(documents) >= TOP_K:
+            raise ModelError("compare-matrix query must stay below 32 documents")
     return case
+
+
+def cursor_tour(rng, cursors=8):
+    """Cursor sequence in which every ordered pair of different cursors is adjacent once."""
+    successors = {c: rng.sample([d for d in range(cursors) if d != c], cursors - 1)
+                  for c in range(cursors)}
+    stack, tour = [0], []
+    while stack:
+        if successors[stack[-1]]:
+            stack.append(successors[stack[-1]].pop())
+        else:
+            tour.append(stack.pop())
+    return tour[::-1]
 
 
 def tune_m0(x, target):
@@ -412,6 +539,34 @@ def fusion():
     case.ask([(*ranges[7], 5)], query_embedding, coefficients,
              bound=max(d.fusion.c for d in documents) - 1)
     case.ask([(*ranges[7], 3)], random_embedding(rng), typical(rng), bound=SCORE_MIN)
+
+    # Pruning and the read limit
+    # The 32 lowest IDs score far above the 400 documents after them, whose U(L) is below the
+    # 32nd score, so a slice that prunes reads few of those. The giants at the end hold all 8
+    # terms at full weight and impact, and b puts their b x L just above 2^33, so that a bound
+    # that loses the top bits of that product prunes them.
+    winners = [(doc, 255) for doc in range(300000, 300064, 2)]
+    losers = [(doc, rng.randint(1, 100)) for doc in sorted(rng.sample(range(300100, 302000), 400))]
+    giants = [(doc, 255) for doc in (302100, 302300, 302500, 302700)]
+    pruned, = case.load(132, [winners + losers + giants])
+    boosters = case.load(32, [giants] * 7)
+    giant_b = -(-(1 << 33) // (8 * 255 * 255))
+    boosted = [(*pruned, 255)] + [(*r, 255) for r in boosters]
+    for terms, b in (([(*pruned, 255)], 16384), (boosted, giant_b)):
+        small = [rng.randint(-3, 3) for _ in range(256)]
+        coefficients = typical(rng)._replace(b=b)
+        documents = case.ask(terms, small, coefficients, bound="tight")
+        ranked = sorted(documents, key=lambda d: (-d.fusion.s, d.doc))
+        threshold = ranked[TOP_K - 1].fusion.s
+        bound = max(d.fusion.c for d in documents)
+        below = [d for d in documents if fused_bound(bound, b, d.lex) <= threshold]
+        if len(below) != len(losers) or read_limit(documents, bound, b) > TOP_K + READ_LAG + len(giants):
+            raise ModelError("pruning case must put every loser below the threshold")
+    giant_documents = [d for d in ranked if d.doc in dict(giants)]
+    product = giant_b * giant_documents[0].lex
+    if (ranked[:len(giants)] != giant_documents or not 1 << 33 <= product < 1 << 34
+            or sat(bound + rnd(product - (1 << 33))) > threshold):
+        raise ModelError("giants must lead and need bit 33 of b x L")
     return case
 
 
@@ -530,10 +685,11 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / "README.rst").write_text(README)
     print(f"{'case':10} {'beats':>6} {'results':>7} {'status':>6} {'queries':>7} "
-          f"{'scored':>6} {'read':>6}")
+          f"{'scored':>6} {'read':>6} {'limit':>6}")
     for builder in BUILDERS:
-        name, beats, results, statuses, queries, scored, certain = builder().write()
-        print(f"{name:10} {beats:6} {results:7} {statuses:6} {queries:7} {scored:6} {certain:6}")
+        name, beats, results, statuses, queries, scored, certain, reads = builder().write()
+        print(f"{name:10} {beats:6} {results:7} {statuses:6} {queries:7} {scored:6} {certain:6} "
+              f"{reads:6}")
 
 
 if __name__ == "__main__":

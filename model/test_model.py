@@ -6,6 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from kudus_hrs_model import (SCORE_MAX, SCORE_MIN, TOP_K, Block, Coefficients, Slice, Term,  # noqa: E402
                              config_packet, fuse, fused_bound, index_packet, lexical_term,
                              query_packet, rnd, sat)
+from make_cases import READ_LAG, read_limit  # noqa: E402
 
 failures = []
 
@@ -164,6 +165,20 @@ check("skip: exhaustive keeps both", exhaustive[:2], [(500, 260), (700, 110)])
 check("skip: rule of the specification", skip_walk(lists, [1, 1, 1], 0, 16384, False), exhaustive)
 check("skip: dropping every block loses them",
       skip_walk(lists, [1, 1, 1], 0, 16384, True) == exhaustive, False)
+
+
+# READ LIMIT
+
+winners = [(doc, 200) for doc in range(TOP_K)]
+losers = [(100 + doc, 10) for doc in range(200)]
+chain = winners + losers
+load = index_packet(0, [Block(tuple(chain[i:i + 4])) for i in range(0, len(chain), 4)])
+pruned, = run([load, query_packet(1, [Term(0, len(chain) // 4, 1)], 100, flat, zeros)])
+check("read limit: winners and the lag", read_limit(pruned.documents, 100, flat.b), TOP_K + READ_LAG)
+check("read limit: bound above every score", read_limit(pruned.documents, SCORE_MAX, flat.b), len(chain))
+failed, = run([load, query_packet(1, [Term(0, len(chain) // 4, 1)], 100, flat, zeros)], error_words=[5])
+check("read limit: a failed read does not count", read_limit(failed.documents, 100, flat.b),
+      TOP_K + READ_LAG + 1)
 
 if failures:
     print(f"FAIL: {len(failures)} check(s) failed")

@@ -2,7 +2,7 @@
 package kudus_hrs_pkg;
 
   // SIZES
-  localparam int LANES_DEFAULT = 32;
+  localparam int LANES_DEFAULT = 16;
   localparam int QUERY_SLOTS   = 8;
   localparam int GATHER_SLOTS  = 32;
   localparam int TERMS         = 8;
