@@ -10,7 +10,7 @@ that the logic between them and the south edge is one band of rows.
 Size
 ----
 
-The core is sized from synthesis at 53% utilization. We count the synthesized cells and the
+The core is sized from synthesis at 53% utilization, counting the synthesized cells and the
 macros' LEF area:
 
 ========================================  ==============
@@ -26,9 +26,18 @@ Core at 53%                               45,829
 ========================================  ==============
 
 A 4:1 core of that area is 428 x 107 um. We take 7,918 sites by 396 rows, 427.572 x 106.92 um
-(45,716 um2), inside a die margin of 1.08 um. Swapping every flop for its scan twin adds
-0.073 um2 a flop (20,294 flops, 1,480 um2), and taps, port buffers and repair add more, so we plan
-for 60% after placement. The floorplan check holds the placed database to that figure.
+(45,716 um2), inside a die margin of 1.08 um. That synthesis had 32 lanes. With 16 lanes the cells
+come to 13,423 um2, 51% of this core, and we keep it: a trial route after placement already
+overflows on the horizontal layers under tile 0 and the mouth of its channel, where the return
+path's write buses leave for the four tiles.
+
+Swapping every flop for its scan twin adds 0.073 um2 a flop (about 20,000 flops, 1,450 um2), and
+taps, port buffers and repair add more, so we plan for at most 60% after placement. The
+floorplan check holds the placed database to that figure.
+
+The channels' soft blockages count as filled area in global placement, which leaves the rows
+about 57% full before any repair. The placement density is therefore set 20% of the way from that
+load to full (``PLACE_DENSITY_LB_ADDON``), about 0.63, instead of a fixed figure.
 
 Floorplan
 ---------
@@ -56,11 +65,11 @@ Each channel carries a soft placement blockage from the macros' south edge to th
 global placement leaves it to the pin escapes and their hold buffers, while repair and
 legalization may still use it. Rows keep 2 um from every macro.
 
-Channel width. A tile has 521 signal pins on its 46.8 um edge, 0.09 um apart. A 20 um channel
-holds 416 M5 and 312 M7 tracks, 674 once the supply stacks are taken out. The two read buses of
-a tile pair (512 bits) leave it southwards and the R data (133 bits) enters from the north, so 20
-um is the least that carries both. The west macros have 75 to 208 pins each, and 16 um channels
-leave them the same margin.
+Channel width. A tile has 521 signal pins on its 46.8 um edge, 0.09 um apart. A 20 um channel holds
+416 M5 and 312 M7 tracks, 674 once the supply stacks are taken out. The two read buses of a tile
+pair (512 bits) leave it southwards and the R data (133 bits) enters from the north, so 20 um is the
+least that carries both. The west macros and the candidate queue have 75 to 208 pins each, and
+channels of at least 16 um leave them the same margin.
 
 Pins
 ----
@@ -122,9 +131,9 @@ against the specification's 3%.
 Clocking
 --------
 
-One clock, ``clk``, enters at the middle of the south edge. The RTL instantiates 199 clock gates
-(ICGx1 with SE on ``scan_en``), and all flops and clock buffers are LVT. Up to placement the clock
-is ideal.
+One clock, ``clk``, enters at the middle of the south edge, between the network pins. The RTL
+gates its register groups with about 200 ICGx1 cells, SE on ``scan_en``. Flops and clock buffers
+are LVT. Up to placement the clock is ideal, and the tree is built in the next stage.
 
 Synthesis and scan
 ------------------
@@ -144,6 +153,11 @@ After global placement without pins, the scan flops are cut into 16 bands of equ
 south to north. Chain *c* runs east through the lower half of band *c* and back west through its
 upper half, from ``scan_in[c]`` to ``scan_out[c]``, so both ends lie near the scan pins. The
 chains invert at each flop. The order is written to the flow's ``scan_chains.rpt``.
+
+``scan_en`` drives 20,000 SE pins. The same step gives it a tree of inverters: one for each band,
+driven from the port, and one for every 64 flops along the chain. The clock gates' SE pins stay on
+the port. Inverters are used because timing-driven placement first removes every buffer, and
+left as one net, scan_en held repair for over half an hour.
 
 Constraints
 -----------

@@ -1,0 +1,42 @@
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS   := $(WORK_HOME)/results/asap7/kudus_hrs/base
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. Flops without a scan
+# twin are barred, so that every register can be swapped for SDFH after synthesis.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* ICG*
+
+# A fixed thread count keeps placement results the same from run to run.
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan place place-report early check-floorplan bench ci clean
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_func CHECK_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_scan_shift CHECK_MODE=scan_shift
+
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report
+
+early: place
+	signoff run signoff/kudus_hrs.toml --early $(RESULTS)/3_place.odb --out build/flow/signoff-early
+
+check-floorplan: place
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	    openroad -exit -no_init -no_splash -threads 8 scripts/check_floorplan.tcl
+
+bench:
+	signoff run signoff/kudus_hrs.toml --only lock,design,bench,mutants --out build/signoff-bench
+
+ci: place place-report check-floorplan early bench
+
+clean:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,69 @@
+export DESIGN_NAME     = kudus_hrs
+export DESIGN_NICKNAME = kudus_hrs
+export PLATFORM        = asap7
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR     = $(PROJECT_DIR)/flow
+
+MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CONSTRAINTS
+# The flow times the functional mode with scan_en free, so that shift paths are repaired too.
+export SDC_FILE         = $(PROJECT_DIR)/constraints/kudus_hrs_func.sdc
+export SCAN_ENABLE_FREE = 1
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# SYNTHESIS
+# Mapped at the slow corner. The first Vt named gives the flops and clock buffers.
+export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+
+# FLOORPLAN
+# A 4:1 core of 427.572 x 106.92 um (7,918 sites by 396 rows) inside a 1.08 um margin.
+export DIE_AREA  = 0 0 429.732 109.08
+export CORE_AREA = 1.08 1.08 428.652 108.0
+export PLANNED_UTILIZATION = 60
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export WEST_CHANNEL         = 16
+export TILE_CHANNEL         = 20
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+
+export PDN_TCL         = $(FLOW_DIR)/pdn.tcl
+export M9_STRAP_WIDTH  = 0.4
+export M9_STRAP_PITCH  = 10.8
+export M9_STRAP_OFFSET = 2.0
+export M8_STRAP_WIDTH  = 1.6
+export M8_STRAP_PITCH  = 10.8
+export M8_STRAP_OFFSET = 1.0
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The channels' soft blockages count as filled, which leaves the rows about 57% full before any
+# repair. A fixed density of 0.60 then never converged, so the density follows the load.
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
