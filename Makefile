@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS   := $(WORK_HOME)/results/asap7/kudus_hrs/base
 
@@ -10,7 +11,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_A
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-report early check-floorplan bench ci clean
+.PHONY: synth floorplan place place-report early check-floorplan bench ci clean picture
 
 synth:
 	$(ORFS) synth
@@ -40,3 +41,9 @@ ci: place place-report check-floorplan early bench
 
 clean:
 	rm -rf $(WORK_HOME)
+
+# Layout picture of the placed database for the run records
+picture: place
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(WORK_HOME)/place_boxes.txt \
+	    openroad -exit -no_init -no_splash scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/place_boxes.txt runs/trial_place.png 1600

@@ -247,6 +247,28 @@ macros, because the kit ships an empty stub for fakeram7_64x256 and a model with
 the register file. The SRAM views are typical only, so sign-off derates them by 10%, and their
 218 ps clock-to-output (240 ps derated) is counted in every budget.
 
+Size and lane count
+-------------------
+
+The plan estimated about 55,000 cells at 32 lanes. The first synthesis of the full slice gave
+107,715 cells (14,519 um2, 20,294 flops) at 32 lanes and 97,689 cells (13,423 um2, 19,872 flops)
+at 16 lanes (Kudus-HRS runs, Trial synthesis and the lane count). Registers dominate, so the
+lane count moves the total by only about 10%. We set ``LANES = 16``, the accepted value nearer
+to 50,000 placed cells. One document is then scored every 16 cycles, 68.75 M documents a second,
+and the R channel is used half the time. The count is above the plan and within the
+specification's size limit; reducing the register count is open.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge, where ``clk`` and ``rst_n`` are placed. The
+tree is to be built with the clock gates near their registers, the SRAM clock pins taken off the
+macro tree and balanced with the registers, and skew within 80 ps. The tree has not been built
+yet: the placed figures in the run records use an ideal clock.
+
+.. include:: physical.rst
+   :start-line: 2
+
 Throughput figures
 ------------------
 

@@ -1,0 +1,74 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at SS (setup) and FF (hold), with
+30 ps setup and 10 ps hold uncertainty and 5% derates (10% on the SRAMs). Placed timing uses an
+ideal clock and placement parasitics. Overflow is the global router's total overflow in a trial
+global route of the placed database. Area is the standard-cell area after the stage. Commits
+name the RTL and flow the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - trial synthesis, 32 lanes
+     - before 8c3c093
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 107,715
+     - 14,519
+   * - trial synthesis, 16 lanes
+     - d82005d
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 97,689
+     - 13,423
+   * - trial placement, 16 lanes
+     - fa7dc52
+     - detailed placement
+     - -41.9
+     - -367.1
+     - -11.2 (before the tree)
+     - 3,242
+     - not routed
+     - see record
+     - 25,162 (55.0%, macros included)
+   * - bench and mutants, first
+     - 8c3c093
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22 of 30, 16 of 20 caught
+     - n/a
+   * - bench and mutants, stronger cases
+     - d82005d
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30, 18 of 20 caught
+     - n/a
+
+Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``bench_mutants.rst``.
