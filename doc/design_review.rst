@@ -59,8 +59,10 @@ specification, and the test or run that covers it. Bench runs are named by their
      - medium
      - None to the memories, which the requirements fix. The specification states the walker
        rate as one candidate a cycle while at most four cursors advance together, and 4/k for k.
-     - ``test=walker`` with eight identical lists checks the results; the rate statement is
-       held by an assertion in the walker.
+     - ``test=walker`` with eight identical lists checks the results. The rate was measured only
+       in a scratch unit harness (0.83, 0.69 and 0.41 candidates a cycle for 2, 4 and 8 cursors),
+       below the target for two or more cursors; this is open (Kudus-HRS specification, Term
+       walker).
    * - R6
      - ``m_axi_arready`` seen one cycle late leaves a request on the bus after its handshake, so
        a second read with the same ID is accepted. A freeze while valid and ready are high
@@ -85,7 +87,8 @@ specification, and the test or run that covers it. Bench runs are named by their
      - medium
      - Tile channels of about 20 um, the dense region widened, return buffer and write select
        at the channel mouths, and R pins spread over about 40 um a channel on M5 and M7.
-     - The placed floorplan's congestion map and the layout picture in the run records.
+     - The trial placement's global route and layout picture (Kudus-HRS runs, Trial placement at
+       909 ps): 3,242 overflows under tile 0, from the tile write-data buses; open.
    * - R9
      - Straps reaching the macros' M4 supply stripes would sit on M5 to M7, which carry the
        signal buses across the macros.
@@ -102,7 +105,8 @@ specification, and the test or run that covers it. Bench runs are named by their
      - Only cursors whose current block ends at the smallest last ID among the active cursors'
        current blocks may drop it; decisions carry the walker's block epoch and are discarded if
        it moved.
-     - ``test=walker`` with the blocks of the failing case.
+     - ``test=walker`` with the blocks of the failing case and tight block maxima, where a
+       maximum 8 lower would lose a winning document.
    * - S2
      - Reads issued in consecutive cycles: when the stall freezes the stage after a capture
        register, the capture register still loads the next word and the word it held is lost.
