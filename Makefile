@@ -35,7 +35,7 @@ check-floorplan: place
 	    openroad -exit -no_init -no_splash -threads 8 scripts/check_floorplan.tcl
 
 bench:
-	signoff run signoff/kudus_hrs.toml --only lock,design,bench,mutants,goals --out build/signoff-bench
+	signoff run signoff/kudus_hrs.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff-bench
 
 ci: place place-report check-floorplan early bench
 
