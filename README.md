@@ -21,6 +21,7 @@ the whole sign-off run have not been done yet.
 | Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | bench workload, d82005d |
 | Rank safety | results equal exhaustive scoring | 11 of 11 bench runs pass, every beat checked | bench, d82005d |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench and mutants, d82005d |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage`, 1b824a6 |
 | Size | about 50,000 placed cells | 97,689 cells at synthesis (16 lanes), above the plan | trial synthesis, d82005d |
 | Utilization | 53% at RTL freeze | 55.0% placed, in a 427.6 x 106.9 um core | trial placement, fa7dc52 |
 | Routing | M1 to M7 signals, M8 and M9 power | trial global route overflow 3,242; not routed | trial placement, fa7dc52 |
@@ -37,7 +38,7 @@ and the flow through placement with its checks; the placed timing within 5% of t
 Open: the cell count is about twice the plan; the trial global route overflows under tile 0
 (write-data buses crossing the dense region); the top K compare is the worst setup path; the
 walker's rate is below its target when several cursors advance together (it does not limit the
-dense rate); clock tree, routing, GDS, coverage, gate-level simulation and the full sign-off
+dense rate); clock tree, routing, GDS, gate-level simulation and the full sign-off
 run; the own scripts for skew, gated-flop share and scan shift simulation.
 
 ## Layout of the repository
