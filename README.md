@@ -26,7 +26,7 @@ the whole sign-off run have not been done yet.
 | Utilization | 53% at RTL freeze | 55.0% placed, in a 427.6 x 106.9 um core | trial placement, fa7dc52 |
 | Routing | M1 to M7 signals, M8 and M9 power | trial global route overflow 3,242; not routed | trial placement, fa7dc52 |
 | SLVT | at most 28% of cells | 4.5% of placed cells | trial placement, fa7dc52 |
-| Clock gating | at least 80% of flops gated | 99% of flops behind RTL clock gates (synthesis count) | RTL |
+| Clock gating | at least 80% of flops gated | no own report yet; scratch synthesis of the two halves gave 99.5% and 99.9% | open |
 | Skew | within 80 ps | not measured, no tree yet | open |
 | IR drop | at most 3% per rail | 0.9% by hand estimate, not measured | open |
 | Scan | full scan, 16 chains | every flop an SDFH, chains stitched, not simulated | trial placement, fa7dc52 |
