@@ -11,7 +11,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_A
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-report early check-floorplan bench ci clean picture
+.PHONY: synth floorplan place place-report early check-floorplan bench ci clean picture cts-trial
 
 synth:
 	$(ORFS) synth
@@ -47,3 +47,8 @@ picture: place
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(WORK_HOME)/place_boxes.txt \
 	    openroad -exit -no_init -no_splash scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/place_boxes.txt runs/trial_place.png 1600
+
+# Clock tree and global route on the placed database, outside CI (runs/trial_cts.rst)
+cts-trial: place
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/cts_trial.mk \
+	    WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' cts grt

@@ -71,4 +71,15 @@ name the RTL and flow the run used.
      - 28 of 30, 18 of 20 caught
      - n/a
 
-Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``bench_mutants.rst``.
+   * - trial clock tree and global route
+     - fa7dc52 placement, flow/cts_trial.mk
+     - global route, stopped
+     - -78.1 (after the tree)
+     - -4,661
+     - -66.5
+     - 7,260 (trial route)
+     - not routed
+     - see record
+     - 27,241 (60%)
+
+Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``.

@@ -9,15 +9,16 @@ hooks.
 
 ![Placed slice: macros dark, registers coloured by unit](runs/trial_place.png)
 
-The design is **not signed off**. It is placed at the real clock; the clock tree, routing and
-the whole sign-off run have not been done yet.
+The design is **not signed off**. It is placed at the real clock; a trial clock tree misses skew
+and hold, global routing does not converge under tile 0, and routing and the whole sign-off run
+have not been done yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | placed WNS -41.9 ps, TNS -367 ps (ideal clock) | trial placement, fa7dc52 |
-| Hold | at FF, 10 ps uncertainty | -11.2 ps before the tree and repair | trial placement, fa7dc52 |
+| Hold | at FF, 10 ps uncertainty | -66.5 ps after the trial tree and repair | trial clock tree, flow/cts_trial.mk on fa7dc52 |
 | Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | bench workload, d82005d |
 | Rank safety | results equal exhaustive scoring | 11 of 11 bench runs pass, every beat checked | bench, d82005d |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench and mutants, d82005d |
@@ -27,7 +28,7 @@ the whole sign-off run have not been done yet.
 | Routing | M1 to M7 signals, M8 and M9 power | trial global route overflow 3,242; not routed | trial placement, fa7dc52 |
 | SLVT | at most 28% of cells | 4.5% of placed cells | trial placement, fa7dc52 |
 | Clock gating | at least 80% of flops gated | no own report yet; scratch synthesis of the two halves gave 99.5% and 99.9% | open |
-| Skew | within 80 ps | not measured, no tree yet | open |
+| Skew | within 80 ps | 165 ps at SS in a trial tree | trial clock tree, flow/cts_trial.mk on fa7dc52 |
 | IR drop | at most 3% per rail | 0.9% by hand estimate, not measured | open |
 | Scan | full scan, 16 chains | every flop an SDFH, chains stitched, not simulated | trial placement, fa7dc52 |
 
