@@ -76,5 +76,5 @@ floorplan check, `signoff run --early` on the placed database, and
 `signoff run signoff/kudus_hrs.toml --only lock,design,bench,coverage,mutants,goals`. A run of `.ci/run` on a clean clone at
 commit 3efb492 took 26 min 40 s on 8 threads, all checks passing; coverage, added
 to the sign-off run since, takes about 25 s more. Other targets: `synth`, `floorplan`, `place`, `place-report`, `early`,
-`check-floorplan`, `bench`, `picture`. `python3 model/make_cases.py` rewrites the cases and
+`check-floorplan`, `bench`, `picture`, and `cts-trial` (clock tree and global route, outside CI). `python3 model/make_cases.py` rewrites the cases and
 `python3 model/test_model.py` checks the model.
