@@ -14,6 +14,7 @@
     "rtl/kudus_hrs_front.sv",
     "rtl/kudus_hrs_fusion.sv",
     "rtl/kudus_hrs_gather.sv",
+    "rtl/kudus_hrs_greater.sv",
     "rtl/kudus_hrs_ingress.sv",
     "rtl/kudus_hrs_lexical_scorer.sv",
     "rtl/kudus_hrs_prune_bound.sv",

@@ -70,17 +70,23 @@ module kudus_hrs_block_skip (
       pair_sum_next[i] = 17'(active_bound[2*i]) + 17'(active_bound[2*i+1]);
   end
 
-  always_comb begin
-    ends_before = '0;
-    for (int i = 0; i < TERMS; i++) begin
-      for (int j = i + 1; j < TERMS; j++) begin
-        ends_before[j][i] = snapshot_last[i] < snapshot_last[j];
-        ends_before[i][j] = ~ends_before[j][i] & (snapshot_last[i] != snapshot_last[j]);
-      end
+  for (genvar i = 0; i < TERMS; i++) begin : g_row
+    assign ends_before[i][i] = 1'b0;
+
+    for (genvar j = i + 1; j < TERMS; j++) begin : g_column
+      kudus_hrs_greater #(.WIDTH(DOC_BITS)) u_compare (
+        .a       (snapshot_last[j]),
+        .b       (snapshot_last[i]),
+        .greater (ends_before[j][i])
+      );
+
+      assign ends_before[i][j] = ~ends_before[j][i] & (snapshot_last[i] != snapshot_last[j]);
     end
+  end
+
+  always_comb
     for (int c = 0; c < TERMS; c++)
       last_smallest[c] = snapshot_active[c] & ~|(ends_before[c] & snapshot_active);
-  end
 
   logic [2:0]               sum_slot;
   logic [3:0]               sum_epoch;

@@ -63,8 +63,17 @@ module kudus_hrs_top_k
   logic [DOC_BITS-1:0]               new_doc;
   logic [TOP_K-1:0]                  beaten;        // entry i moves down or is replaced
   logic [SCORE_BITS+DOC_BITS-1:0]    new_key;
+  logic [TOP_K-1:0]                  key_greater;   // new key above entry i
 
   assign new_key = sort_key(score, score_doc);
+
+  for (genvar entry = 0; entry < TOP_K; entry++) begin : g_compare
+    kudus_hrs_greater #(.WIDTH(SCORE_BITS + DOC_BITS)) u_compare (
+      .a       (new_key),
+      .b       (sort_key(list_score[entry], list_doc[entry])),
+      .greater (key_greater[entry])
+    );
+  end
 
   kudus_hrs_clock_gate u_control_gate (
     .clk     (clk),
@@ -100,7 +109,7 @@ module kudus_hrs_top_k
     new_score <= score;
     new_doc   <= score_doc;
     for (int entry = 0; entry < TOP_K; entry++)
-      beaten[entry] <= ~list_valid[entry] | (new_key > sort_key(list_score[entry], list_doc[entry]));
+      beaten[entry] <= ~list_valid[entry] | key_greater[entry];
   end
 
   // INSERT STAGE

@@ -167,17 +167,23 @@ module kudus_hrs_walker (
   logic [TERMS-1:0][TERMS-1:0] head_before;     // [c][j]: head j is below head c
   logic [TERMS-1:0]            smallest;
 
-  always_comb begin
-    head_before = '0;
-    for (int i = 0; i < TERMS; i++) begin
-      for (int j = i + 1; j < TERMS; j++) begin
-        head_before[j][i] = head_doc[i] < head_doc[j];
-        head_before[i][j] = ~head_before[j][i] & (head_doc[i] != head_doc[j]);
-      end
+  for (genvar i = 0; i < TERMS; i++) begin : g_row
+    assign head_before[i][i] = 1'b0;
+
+    for (genvar j = i + 1; j < TERMS; j++) begin : g_column
+      kudus_hrs_greater #(.WIDTH(DOC_BITS)) u_compare (
+        .a       (head_doc[j]),
+        .b       (head_doc[i]),
+        .greater (head_before[j][i])
+      );
+
+      assign head_before[i][j] = ~head_before[j][i] & (head_doc[i] != head_doc[j]);
     end
+  end
+
+  always_comb
     for (int c = 0; c < TERMS; c++)
       smallest[c] = head_valid[c] & ~|(head_before[c] & head_valid);
-  end
 
   assign advance = smallest & {TERMS{go}};
 
