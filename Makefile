@@ -11,9 +11,29 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_A
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-report early check-floorplan bench ci clean picture cts-trial
+.PHONY: synth floorplan place place-report early check-floorplan bench ci clean picture cts route finish signoff own-checks
 
-synth:
+# STAMPS
+# The flow's make follows file dates, and a new checkout dates every file anew. Each part of the
+# flow therefore carries a stamp of its inputs' content, and a different stamp clears the results
+# that depend on it: the RTL, models, constraints, settings and placement hooks clear everything,
+# the clock-tree and routing hooks clear the results from the clock tree on.
+PLACE_INPUTS := $(wildcard rtl/*.sv models/*.v constraints/*.sdc) flow/config.mk flow/macro_place.tcl \
+                flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
+ROUTE_INPUTS := flow/cts.tcl flow/supply_rc.tcl
+PLACE_STAMP  := $(WORK_HOME)/place.$(shell cat $(PLACE_INPUTS) | sha1sum | cut -c1-12)
+ROUTE_STAMP  := $(WORK_HOME)/route.$(shell cat $(PLACE_INPUTS) $(ROUTE_INPUTS) | sha1sum | cut -c1-12)
+
+$(PLACE_STAMP):
+	rm -rf $(WORK_HOME)
+	mkdir -p $(WORK_HOME)
+	touch $@
+
+$(ROUTE_STAMP): $(PLACE_STAMP)
+	rm -f $(WORK_HOME)/route.* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+synth: $(PLACE_STAMP)
 	$(ORFS) synth
 
 floorplan: synth
@@ -48,7 +68,23 @@ picture: place
 	    openroad -exit -no_init -no_splash scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/place_boxes.txt runs/trial_place.png 1600
 
-# Clock tree and global route on the placed database, outside CI (runs/trial_cts.rst)
-cts-trial: place
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/cts_trial.mk \
-	    WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)' cts grt
+# CLOCK TREE, ROUTING AND GDS
+cts: place $(ROUTE_STAMP)
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# SIGN-OFF
+# The whole sign-off of the routed block, then the project's own checks. Figures are recorded in
+# runs/signoff.csv.
+signoff: finish
+	signoff run signoff/kudus_hrs.toml --out build/signoff-full --record; echo $$? > build/signoff-full.status
+	scripts/own_checks.sh
+	test "$$(cat build/signoff-full.status)" = 0
+
+own-checks:
+	scripts/own_checks.sh

@@ -8,6 +8,10 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
     # Functional mode runs with scan_en low. The flow sets SCAN_ENABLE_FREE and leaves it free, so
     # that placement and repair also see the shift paths through the scan flops.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Free in the flow, scan_en is still never a functional-period path. It holds in functional
+    # mode and changes only in shift mode, at a tenth of this rate. Its hold paths stay timed.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # DERATES

@@ -31,9 +31,9 @@ export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 
 # FLOORPLAN
-# A 4:1 core of 427.572 x 106.92 um (7,918 sites by 396 rows) inside a 1.08 um margin.
-export DIE_AREA  = 0 0 429.732 109.08
-export CORE_AREA = 1.08 1.08 428.652 108.0
+# A 4:1 die of 440.64 x 110.16 um around a core of 8,120 sites by 400 rows (438.48 x 108.0 um).
+export DIE_AREA  = 0 0 440.64 110.16
+export CORE_AREA = 1.08 1.08 439.56 109.08
 export PLANNED_UTILIZATION = 60
 
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -67,3 +67,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+
+# CLOCK TREE
+# Repair waits for the hook, which reads the constraints again on the built tree.
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets clk
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supply_rc.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl
+export SKIP_REPORT_METRICS  = 1

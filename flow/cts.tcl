@@ -16,6 +16,23 @@ proc memory_clock_pins {} {
     return $pins
 }
 
+# Halves a list of {iterm x y} across its longer side until each part has at most limit sinks
+# within span database units, half-perimeter.
+proc clusters {sinks limit span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $limit && ([llength $sinks] == 1 || $width + $height <= $span)} {
+        return [list $sinks]
+    }
+    set wide [expr {$width >= $height}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [clusters [lrange $sorted $half end] $limit $span]]
+}
+
 # This file is both hooks of the stage: before the tree it prepares, after it finishes.
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
@@ -32,6 +49,54 @@ if {![info exists ::clock_tree_built]} {
         }
         $iterm disconnect
     }
+
+    # CLOCK GATES BY REGISTER CLUSTER
+    # One gate can drive 1,500 flops (the top K list), and the tree builder then balances gated
+    # branches of very different depth and misses by 150 ps. Each gate is split by location until
+    # it drives at most 12 flops within 15 um, each part is an ICGx4 among its flops, and the tree
+    # is built only to the gates (CTS_ARGS -clk_nets), so that every gated branch is one short net.
+    set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    set span [expr {15 * [$block getDbUnitsPerMicron]}]
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set gated [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+                lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+            }
+        }
+        set index 0
+        $gate swapMaster $gate_master
+        foreach group [clusters $sinks 12 $span] {
+            set x [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+            set y [expr {round([::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+            if {$index == 0} {
+                set part $gate
+            } else {
+                set part [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+                foreach pin {CLK ENA SE} {
+                    [$part findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block "[$gated getName]_$index"]
+                $net setSigType CLOCK
+                [$part findITerm GCLK] connect $net
+                foreach sink $group {
+                    [lindex $sink 0] disconnect
+                    [lindex $sink 0] connect $net
+                }
+            }
+            $part setLocation $x $y
+            $part setPlacementStatus PLACED
+            incr index
+        }
+        if {$index > 1} {
+            utl::info FLW 934 "[$gate getName] split in $index for [llength $sinks] flops"
+        }
+    }
+    detailed_placement
     return
 }
 
@@ -65,38 +130,181 @@ while {[llength $nets]} {
     }
 }
 
+# Each memory gets a buffer of its own beside its clock pin, fed from the parent of the nearest
+# leaf net, or from higher up the tree, until the memory is clocked at least 30 ps before the
+# registers behind that leaf. The memories' 50 ps hold then needs fewer buffers, while their read
+# data has over 500 ps to spare.
+proc driver_of {net} {
+    if {$net eq "" || $net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc parent_of {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+proc pin_arrival {inst pin} {
+    return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
 foreach iterm [memory_clock_pins] {
     if {[$iterm getNet] ne "NULL"} {
         utl::error FLW 931 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is still connected"
     }
+    set memory [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        utl::error FLW 935 "[$memory getName]/[[$iterm getMTerm] getName] has no pin shape"
     }
     set best ""
     set distance 1e18
     foreach net $leaves {
-        foreach driver [$net getITerms] {
-            if {[[$driver getMTerm] getIoType] ne "OUTPUT"} {
-                continue
-            }
-            lassign [[$driver getInst] getLocation] driver_x driver_y
-            set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$d < $distance} {
-                set distance $d
-                set best $net
-            }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set d [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best $net
         }
     }
     if {$best eq ""} {
-        utl::error FLW 932 "no register tree net found for [[$iterm getInst] getName]"
+        utl::error FLW 932 "no register tree net found for [$memory getName]"
     }
-    $iterm connect $best
-    utl::info FLW 933 [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+
+    set registers {}
+    foreach sink [$best getITerms] {
+        set master [[[$sink getInst] getMaster] getName]
+        if {[[$sink getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend registers [pin_arrival [$sink getInst] CLK]
+        } elseif {[regexp {^ICG} $master]} {
+            lappend registers [pin_arrival [$sink getInst] GCLK]
+        }
+    }
+    set target [expr {[::tcl::mathop::+ {*}$registers] / double([llength $registers]) - 30}]
+
+    set name "[$memory getName]_[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+    set side [expr {$x < ([[$memory getBBox] xMin] + [[$memory getBBox] xMax]) / 2 ? -1 : 1}]
+    $buffer setLocation [expr {$x + $side * round(1.5 * $dbu)}] $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+
+    set feed [parent_of $best]
+    if {$feed eq ""} {
+        set feed $best
+    }
+    while 1 {
+        [$buffer findITerm A] connect $feed
+        estimate_parasitics -placement
+        set arrival [pin_arrival $memory [[$iterm getMTerm] getName]]
+        set higher [parent_of $feed]
+        if {$arrival <= $target || $higher eq ""} {
+            break
+        }
+        [$buffer findITerm A] disconnect
+        set feed $higher
+    }
+    utl::info FLW 933 [format "%s clocked at %.1f ps from %s, registers of %s at %.1f ps" \
+        [$memory getName] $arrival [$feed getName] [$best getName] [expr {$target + 30}]]
 }
+detailed_placement
+
+# SCAN CHAINS BY CLOCK BRANCH
+# Chains were stitched by place alone, so neighbours in a chain often hang on different branches of
+# the tree, and each such link is a hold path across the skew between them. Inside each chain,
+# flops are now taken branch by branch in the order the chain first reaches each branch. The ends
+# stay where they are, so the ports keep their nets.
+proc scan_successor {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+            if {$pin eq "A" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+set links 0
+set chain 0
+while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+    set order {}
+    set flop [scan_successor [$port getNet]]
+    while {$flop ne ""} {
+        lappend order $flop
+        set flop [scan_successor [[$flop findITerm QN] getNet]]
+    }
+    set first_seen [dict create]
+    set keyed {}
+    foreach flop $order {
+        set branch [[[$flop findITerm CLK] getNet] getName]
+        if {![dict exists $first_seen $branch]} {
+            dict set first_seen $branch [dict size $first_seen]
+        }
+        lappend keyed [list [dict get $first_seen $branch] $flop]
+    }
+    set middle [lmap entry [lsort -integer -index 0 [lrange $keyed 1 end-1]] {lindex $entry 1}]
+    set order [concat [lindex $order 0] $middle [lindex $order end]]
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        set input [[lindex $order $index] findITerm SI]
+        $input disconnect
+        $input connect [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+    }
+    incr links [expr {[dict size $first_seen] - 1}]
+    incr chain
+}
+
+# Buffers left without a load by the new links are removed. The tree's dummy loads have no output
+# net and stay.
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set removed 1
+        }
+    }
+}
+utl::info FLW 936 "$chain chains regrouped, $links links between clock branches"
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays count from the registers' mean clock arrival, which exists only now, so the
@@ -106,6 +314,7 @@ source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 # REPAIR
+# Hold buffers crowd the channel mouths, where the legalizer's default reach can fall short.
 repair_timing_helper
-detailed_placement
+detailed_placement -max_displacement {2000 200}
 check_placement -verbose

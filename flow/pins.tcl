@@ -41,22 +41,11 @@ foreach inst [$block getInsts] {
 }
 lassign [lsort -real -index 0 $tiles] tile0 tile1 tile2 tile3
 set channel_low [expr {([lindex $tile0 1] + [lindex $tile1 0]) / 2}]
-set channel_high [expr {([lindex $tile2 1] + [lindex $tile3 0]) / 2}]
 
 # MEMORY CONTROLLER, NORTH
-# Read data comes down the two tile channels, the low half and the R controls over the first.
-set data_low {}
-set data_high {}
-for {set bit 0} {$bit < 256} {incr bit} {
-    if {$bit < 128} {
-        lappend data_low "m_axi_rdata\[$bit\]"
-    } else {
-        lappend data_high "m_axi_rdata\[$bit\]"
-    }
-}
-set_io_pin_constraint -region top:[span $channel_low 20] \
-    -pin_names [concat $data_low [ports m_axi_rid* m_axi_rresp* m_axi_rlast m_axi_rvalid m_axi_rready]]
-set_io_pin_constraint -region top:[span $channel_high 20] -pin_names $data_high
+# The whole R channel comes down the channel of tiles 0 and 1, where the return path sits, and
+# spreads over both tiles on M5 and M7.
+set_io_pin_constraint -region top:[span $channel_low 45] -pin_names [ports m_axi_r*]
 set_io_pin_constraint -region top:[format "%.3f-%.3f" $queue_east [lindex $tile0 0]] -pin_names [ports m_axi_ar*]
 
 # NETWORK ENDPOINT AND CLOCK, SOUTH

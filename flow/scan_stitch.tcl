@@ -32,7 +32,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # chain. Inverters, because timing-driven placement starts by removing every buffer.
 proc inverter {name master input points} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_inverter]
     set x [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
     set y [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
     $inst setLocation $x $y
