@@ -1,6 +1,9 @@
 include = "signoff/kudus_hrs.limits.toml"
 design = "design.json"
 
+# About 120,000 placed cells, flat: every tool gets four times its usual time.
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/kudus_hrs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/kudus_hrs/base/6_final.odb"
