@@ -188,8 +188,9 @@ The global stall is the OR of two requests:
   list (the copy itself is used, because a frozen marker ahead copies nothing and a request made
   from it alone would hold the stall for ever);
 * return side: the return buffer has reached its high-water mark (one entry below full). Because
-  ``m_axi_rready`` already falls two entries before full, this request is a backstop that normal
-  traffic does not reach.
+  ``m_axi_rready`` already falls two entries before full, this request is a backstop. Traffic
+  reaches it only when a stall repeats the lanes' read of one bank during a run of returned
+  beats for that bank (test=stalls, last phase).
 
 The request is registered, and the registered stall freezes every pipeline stage through its
 clock gates in the next cycle, with no skid buffer between stages. The stall register is
@@ -255,16 +256,18 @@ The plan estimated about 55,000 cells at 32 lanes. The first synthesis of the fu
 at 16 lanes (Kudus-HRS runs, Trial synthesis and the lane count). Registers dominate, so the
 lane count moves the total by only about 10%. We set ``LANES = 16``, the accepted value nearer
 to 50,000 placed cells. One document is then scored every 16 cycles, 68.75 M documents a second,
-and the R channel is used half the time. The count is above the plan and within the
-specification's size limit; reducing the register count is open.
+and the R channel is used half the time. The log-depth comparators of the top K list and the
+walker raised the count to 102,007 cells (23,334 um2 with the macros) at RTL freeze. The count is
+above the plan and within the specification's size limit, and reducing the register count is open.
 
 Clock tree
 ----------
 
 The clock enters at the middle of the south edge, where ``clk`` and ``rst_n`` are placed. The
-tree is to be built with the clock gates near their registers, the SRAM clock pins taken off the
-macro tree and balanced with the registers, and skew within 80 ps. The tree has not been built
-yet: the placed figures in the run records use an ideal clock.
+clock gates are split to sit among their flops, the tree is built to the gates and the free
+flops, and each SRAM clock pin has its own buffer, fed so that the memory is clocked at least
+30 ps before its neighbouring registers. The register skew must stay within 80 ps at every
+corner. The physical design note below gives the steps.
 
 .. include:: physical.rst
    :start-line: 2

@@ -67,6 +67,7 @@ class Case:
         self.shadow = Slice()
         self.next_id = 0
         self.hold = 0           # input beats taken before the result stream opens
+        self.batch = 0          # input beat that opens the batch phase, 0 for none
 
     def noise(self, width=128):
         return self.rng.getrandbits(width) if self.junk else 0
@@ -153,8 +154,17 @@ class Case:
         lines("resets.hex", [f"{index:08x}" for index in self.resets], "00000000")
         reads = sum(read_limit(result.documents, result.query.dense_bound, result.query.coefficients.b)
                     for result in results)
+
+        # Result and status beats ahead of the batch phase
+        ahead = [0, 0]
+        if self.batch:
+            if self.resets:
+                raise ModelError(f"{self.name}: a batch phase and resets do not go together")
+            earlier = Slice(self.error_words)
+            ahead = [sum(len(result.beats) for result in earlier.run(self.beats[:self.batch])),
+                     len(earlier.statuses)]
         meta = [len(self.beats), len(expected), len(model.statuses), len(self.error_words),
-                len(results), len(self.resets), reads, self.hold] + [0] * 8
+                len(results), len(self.resets), reads, self.hold, self.batch, *ahead] + [0] * 5
         lines("meta.hex", [f"{word:08x}" for word in meta], None)
 
         # Documents read for certain: no pruning below 32 documents or under a loose bound
@@ -266,6 +276,21 @@ def stalls():
     # One-candidate queries back to back, so that stalls of every length meet their reads
     for index in range(240):
         one((s1, s2, s3, s4)[index % 4])
+
+    # Return buffer at its high-water mark
+    # In the batch phase the result stream is open, so a result of 15 entries leaves in 16
+    # cycles, exactly as the end marker of a following one-document query arrives. The
+    # stall is then two cycles long and repeats the lanes' last tile read, and the empty
+    # query after it puts a read into that cycle. A run of beats for the bank read there
+    # then leaves three beats waiting.
+    rng = random.Random(30)
+    case.batch = len(case.beats)
+    fifteen = case.load(140, [postings(rng, 15, 1000 * i, 1000 * i + 900) for i in range(4)])
+    single = case.load(160, [postings(rng, 1, 20000 + 1000 * i, 20900 + 1000 * i) for i in range(4)])
+    eight = case.load(170, [postings(rng, 8, 40000 + 1000 * i, 40900 + 1000 * i) for i in range(4)])
+    for index in range(40):
+        for terms in ([fifteen[index % 4]], [single[index % 4]], [], [eight[index % 4]]):
+            case.ask([(*r, 50) for r in terms], random_embedding(rng), typical(rng))
     return case
 
 
@@ -451,6 +476,32 @@ def walker():
                              typical(rng))
         if len(documents) >= TOP_K:
             raise ModelError("compare-matrix query must stay below 32 documents")
+
+    # Block ends one apart
+    # Cursor 5's block ends at 2048 and cursor 4's at 2049, IDs that differ in bit 0 alone,
+    # so only cursor 5 may drop its block. Document 2049 wins only with both of its
+    # postings, the one in cursor 4's current block and the one in cursor 5's next block.
+    # Spacers of weight 1 end later and hold the walker on these blocks until the decision
+    # lands. A random source of its own keeps the cases above as they were.
+    rng = random.Random(81)
+    end_first = [(2031, 1), (2036, 1), (2041, 1), (2048, 1)] + [(2049, 100), (2300, 1)]
+    end_second = [(2030, 1), (2035, 1), (2040, 1), (2049, 50)]
+    taken = {doc for doc, _ in end_first + end_second}
+    free = sorted(rng.sample([doc for doc in range(2000, 2048) if doc not in taken], 15))
+    spacer_lists = [[(doc, rng.randint(1, 7)) for doc in free[s::5]] + [(2100 + s, rng.randint(1, 7))]
+                    for s in range(5)]
+    first_end, second_end, *spacer_ranges = case.load(190, [end_first, end_second] + spacer_lists)
+    terms = ([(*filler, weight)] + [(*r, 1) for r in spacer_ranges[:3]]
+             + [(*second_end, weight), (*first_end, weight)] + [(*r, 1) for r in spacer_ranges[3:]])
+    documents = case.ask(terms, zeros, flat, bound=0)
+    ranked = sorted(documents, key=lambda d: (-d.fusion.s, d.doc))
+    threshold = ranked[TOP_K - 1].fusion.s
+    blocks = [case.shadow.blocks[first] for first, _, _ in terms[1:]]
+    bound = sum(w * max(i for _, i in block) for (_, _, w), block in zip(terms[1:], blocks))
+    lasts = [block[-1][0] for block in blocks]
+    if (ranked[0].doc != 2049 or bound > threshold or weight * 100 > threshold
+            or lasts[4] != 2048 or lasts[3] != 2049 or min(lasts[:3] + lasts[5:]) <= 2049):
+        raise ModelError("block-end case must rank 2049 first on both postings and skip cursor 5 alone")
     return case
 
 
