@@ -11,7 +11,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_A
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-report early check-floorplan bench ci clean picture cts route finish signoff own-checks
+.PHONY: synth floorplan place place-report early check-floorplan bench ci clean picture cts route finish views signoff own-checks
 
 # STAMPS
 # The flow's make follows file dates, and a new checkout dates every file anew. Each part of the
@@ -77,6 +77,17 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+
+# HAND-OFF VIEWS
+# One session a corner, because with both loaded the fast view takes the slow clock-to-output.
+VIEWS := $(CURDIR)/build/views
+
+views: finish
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+	    $(RESULTS)/kudus_hrs.lef $(RESULTS)/kudus_hrs_slow.lib $(RESULTS)/kudus_hrs_fast.lib $(VIEWS)
 
 # SIGN-OFF
 # The whole sign-off of the routed block, then the project's own checks. Figures are recorded in

@@ -7,33 +7,33 @@ The slice is hardened flat in ASAP7 with OpenROAD-flow-scripts, from the flow se
 (south). Data flows west to east, and all nine memories stand in one row along the north edge, so
 that the logic between them and the south edge is one band of rows.
 
-Size
-----
+Size and outline
+----------------
 
-The core is sized from synthesis at 53% utilization, counting the synthesized cells and the
-macros' LEF area:
+The outline is fixed for RTL freeze at 53% utilization, counted as standard cells (scan flops,
+taps and port buffers included), plus the macros, over the core, as read after global placement.
+At the freezing RTL that area is 25,093 um2 (15,323 um2 of cells and 9,770 um2 of macros, Kudus-HRS
+runs, Release run), so the core needs 25,093 / 0.53 = 47,345 um2.
 
-========================================  ==============
-Item                                      Area (um2)
-========================================  ==============
-Standard cells at synthesis               14,519
-Two fakeram_256x64                        1,404
-One fakeram7_256x32                       351
-Five fakeram7_64x256                      7,781
-One fakeregfile_64x64                     234
-Sum                                       24,289
-Core at 53%                               45,829
-========================================  ==============
+The die is a 4:1 rectangle and the core keeps a 1.08 um margin on every side, so with a die height
+H the core is (4H - 2.16) x (H - 2.16). That area equals 47,345 um2 at H = 110.15 um. Rounded to
+whole rows (0.27 um) and sites (0.054 um):
 
-A 4:1 core of that area is 428 x 107 um. We take 7,918 sites by 396 rows, 427.572 x 106.92 um
-(45,716 um2), inside a die margin of 1.08 um. That synthesis had 32 lanes. With 16 lanes the cells
-come to 13,423 um2, 51% of this core, and we keep it: a trial route after placement already
-overflows on the horizontal layers under tile 0 and the mouth of its channel, where the return
-path's write buses leave for the four tiles.
+=======================  ===================  ==============
+Item                     Size (um)            Area (um2)
+=======================  ===================  ==============
+Die                      440.64 x 110.16      48,541
+Core                     438.48 x 108.0       47,356
+Rows and sites           400 rows of 8,120
+=======================  ===================  ==============
 
-Swapping every flop for its scan twin adds 0.073 um2 a flop (about 20,000 flops, 1,450 um2), and
-taps, port buffers and repair add more, so we plan for at most 60% after placement. The
-floorplan check holds the placed database to that figure.
+The freezing RTL then fills 53.0% of the core at global placement (``scripts/utilization.tcl``).
+Before this outline the core was 427.572 x 106.92 um, 55.0% full, and a trial route of the placed
+design overflowed 3,242 times under tile 0.
+
+Swapping every flop for its scan twin adds 0.073 um2 a flop, and the clock tree, its split gates
+and hold repair add about 8 points more, so the floorplan check allows at most 60% after
+placement.
 
 The channels' soft blockages count as filled area in global placement, which leaves the rows
 about 57% full before any repair. The placement density is therefore set 20% of the way from that
@@ -51,7 +51,7 @@ Region               Macros                 Orientation  Pin edge faces
 West, x 1 to 75      two posting buffers,   MY           a 16 um channel to the east
                      block-maxima table
 Middle, x 92 to 101  candidate queue        R0           the block-maxima channel
-East, x 202 to 429   tiles 0 and 1          MY, R0       one shared 20 um channel
+East, x 213 to 440   tiles 0 and 1          MY, R0       one shared 20 um channel
                      query memory           R0           its own 20 um channel
                      tiles 2 and 3          MY, R0       one shared 20 um channel
 ===================  =====================  ===========  ==================================
@@ -77,9 +77,7 @@ Pins
 ==================  =========  ==================================================  ===========
 Ports               Edge       Place                                               Layers
 ==================  =========  ==================================================  ===========
-``m_axi_r*``        north      40 um over each tile channel: ``rdata[127:0]``      M5, M7
-                               and the R controls over tiles 0 and 1,
-                               ``rdata[255:128]`` over tiles 2 and 3
+``m_axi_r*``        north      within 45 um of the tile 0 and 1 channel            M5, M7
 ``m_axi_ar*``       north      between the candidate queue and tile 0              M5, M7
 ``s_axis_*``        south      west half                                           M5, M7
 ``clk``, ``rst_n``  south      middle, within 3 um                                 M5, M7
@@ -87,8 +85,12 @@ Ports               Edge       Place                                            
 ``scan_*``          west       below the posting buffers                           M4, M6
 ==================  =========  ==================================================  ===========
 
-The 138 pins over the first tile channel stand 0.29 um apart on average, every sixth M5 track
-and every fifth M7 track. The placer orders the pins inside each region.
+The 264 R pins stand 0.34 um apart over tiles 0 and 1, every seventh M5 track. The return path
+sits at the mouth of that channel, so the write data of tiles 0 and 1 runs straight up it and only
+the write data of tiles 2 and 3 crosses eastwards. With the low and high halves of the data at
+the two tile channels, the placer had moved the return path into the free band west of tile 0,
+and all four 256-bit write buses crossed under tile 0. The placer orders the pins inside each
+region.
 
 Power grid
 ----------
@@ -132,8 +134,37 @@ Clocking
 --------
 
 One clock, ``clk``, enters at the middle of the south edge, between the network pins. The RTL
-gates its register groups with about 200 ICGx1 cells, SE on ``scan_en``. Flops and clock buffers
-are LVT. Up to placement the clock is ideal, and the tree is built in the next stage.
+gates its register groups with 210 clock gates, SE on ``scan_en``, and 52 flops are not gated.
+Flops and clock buffers are LVT. Up to placement the clock is ideal. The tree is built by
+``flow/cts.tcl``, which is both hooks of the clock-tree stage.
+
+Before the tree:
+
+* The memories' clock pins leave ``clk``, because the tree builder would give them a tree of
+  their own, clocked well apart from the registers.
+* Each gate is split by location until every part drives at most 12 flops within 15 um
+  (half-perimeter). Each part is an ICGx4 placed at the centre of its flops, with the gate's own
+  enable and SE. The top K list alone had 1,516 flops on one gate.
+
+The tree builder then runs on ``clk`` only (``-clk_nets clk``), with BUFx12 and sink
+clustering. Its sinks are the gates and the 52 free flops, and each gated branch is one short
+net from the gate to its flops. Clock wires are estimated on M5 (``set_wire_rc -clock``).
+
+After the tree:
+
+* Each memory clock pin gets a BUFx4 beside it. Its input joins the parent net of the nearest
+  leaf net, or a net higher up, until the memory is clocked at least 30 ps ahead of the flops
+  behind that leaf. The memories' 50 ps hold then needs fewer buffers, while their read data has
+  over 500 ps to spare.
+* Inside each scan chain the flops are taken branch by branch, in the order in which the chain
+  first reaches each branch, with both ends kept. Neighbours on one branch need no hold buffer.
+* The constraints are read again with ``::clock_tree_built`` set, so that port delays count
+  from the registers' mean clock arrival, and timing is repaired at both corners
+  (``SKIP_CTS_REPAIR_TIMING`` keeps the stage's own repair from running first).
+
+The structure was chosen on the placed database from the sinks' arrivals (Kudus-HRS runs, Clock
+tree structure). The builder's own balancing of gated against free branches, which put every
+gate on a separate macro tree and added delay buffers, left 107 to 165 ps of skew.
 
 Synthesis and scan
 ------------------
@@ -152,7 +183,8 @@ what was seen with ASAP7 designs of this size:
 After global placement without pins, the scan flops are cut into 16 bands of equal count from
 south to north. Chain *c* runs east through the lower half of band *c* and back west through its
 upper half, from ``scan_in[c]`` to ``scan_out[c]``, so both ends lie near the scan pins. The
-chains invert at each flop. The order is written to the flow's ``scan_chains.rpt``.
+chains invert at each flop. The first order is written to the flow's ``scan_chains.rpt``, and
+the clock-tree stage regroups each chain by clock branch.
 
 ``scan_en`` drives 20,000 SE pins. The same step gives it a tree of inverters: one for each band,
 driven from the port, and one for every 64 flops along the chain. The clock gates' SE pins stay on
@@ -168,7 +200,10 @@ times 10 ns with ``scan_en`` held at 1. Both have 30 ps of setup and 10 ps of ho
 5 fF loads. Port delays count from the mean clock arrival at the registers.
 
 The flow reads the functional file with ``scan_en`` left free (``SCAN_ENABLE_FREE``), so that
-placement and repair see the shift paths too. Sign-off's modes hold it. No exception is needed.
+placement and repair see the shift paths too. Sign-off's modes hold it. In that flow view only,
+setup from ``scan_en`` is a false path: the port holds in functional mode and changes only in
+shift mode, whose period is 11 times longer, so no functional-period setup path starts there.
+Without it repair chased 20,000 clock-gate and SE endpoints. Hold from ``scan_en`` stays timed.
 
 Checks
 ------
