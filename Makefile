@@ -17,20 +17,24 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 # The flow's make follows file dates, and a new checkout dates every file anew. Each part of the
 # flow therefore carries a stamp of its inputs' content, and a different stamp clears the results
 # that depend on it: the RTL, models, constraints, settings and placement hooks clear everything,
-# the clock-tree and routing hooks clear the results from the clock tree on.
+# the clock-tree hook the results from the clock tree on, the routing hook those from routing on.
 PLACE_INPUTS := $(wildcard rtl/*.sv models/*.v constraints/*.sdc) flow/config.mk flow/macro_place.tcl \
                 flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
-ROUTE_INPUTS := flow/cts.tcl flow/supply_rc.tcl
 PLACE_STAMP  := $(WORK_HOME)/place.$(shell cat $(PLACE_INPUTS) | sha1sum | cut -c1-12)
-ROUTE_STAMP  := $(WORK_HOME)/route.$(shell cat $(PLACE_INPUTS) $(ROUTE_INPUTS) | sha1sum | cut -c1-12)
+CTS_STAMP    := $(WORK_HOME)/cts.$(shell cat $(PLACE_INPUTS) flow/cts.tcl | sha1sum | cut -c1-12)
+ROUTE_STAMP  := $(WORK_HOME)/route.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/supply_rc.tcl | sha1sum | cut -c1-12)
 
 $(PLACE_STAMP):
 	rm -rf $(WORK_HOME)
 	mkdir -p $(WORK_HOME)
 	touch $@
 
-$(ROUTE_STAMP): $(PLACE_STAMP)
-	rm -f $(WORK_HOME)/route.* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(WORK_HOME)/cts.* $(WORK_HOME)/route.* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -f $(WORK_HOME)/route.* $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
 
 synth: $(PLACE_STAMP)
@@ -69,10 +73,10 @@ picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/place_boxes.txt runs/trial_place.png 1600
 
 # CLOCK TREE, ROUTING AND GDS
-cts: place $(ROUTE_STAMP)
+cts: place $(CTS_STAMP)
 	$(ORFS) cts
 
-route: cts
+route: cts $(ROUTE_STAMP)
 	$(ORFS) route
 
 finish: route

@@ -85,10 +85,12 @@ specification, and the test or run that covers it. Bench runs are named by their
      - Five 33.25 um macros in 195 um leave three 9.6 um channels, too small for the R register,
        return buffer, write select and hold buffers and for 1,024 macro pins on each wall.
      - medium
-     - Tile channels of about 20 um, the dense region widened, return buffer and write select
-       at the channel mouths, and R pins spread over about 40 um a channel on M5 and M7.
-     - The trial placement's global route and layout picture (Kudus-HRS runs, Trial placement at
-       909 ps): 3,242 overflows under tile 0, from the tile write-data buses; open.
+     - Tile channels of about 20 um, the dense region widened, and the whole R channel at the
+       mouth of the tile 0 and 1 channel, where the return buffer and write select then sit,
+       with the pins spread over 90 um on M5 and M7.
+     - The trial placement (Kudus-HRS runs, Trial placement at 909 ps) overflowed 3,242 times
+       under tile 0 with the R data split over two channels in a 55% core. The release run's
+       global route, at the 53% outline with the R channel at one mouth, has no overflow.
    * - R9
      - Straps reaching the macros' M4 supply stripes would sit on M5 to M7, which carry the
        signal buses across the macros.
