@@ -76,8 +76,10 @@ picture: place
 cts: place $(CTS_STAMP)
 	$(ORFS) cts
 
+# Detailed routing with eight workers was killed at 49 GB, in its first stubborn-tiles iteration,
+# on a 47 GB machine (Kudus-HRS runs, Release run). It runs with six.
 route: cts $(ROUTE_STAMP)
-	$(ORFS) route
+	$(ORFS) NUM_CORES=6 route
 
 finish: route
 	$(ORFS) finish

@@ -70,7 +70,6 @@ name the RTL and flow the run used.
      - n/a
      - 28 of 30, 18 of 20 caught
      - n/a
-
    * - trial clock tree and global route
      - fa7dc52 placement, flow/cts_trial.mk
      - global route, stopped
@@ -82,4 +81,46 @@ name the RTL and flow the run used.
      - see record
      - 27,241 (60%)
 
-Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``.
+   * - placement at the 4:1 outline, top K compare alone
+     - working copy after c82fe98 (not committed as such)
+     - detailed placement
+     - +2.1
+     - 0.0
+     - -7.9 (before the tree)
+     - 0 (trial route)
+     - not routed
+     - 100,501
+     - 25,211 (53%)
+   * - clock tree structure, on that placement
+     - f5a6234 hooks
+     - clock tree
+     - +0.2 (placement parasitics)
+     - n/a
+     - +10.0
+     - n/a
+     - not routed
+     - see record
+     - +1.4% hold buffers
+   * - bench and mutants, walker and return-buffer cases
+     - 67545a6
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30, 18 of 20 caught
+     - n/a
+   * - release run, global route
+     - c9af895, global route from d1aba74
+     - global route
+     - +0.02 (route parasitics)
+     - n/a
+     - +10.0
+     - 0
+     - see release record
+     - see release record
+     - see release record
+
+Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
+``clock_tree_structure.rst``, ``release.rst``.
