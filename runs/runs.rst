@@ -121,6 +121,16 @@ name the RTL and flow the run used.
      - see release record
      - see release record
      - see release record
+   * - release run, detailed route
+     - c9af895, detailed route from 7576d2f
+     - detailed route, killed at 49 GB
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 46 (iteration 6)
+     - see release record
+     - see release record
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``.

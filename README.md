@@ -7,40 +7,52 @@ a sorted top-32 list. Its results equal exhaustive scoring, bit for bit. It is o
 block at 1.1 GHz with nine SRAM macros, built with OpenROAD-flow-scripts and the project's own
 hooks.
 
-![Placed slice: macros dark, registers coloured by unit](runs/trial_place.png)
+![Slice after global routing: macros dark, registers coloured by unit](runs/release_route.png)
 
-The design is **not signed off**. It is placed at the real clock; a trial clock tree misses skew
-and hold, global routing does not converge under tile 0, and routing and the whole sign-off run
-have not been done yet.
+The design is **not signed off**. The release run (`make signoff` from a clean checkout, commit
+c9af895) has reached global routing with no overflow and with setup and hold met at route
+parasitics. Its detailed routing came down to 46 violations and was then killed for memory, so
+the GDS, the whole sign-off run and the gate-level own checks have not run yet. The outline for
+RTL freeze is proposed: a 4:1 die of 440.64 x 110.16 um (48,541 um2), 53.0% full at global
+placement, and the RTL is ready to freeze at it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | placed WNS -41.9 ps, TNS -367 ps (ideal clock) | trial placement, fa7dc52 |
-| Hold | at FF, 10 ps uncertainty | -66.5 ps after the trial tree and repair | trial clock tree, flow/cts_trial.mk on fa7dc52 |
-| Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | bench workload, d82005d |
-| Rank safety | results equal exhaustive scoring | 11 of 11 bench runs pass, every beat checked | bench, d82005d |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench and mutants, d82005d |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage`, 1b824a6 |
-| Size | about 50,000 placed cells | 97,689 cells at synthesis (16 lanes), above the plan | trial synthesis, d82005d |
-| Utilization | 53% at RTL freeze | 55.0% placed, in a 427.6 x 106.9 um core | trial placement, fa7dc52 |
-| Routing | M1 to M7 signals, M8 and M9 power | trial global route overflow 3,242; not routed | trial placement, fa7dc52 |
-| SLVT | at most 28% of cells | 4.5% of placed cells | trial placement, fa7dc52 |
-| Clock gating | at least 80% of flops gated | no own report yet; scratch synthesis of the two halves gave 99.5% and 99.9% | open |
-| Skew | within 80 ps | 165 ps at SS in a trial tree | trial clock tree, flow/cts_trial.mk on fa7dc52 |
+| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | WNS +0.02 ps after repair at global route | release run, c9af895 |
+| Hold | at FF, 10 ps uncertainty | +10.0 ps after repair at global route | release run, c9af895 |
+| Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | bench, 67545a6 |
+| Rank safety | results equal exhaustive scoring | 11 of 11 bench runs pass, every beat checked | bench, 67545a6 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench and mutants, 67545a6 |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage`, 67545a6 |
+| Size | about 50,000 placed cells | 102,007 cells at synthesis (16 lanes), above the plan | release run, c9af895 |
+| Utilization | 53% at RTL freeze | 53.0% at global placement, 4:1 die | `scripts/utilization.tcl`, release run |
+| Routing | M1 to M7 signals, M8 and M9 power | no global-route overflow; 46 detailed-route violations, not finished | release run, 7576d2f |
+| SLVT | at most 28% of cells | 7.0% | `scripts/slvt_share.tcl`, release clock tree |
+| Clock gating | at least 80% of flops gated | 99.7% (19,820 of 19,872) | `scripts/gated_flops.tcl`, release clock tree |
+| Skew | within 80 ps | **88.1 ps at SS**, 44.2 ps at FF (placement parasitics) | `scripts/clock_skew.tcl`, release clock tree |
 | IR drop | at most 3% per rail | 0.9% by hand estimate, not measured | open |
-| Scan | full scan, 16 chains | every flop an SDFH, chains stitched, not simulated | trial placement, fa7dc52 |
+| Scan | full scan, 16 chains | every flop an SDFH, 16 chains regrouped by clock branch; shift simulation not yet run on the final netlist | release run |
 
 Closed: the specification, interface and review table; the reference model and cases; the RTL
-at full size; the testbench with its eleven runs; mutants; the dense-rate goal; the constraints
-and the flow through placement with its checks; the placed timing within 5% of the period.
+at full size; the testbench; mutants; the dense-rate goal; the constraints; the flow through
+global routing with its checks; the clock-tree structure; the own checks (written, each seen to
+fail on a bad input); the outline for RTL freeze.
 
-Open: the cell count is about twice the plan; the trial global route overflows under tile 0
-(write-data buses crossing the dense region); the top K compare is the worst setup path; the
-walker's rate is below its target when several cursors advance together (it does not limit the
-dense rate); clock tree, routing, GDS, gate-level simulation and the full sign-off
-run; the own scripts for skew, gated-flop share and scan shift simulation.
+Open, each with its cause in the run records:
+
+- Detailed routing, GDS, the whole sign-off run in both modes, and the gate-level own checks
+  (scan shift, four-state reset): the router ran out of memory in its first stubborn-tiles
+  iteration; it now runs with six workers (Release run).
+- Register skew at SS, 88.1 ps against 80 ps, listed in `signoff/pending` (Clock tree structure).
+- The cell count is about twice the plan, because registers dominate.
+- The final ABC pass of synthesis maps with the platform's speed script and no delay target, so
+  adders and compares become ripple chains wherever they are not the slice's longest path.
+- The walker's rate is below its target when several cursors advance together. It does not
+  limit the dense rate.
+- RTL assertions fire at time 0 in Verilator from random start values, because the reset
+  pipeline itself starts random. Every assertion is guarded by reset.
 
 ## Layout of the repository
 
@@ -54,7 +66,7 @@ run; the own scripts for skew, gated-flop share and scan shift simulation.
 | `tb/` | self-checking testbench and AXI4 memory model |
 | `constraints/` | SDC for `func` and `scan_shift` |
 | `flow/` | ORFS settings and Tcl hooks |
-| `scripts/` | floorplan check and layout picture |
+| `scripts/` | floorplan check, layout picture and the own checks (`own_checks.sh`) |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | run table, records, layout picture and report excerpts |
 
@@ -62,8 +74,8 @@ run; the own scripts for skew, gated-flop share and scan shift simulation.
 
 The project needs the `signoff` command installed on the build machine: it is the project's
 sign-off, and only its SIGNOFF PASS counts. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with read_slang, OpenROAD, Verilator 5, KLayout's Python module (`$PYTHON_EXE`) and Python
-3.11.
+Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout's Python module
+(`$PYTHON_EXE`) and Python 3.11.
 
 ## Commands
 
@@ -73,8 +85,23 @@ The test command, which CI runs from a clean checkout:
 
 It runs synthesis, floorplan and placement with the check stage, the placement report, the
 floorplan check, `signoff run --early` on the placed database, and
-`signoff run signoff/kudus_hrs.toml --only lock,design,bench,coverage,mutants,goals`. A run of `.ci/run` on a clean clone at
-commit 3efb492 took 26 min 40 s on 8 threads, all checks passing; coverage, added
-to the sign-off run since, takes about 25 s more. Other targets: `synth`, `floorplan`, `place`, `place-report`, `early`,
-`check-floorplan`, `bench`, `picture`, and `cts-trial` (clock tree and global route, outside CI). `python3 model/make_cases.py` rewrites the cases and
+`signoff run signoff/kudus_hrs.toml --only lock,design,bench,coverage,mutants,goals`. A run of
+`.ci/run` on a clean clone at commit c9af895 took 20 min 13 s on 8 threads, all checks passing,
+beside a flow run on the same machine.
+
+Outside CI:
+
+| Target | Does |
+|---|---|
+| `cts`, `route`, `finish` | clock tree, routing, fill, final report and GDS |
+| `signoff` | every stage from a clean checkout to GDS, the whole `signoff run` (`build/signoff-full`, figures in `runs/signoff.csv`) and `scripts/own_checks.sh` |
+| `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift and four-state reset simulation of the final netlist |
+| `views` | LEF and one Liberty a corner, with the GDS, netlist, SPEF and SDC, in `build/views` |
+| `picture` | the placed layout picture |
+
+Each part of the flow carries a stamp of its inputs' content, so a changed input clears the
+results that depend on it. `python3 model/make_cases.py` rewrites the cases and
 `python3 model/test_model.py` checks the model.
+
+The own checks stand where the sign-off command does not judge a target. They are not sign-off:
+only SIGNOFF PASS from `signoff` signs the block off.
