@@ -122,7 +122,7 @@ name the RTL and flow the run used.
      - see release record
      - see release record
    * - release run, detailed route
-     - c9af895, detailed route from 7576d2f
+     - c9af895, detailed route from d1aba74
      - detailed route, killed at 49 GB
      - n/a
      - n/a
