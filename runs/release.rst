@@ -64,8 +64,24 @@ end-of-line keep-outs and shorts, and they fell as usual, so routing itself conv
 stage now runs six workers (``Makefile``), and detailed routing was started again on the same
 global route.
 
+Own checks before the final netlist
+-----------------------------------
+
+The gate-level own checks ran on the netlist of the global-route database, which holds every
+scan flop, the regrouped chains and all repair buffers, but not the fill of the final netlist:
+
+* ``scripts/scan_shift.py`` (Verilator): 16 of 16 chains of 1,242 flops shift correctly, with no
+  inverter between flops, 19,872 flops on chains.
+* ``scripts/reset_x.py`` (Icarus): after a 4-cycle reset none of the five valid, ready and last
+  outputs is X or Z in 40 cycles.
+
+``runs/clock_gating.txt`` and ``runs/clock_skew_slow.txt`` are excerpts of the gated-flop and skew
+reports. The split made 4,323 gates with flops, 4.6 flops each on average: the lanes' query
+registers are spread along the band, so the 15 um span cuts their gates into pieces of two to
+eight flops. That costs area and enable fan-out that fewer, larger parts would not.
+
 Not run
 -------
 
-Fill, the final report, GDS, the hand-off views, the whole ``signoff run`` and the own scan shift
-and four-state simulations of the final netlist. The skew figure rests on placement parasitics.
+Fill, the final report, GDS, the hand-off views, the whole ``signoff run``, and the own checks on
+the final netlist and database. The skew figure rests on placement parasitics.
