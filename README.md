@@ -12,7 +12,8 @@ hooks.
 The design is **not signed off**. The release run (`make signoff` from a clean checkout, commit
 c9af895) has reached global routing with no overflow and with setup and hold met at route
 parasitics. Its detailed routing came down to 46 violations and was then killed for memory, so
-the GDS, the whole sign-off run and the gate-level own checks have not run yet. The outline for
+the GDS and the whole sign-off run have not run yet. The own gate-level checks passed on the
+global-route netlist. The outline for
 RTL freeze is proposed: a 4:1 die of 440.64 x 110.16 um (48,541 um2), 53.0% full at global
 placement, and the RTL is ready to freeze at it.
 
@@ -33,7 +34,8 @@ placement, and the RTL is ready to freeze at it.
 | Clock gating | at least 80% of flops gated | 99.7% (19,820 of 19,872) | `scripts/gated_flops.tcl`, release clock tree |
 | Skew | within 80 ps | **88.1 ps at SS**, 44.2 ps at FF (placement parasitics) | `scripts/clock_skew.tcl`, release clock tree |
 | IR drop | at most 3% per rail | 0.9% by hand estimate, not measured | open |
-| Scan | full scan, 16 chains | every flop an SDFH, 16 chains regrouped by clock branch; shift simulation not yet run on the final netlist | release run |
+| Scan | full scan, 16 chains | 16 of 16 chains of 1,242 flops shift in simulation of the global-route netlist | `scripts/scan_shift.py`, release run |
+| Reset | no control output unknown after reset | none of 5 in Icarus, global-route netlist | `scripts/reset_x.py`, release run |
 
 Closed: the specification, interface and review table; the reference model and cases; the RTL
 at full size; the testbench; mutants; the dense-rate goal; the constraints; the flow through
@@ -42,9 +44,9 @@ fail on a bad input); the outline for RTL freeze.
 
 Open, each with its cause in the run records:
 
-- Detailed routing, GDS, the whole sign-off run in both modes, and the gate-level own checks
-  (scan shift, four-state reset): the router ran out of memory in its first stubborn-tiles
-  iteration; it now runs with six workers (Release run).
+- Detailed routing, GDS, the whole sign-off run in both modes, and the own checks on the final
+  netlist: the router ran out of memory in its first stubborn-tiles iteration, and it now runs
+  with six workers (Release run).
 - Register skew at SS, 88.1 ps against 80 ps, listed in `signoff/pending` (Clock tree structure).
 - The cell count is about twice the plan, because registers dominate.
 - The final ABC pass of synthesis maps with the platform's speed script and no delay target, so
