@@ -13,9 +13,8 @@ The design is **not signed off**. The release run (`make signoff` from a clean c
 c9af895) has reached global routing with no overflow and with setup and hold met at route
 parasitics. Its detailed routing came down to 46 violations and was then killed for memory, so
 the GDS and the whole sign-off run have not run yet. The own gate-level checks passed on the
-global-route netlist. The outline for
-RTL freeze is proposed: a 4:1 die of 440.64 x 110.16 um (48,541 um2), 53.0% full at global
-placement, and the RTL is ready to freeze at it.
+global-route netlist. The outline for RTL freeze is proposed: a 4:1 die of 440.64 x 110.16 um
+(48,541 um2), 53.0% full at global placement, and the RTL is ready to freeze at it.
 
 ## Targets and results
 
