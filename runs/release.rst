@@ -80,6 +80,14 @@ reports. The split made 4,323 gates with flops, 4.6 flops each on average: the l
 registers are spread along the band, so the 15 um span cuts their gates into pieces of two to
 eight flops. That costs area and enable fan-out that fewer, larger parts would not.
 
+Sign-off groups run so far
+--------------------------
+
+``signoff run --early`` on the global-route database (ideal clocks, no parasitics) passed lock,
+placement (taps of all 112,483 cells), sdc, constrained (91,480 timed endpoints) and exceptions.
+``signoff run --only size`` passed with 102,007 synthesized cells against 150,000. CI's
+``--only lock,design,bench,coverage,mutants,goals`` passed at 7576d2f.
+
 Not run
 -------
 
