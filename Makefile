@@ -77,9 +77,11 @@ cts: place $(CTS_STAMP)
 	$(ORFS) cts
 
 # Detailed routing with eight workers was killed at 49 GB, in its first stubborn-tiles iteration,
-# on a 47 GB machine (Kudus-HRS runs, Release run). It runs with six.
+# on a 47 GB machine (Kudus-HRS runs, Release run). Six workers took the same time a pass. The
+# router stops after its sixth pass, before the stubborn-tiles passes, and what it leaves is in
+# the router's report (5_route_drc.rpt).
 route: cts $(ROUTE_STAMP)
-	$(ORFS) NUM_CORES=6 route
+	$(ORFS) NUM_CORES=6 DETAILED_ROUTE_END_ITERATION=6 route
 
 finish: route
 	$(ORFS) finish
