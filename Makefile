@@ -87,12 +87,13 @@ finish: route
 	$(ORFS) finish
 
 # HAND-OFF VIEWS
-# One session a corner, because with both loaded the fast view takes the slow clock-to-output.
+# One session a corner, because with both loaded the fast view takes the slow clock-to-output, and
+# constraints without their driving cells (flow/views.tcl).
 VIEWS := $(CURDIR)/build/views
 
 views: finish
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
 	    $(RESULTS)/kudus_hrs.lef $(RESULTS)/kudus_hrs_slow.lib $(RESULTS)/kudus_hrs_fast.lib $(VIEWS)
@@ -100,7 +101,7 @@ views: finish
 # SIGN-OFF
 # The whole sign-off of the routed block, then the project's own checks. Figures are recorded in
 # runs/signoff.csv.
-signoff: finish
+signoff: finish views
 	signoff run signoff/kudus_hrs.toml --out build/signoff-full --record; echo $$? > build/signoff-full.status
 	scripts/own_checks.sh
 	test "$$(cat build/signoff-full.status)" = 0
