@@ -38,3 +38,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after synthesis, and the chains are stitched by placement"
+
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+         "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every read is one 256-byte embedding of eight 32-byte INCR beats, so the address is 256-byte aligned and the burst fields are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "beats are counted by the read's ID and the fixed burst length, so rlast is not used"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[22]", "m_axis_tdata[23]"]
+reason = "result stream bits 23 and 22 are zero in every beat kind (entry, trailer and status)"
