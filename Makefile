@@ -17,14 +17,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 # The flow's make follows file dates, and a new checkout dates every file anew. Each part of the
 # flow therefore carries a stamp of its inputs' content, and a different stamp clears the results
 # that depend on it: the RTL, models, constraints, settings and placement hooks clear everything,
-# the clock-tree hook the results from the clock tree on, the routing hook those from routing on,
-# the route repair those from filler placement on.
+# the clock-tree hook the results from the clock tree on, the routing hook those from routing on.
 PLACE_INPUTS := $(wildcard rtl/*.sv models/*.v constraints/*.sdc) flow/config.mk flow/macro_place.tcl \
                 flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
 PLACE_STAMP  := $(WORK_HOME)/place.$(shell cat $(PLACE_INPUTS) | sha1sum | cut -c1-12)
 CTS_STAMP    := $(WORK_HOME)/cts.$(shell cat $(PLACE_INPUTS) flow/cts.tcl | sha1sum | cut -c1-12)
 ROUTE_STAMP  := $(WORK_HOME)/route.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/supply_rc.tcl | sha1sum | cut -c1-12)
-FILL_STAMP   := $(WORK_HOME)/fill.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/supply_rc.tcl flow/route_repair.tcl | sha1sum | cut -c1-12)
 
 $(PLACE_STAMP):
 	rm -rf $(WORK_HOME)
@@ -32,15 +30,11 @@ $(PLACE_STAMP):
 	touch $@
 
 $(CTS_STAMP): $(PLACE_STAMP)
-	rm -f $(WORK_HOME)/cts.* $(WORK_HOME)/route.* $(WORK_HOME)/fill.* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(WORK_HOME)/cts.* $(WORK_HOME)/route.* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
 
 $(ROUTE_STAMP): $(CTS_STAMP)
-	rm -f $(WORK_HOME)/route.* $(WORK_HOME)/fill.* $(RESULTS)/5_* $(RESULTS)/6_*
-	touch $@
-
-$(FILL_STAMP): $(ROUTE_STAMP)
-	rm -f $(WORK_HOME)/fill.* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	rm -f $(WORK_HOME)/route.* $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
 
 synth: $(PLACE_STAMP)
@@ -90,13 +84,12 @@ congestion:
 cts: place $(CTS_STAMP)
 	$(ORFS) cts
 
-# Detailed routing with eight workers was killed at 49 GB, in its first stubborn-tiles iteration,
-# on a 47 GB machine (Kudus-HRS runs, Release run). Six workers took the same time a pass. The
-# router stops after its sixth pass, and a session of its own with four workers takes up the rest
-# ahead of filler placement (flow/route_repair.tcl).
-route: cts $(ROUTE_STAMP) $(FILL_STAMP)
-	$(ORFS) NUM_CORES=6 DETAILED_ROUTE_END_ITERATION=6 PRE_FILLCELL_TCL=$(CURDIR)/flow/route_repair.tcl \
-	    ROUTE_REPAIR_THREADS=4 route
+# Detailed routing with eight workers was killed at 49 GB, in its first stubborn-tiles pass, on a
+# 47 GB machine. The router stops after its sixth pass, and what it leaves is in its report
+# (5_route_drc.rpt). A second router session on the routed database reworked every tile again
+# (Kudus-HRS runs, Release run).
+route: cts $(ROUTE_STAMP)
+	$(ORFS) NUM_CORES=6 DETAILED_ROUTE_END_ITERATION=6 route
 
 finish: route
 	$(ORFS) finish
