@@ -95,9 +95,12 @@ specification, and the test or run that covers it. Bench runs are named by their
      - Straps reaching the macros' M4 supply stripes would sit on M5 to M7, which carry the
        signal buses across the macros.
      - medium
-     - Straps on M8 and M9 only; rails and macro stripes reach them by via stacks with legal cut
-       pitches.
-     - The floorplan check's layer list; sign-off's routing top layer, grid and IR checks.
+     - Straps on M9 only; rails and macro stripes reach them by via stacks with legal cut
+       pitches, one cut a level under the rails.
+     - The floorplan check's layer list; sign-off's routing top layer, grid and IR checks. The
+       release run had M8 straps over the macros and failed IR at the register file (14.4%),
+       whose stacks they had cut to five of each net; its routing left 45 markers at the wide
+       rail stacks' M3 pads. Both are changed for the next run (Kudus-HRS runs, Release run).
    * - S1
      - A block with a wide range and a small maximum is skipped because the summed bounds are
        low, while another cursor's block ends earlier and its next block has a large maximum. A

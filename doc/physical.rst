@@ -102,9 +102,10 @@ the block's supply pins. M3 to M7 carry no straps and are left to the signal bus
 * Rails reach M9 by via stacks where they cross a strap of their net.
 * Each macro's M4 supply stripes reach M9 the same way, where an M9 strap of their net passes
   over them.
-* M8 straps, 1.6 um wide at a 10.8 um pitch, lie over the macros only and tie the M9 straps
-  across each memory. Over rows they would run along the rails and cut the stacks of every rail of
-  the other net beneath them.
+* M8 carries no straps. Over rows they would run along the rails and cut the stacks of the rails
+  beneath them. The release run had M8 straps over the macros, which cut the register file's
+  stacks to five of each net's nineteen stripes (Kudus-HRS runs, Release run). Without them a
+  floorplan trial of the same database stacked 18 VDD and 19 VSS stripes.
 
 Strap pitch. A row segment gets power only where both nets' M9 straps cross it. The shortest
 segments lie in the 16 um channels, 12 um long once the 2 um keep-outs are taken off, and hold two
@@ -114,7 +115,10 @@ pitch, until a VDD and a VSS strap both pass over them; every wider macro always
 
 Via stacks. pdngen's generated arrays put V6 cuts 34 nm apart, where the deck wants 45 nm. One
 cut pitch serves all cut layers of a stack, so we give every connection a 0.114 um pitch, which
-also meets V8 (40 nm cuts, 57 nm apart).
+also meets V8 (40 nm cuts, 57 nm apart). The rail stacks have one cut a level. Arrays four cuts
+wide under the 0.4 um straps covered ten M3 tracks at each of the 12,320 crossings, and the
+release run's router left 45 signal wires shorted to or too close to those pads (Kudus-HRS runs,
+Release run).
 
 IR drop estimate. Sign-off feeds each net at its M9 pins, so the drop lies in the rails, the
 stacks and the macro stripes. We estimate 0.10 W in the cells at the typical corner (0.7 V,
@@ -123,12 +127,14 @@ switching activity 0.1, before the clock tree) and 3 mW in each SRAM.
 * Cell current density: 0.10 W / 0.7 V over 36,000 um2 of rows, 4.0 uA/um2.
 * Rails: M1 (70 ohm/um) beside M2 (46 ohm/um) give 28 ohm/um. A rail feeds a 0.27 um strip and
   is fed every 10.8 um, so it drops J h r L^2 / 8 = 0.44 mV.
-* Stacks: three cuts a level and one on V5 give about 35 ohm, carrying 12 uA, 0.41 mV.
+* Stacks: one cut a level gives about 81 ohm (V2 to V8), carrying 12 uA, 0.97 mV.
 * The 8.36 um register file is crossed by one strap of each net: 18 stripes of M4 in parallel
   through their stacks (1.2 ohm) and 4 um of stripe to each side, 6.5 mV in all.
 
-Rows thrice as dense as the mean reach 2.6 mV, and the register file 6.5 mV, 0.9% of the supply
-against the specification's 3%.
+Rows thrice as dense as the mean reach 4.2 mV, and the register file 6.5 mV, 0.9% of the supply
+against the specification's 3%. The release run's sign-off measured 14.4% at the register file,
+because its grid holds five stacks of each net where this estimate counts eighteen (Kudus-HRS
+runs, Release run); the rows and the other macros stayed under 3%.
 
 Clocking
 --------

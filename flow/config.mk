@@ -19,6 +19,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+# The release run's sign-off read 4 ps less setup slack than the flow at global route, and slews
+# up to 22% above Liberty's limit where the flow had met it, so repair aims past both.
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN        = 20
 
 # SYNTHESIS
 # Mapped at the slow corner. The first Vt named gives the flops and clock buffers.
@@ -51,9 +55,6 @@ export PDN_TCL         = $(FLOW_DIR)/pdn.tcl
 export M9_STRAP_WIDTH  = 0.4
 export M9_STRAP_PITCH  = 10.8
 export M9_STRAP_OFFSET = 2.0
-export M8_STRAP_WIDTH  = 1.6
-export M8_STRAP_PITCH  = 10.8
-export M8_STRAP_OFFSET = 1.0
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

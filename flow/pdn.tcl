@@ -16,22 +16,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
     -pitch $m9_pitch -offset $::env(M9_STRAP_OFFSET) -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# One cut a level keeps each stack's M3 pad to a single track. Arrays four cuts wide (0.36 um)
+# covered ten M3 tracks at every strap crossing, and 45 signal wires were left shorted or too
+# close to them after routing.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 1
 
 # MEMORY GRID
-# M8 runs along the rails, so over rows an M8 strap would stop the other supply's rail stacks.
-# It is kept to the macros, where it ties the M9 straps across each memory.
+# Each macro's M4 supply stripes stack up to every M9 strap of their net that crosses them. M8
+# straps over the macros cut most of those stacks, and left the register file with five of
+# nineteen, so the memory grid has none.
 set memories {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $memories} {
         lappend memories [[$inst getMaster] getName]
     }
 }
-set m8_width $::env(M8_STRAP_WIDTH)
-set m8_pitch $::env(M8_STRAP_PITCH)
 define_pdn_grid -name memories -macro -cells $memories -grid_over_boundary -voltage_domains CORE \
     -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
-add_pdn_stripe -grid memories -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-    -pitch $m8_pitch -offset $::env(M8_STRAP_OFFSET) -starts_with POWER
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch {0.114 0.114}
-add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch {0.114 0.114}

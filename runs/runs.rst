@@ -131,6 +131,36 @@ name the RTL and flow the run used.
      - 46 (iteration 6)
      - see release record
      - see release record
+   * - release run, detailed route, second
+     - c9af895, detailed route from d0dab81
+     - detailed route, stopped after pass 6
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 46 (45 on M3 at via-stack pads)
+     - see release record
+     - see release record
+   * - release run, route repair session
+     - 1e98c34
+     - detailed route on the routed database, stopped in pass 1
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 137 (after pass 0)
+     - n/a
+     - n/a
+   * - release run, whole sign-off
+     - c9af895 flow, sign-off at f487130
+     - GDS, ``signoff run`` in both modes
+     - -4.2 (signoff parasitics)
+     - -20.9
+     - -15.2 (-22.4 at SS)
+     - 0
+     - 45 routing markers, deck clean on 108 windows
+     - 117,567 without fill
+     - 17,363
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``.
