@@ -84,12 +84,13 @@ congestion:
 cts: place $(CTS_STAMP)
 	$(ORFS) cts
 
-# Detailed routing with eight workers was killed at 49 GB, in its first stubborn-tiles pass, on a
-# 47 GB machine. The router stops after its sixth pass, and what it leaves is in its report
-# (5_route_drc.rpt). A second router session on the routed database reworked every tile again
-# (Kudus-HRS runs, Release run).
+# Detailed routing with eight workers was killed at 49 GB, in its first stubborn-tiles pass (pass
+# 7), on a 47 GB machine. Its first six passes peaked at 40.5 GB and took 15 to 20 minutes each
+# where six workers took 21 to 27. The router therefore stops after its sixth pass, and what it
+# leaves is in its report (5_route_drc.rpt). A second router session on the routed database
+# reworked every tile again (Kudus-HRS runs, Release run).
 route: cts $(ROUTE_STAMP)
-	$(ORFS) NUM_CORES=6 DETAILED_ROUTE_END_ITERATION=6 route
+	$(ORFS) DETAILED_ROUTE_END_ITERATION=6 route
 
 finish: route
 	$(ORFS) finish
