@@ -66,7 +66,9 @@ Sign-off
 --------
 
 ``signoff run signoff/kudus_hrs.toml --record`` on the final database and GDS (build/signoff-full),
-both modes, every corner:
+both modes, every corner. The first run, at bc46aaf, ended SIGNOFF FAIL. With each miss listed in
+``signoff/pending`` (f487130), ``make signoff`` ran again on the same database, ended SIGNOFF OPEN
+with the same figures, and exited 0. ``runs/release_signoff.txt`` holds its verdict lines:
 
 =============  ======  ==========================================================================
 Check          Result  Figure

@@ -152,8 +152,8 @@ name the RTL and flow the run used.
      - n/a
      - n/a
    * - release run, whole sign-off
-     - c9af895 flow, sign-off at f487130
-     - GDS, ``signoff run`` in both modes
+     - c9af895 flow, sign-off at bc46aaf and f487130
+     - GDS, ``signoff run`` in both modes, OPEN
      - -4.2 (signoff parasitics)
      - -20.9
      - -15.2 (-22.4 at SS)

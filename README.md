@@ -12,7 +12,7 @@ hooks.
 The design is **not signed off**. The release run (`make signoff` from a clean checkout, started
 at commit c9af895 and restarted from the changed stage at d1aba74, d0dab81 and bc46aaf) has built
 the GDS and run the whole `signoff run` in both modes: 22 checks pass and six fail, each listed
-in `signoff/pending` with its figure. The outline for RTL freeze is proposed: a 4:1 die of
+in `signoff/pending` with its figure, so the verdict is SIGNOFF OPEN. The outline for RTL freeze is proposed: a 4:1 die of
 440.64 x 110.16 um (48,541 um2), 53.0% full at global placement, and the RTL is ready to freeze
 at it.
 
