@@ -83,23 +83,12 @@ electrical     FAIL    115 pins over Liberty's 0.32 ns slew at SS, 65 at TT, 88 
 ir             FAIL    14.4% on VDD and 10.8% on VSS at the candidate-queue register file
 drc            PASS    deck clean on 108 of 540 windows; 72,420 markers in 16 rules that stock
                        blocks break too are not judged
-gatesim        PASS    22 of 22 runs, synthesized and final netlists, random and all-ones starts
+gatesim        PASS    11 bench runs on each netlist, from three random starts and all ones
 equiv, rtl     PASS    final netlist equal to the synthesized one and to the RTL, scan_en at 0
 power          PASS    96.4 mW on the workload at 909 ps
-placement,     PASS
-grid, macros,
-structure,
-crossings,
-corners,
-parasitics,
-sdc,
-constrained,
-exceptions,
-bench,
-coverage,
-mutants,
-design, size,
-goals, lock
+others         PASS    placement, grid, macros, structure, crossings, corners, parasitics, sdc,
+                       constrained, exceptions, bench, coverage, mutants, design, size, goals,
+                       lock
 =============  ======  ==========================================================================
 
 Frozen, antenna (the kit has no antenna rules), rebuilt, levels and faults are not applicable, and
