@@ -173,7 +173,8 @@ What the next run changes
 -------------------------
 
 These changes follow from the misses above and are committed after the run, so the release run's
-figures are those of the flow before them. None has been through a whole run yet.
+figures are those of the flow before them. The second release run (``runs/release_second.rst``)
+took them through the whole flow: routing and LVS clean, setup met, VDD drop 4.0%.
 
 * No M8 straps over the macros. A floorplan trial of the release database then stacked 18 VDD
   and 19 VSS stripes of the register file, where the release grid had five of each.

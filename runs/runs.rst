@@ -161,6 +161,16 @@ name the RTL and flow the run used.
      - 45 routing markers, deck clean on 108 windows
      - 117,567 without fill
      - 17,363
+   * - second release run, whole sign-off
+     - 4c56bad, route from 44b768c
+     - GDS, ``signoff run`` in both modes
+     - +2.3 (signoff parasitics)
+     - 0
+     - -14.9 (-10.8 at SS)
+     - 0
+     - 0
+     - see second release record
+     - 17,245
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
-``clock_tree_structure.rst``, ``release.rst``.
+``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``.

@@ -9,59 +9,59 @@ hooks.
 
 ![Placement of the routed slice: macros dark, registers coloured by unit](runs/release_route.png)
 
-The design is **not signed off**. The release run (`make signoff` from a clean checkout, started
-at commit c9af895 and restarted from the changed stage at d1aba74, d0dab81 and bc46aaf) has built
-the GDS and run the whole `signoff run` in both modes: 22 checks pass and six fail, each listed
-in `signoff/pending` with its figure, so the verdict is SIGNOFF OPEN. The outline for RTL freeze is proposed: a 4:1 die of
-440.64 x 110.16 um (48,541 um2), 53.0% full at global placement, and the RTL is ready to freeze
+The design is **not signed off**. The second release run (`make signoff` from a clean checkout at
+4c56bad, route stage from 44b768c) built the GDS and ran the whole `signoff run` in both modes:
+routing, LVS, DRC, setup and 22 other checks pass, and hold, clock slew, data slew and IR drop on
+VDD miss, each listed in `signoff/pending` with its figure. The first release run (c9af895) and
+what it changed are in `runs/release.rst`. The outline for RTL freeze is proposed: a 4:1 die of
+440.64 x 110.16 um (48,541 um2), 52.9% full at global placement, and the RTL is ready to freeze
 at it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | **WNS -4.2 ps** at SS, 14 clock-gate enables, 20.9 ps in all | release sign-off, bc46aaf |
-| Hold | every corner, 10 ps uncertainty | **-22.4 ps** at SS, -15.2 ps at FF, on one input (`m_axi_rdata[123]`) | release sign-off, bc46aaf |
-| Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | release sign-off (bench) |
-| Rank safety | results equal exhaustive scoring | 11 of 11 bench runs pass on the RTL, 22 of 22 on the synthesized and final netlists | release sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | release sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% | release sign-off |
-| Size | about 50,000 placed cells | 101,998 cells at synthesis, 117,567 placed without fill | release sign-off |
-| Utilization | 53% at RTL freeze | 53.0% at global placement, 4:1 die | `scripts/utilization.tcl`, release run |
-| Routing | M1 to M7 signals, M8 and M9 power | **45 markers on M3** at via-stack pads, 2 LVS shorts; DRC deck clean on 108 of 540 windows | release sign-off |
-| Electrical | Liberty's limits | **115 pins over 0.32 ns slew** at SS; clock slew 72.0 ps at TT against 60 ps on 20 pins | release sign-off |
-| IR drop | at most 3% per rail | **14.4% on VDD**, 10.8% on VSS, both at the candidate-queue register file; at most 2.7% elsewhere | release sign-off |
-| Power | reported | 96.4 mW on the workload at 909 ps | release sign-off |
-| SLVT | at most 28% of cells | 7.2% | `scripts/slvt_share.tcl`, final database |
-| Clock gating | at least 80% of flops gated | 99.7% (19,820 of 19,872) | `scripts/gated_flops.tcl`, final database |
-| Skew | within 80 ps | **85.7 ps at SS**, 40.4 ps at FF | `scripts/clock_skew.tcl`, final database and SPEF |
-| Scan | full scan, 16 chains | 16 of 16 chains of 1,242 flops shift in simulation of the final netlist | `scripts/scan_shift.py`, release run |
-| Reset | no control output unknown after reset | none of 5 in Icarus, final netlist | `scripts/reset_x.py`, release run |
+| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | WNS +2.3 ps at SS | second release sign-off, 44b768c |
+| Hold | every corner, 10 ps uncertainty | **-10.8 ps** at SS, **-14.9 ps** at FF, on 2 to 9 memory read-data inputs | second release sign-off |
+| Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | second release sign-off (bench) |
+| Rank safety | results equal exhaustive scoring | 11 of 11 bench runs pass on the RTL, and on the synthesized and final netlists | second release sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | second release sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | second release sign-off |
+| Size | about 50,000 placed cells | 101,998 cells at synthesis, above the plan | second release sign-off |
+| Utilization | 53% at RTL freeze | 52.9% at global placement, 4:1 die | `scripts/utilization.tcl`, second release run |
+| Routing | M1 to M7 signals, M9 power | clean; LVS clean; DRC deck clean on 108 of 540 windows | second release sign-off |
+| Electrical | Liberty's limits | **2 pins over 0.32 ns slew** at SS, 7 at FF; **clock slew 134.9 ps** at TT against 60 ps on 12 pins | second release sign-off |
+| IR drop | at most 3% per rail | **4.0% on VDD** at the candidate-queue register file, VSS passes | second release sign-off |
+| Power | reported | 95.7 mW on the workload at 909 ps | second release sign-off |
+| SLVT | at most 28% of cells | 7.1% | `scripts/slvt_share.tcl`, second release run |
+| Clock gating | at least 80% of flops gated | 99.7% | `scripts/gated_flops.tcl`, second release run |
+| Skew | within 80 ps | **84.4 ps at SS**, 52.2 ps at FF | `scripts/clock_skew.tcl`, second release run |
+| Scan | full scan, 16 chains | 16 of 16 chains shift in simulation of the final netlist | `scripts/scan_shift.py`, second release run |
+| Reset | no control output unknown after reset | none of 5 in Icarus, final netlist | `scripts/reset_x.py`, second release run |
 
-The release sign-off is `signoff run signoff/kudus_hrs.toml --record` on the final database and
-GDS of the release run; its figures are in `runs/signoff.csv` and its record in
-`runs/release.rst`.
+The sign-off is `signoff run signoff/kudus_hrs.toml --record` on the final database and GDS; its
+figures are in `runs/signoff.csv` and its record in `runs/release_second.rst`. That run read the
+first run's pending rows and so ended SIGNOFF FAIL on rows under which nothing failed any more;
+the rows now list its own misses, and no whole run has yet read them.
 
 Closed: the specification, interface and review table; the reference model and cases; the RTL
 at full size; the testbench; mutants; the dense-rate goal; the constraints; the flow to GDS with
-its hand-off views; the clock-tree structure; the own checks (written, each seen to fail on a bad
-input); the whole sign-off run in both modes; the outline for RTL freeze.
+its hand-off views; routing and LVS; setup; the clock-tree structure; the own checks (written,
+each seen to fail on a bad input); the whole sign-off run in both modes; the outline for RTL
+freeze.
 
-Open, each with its cause in `signoff/pending` and the release record:
+Open, each with its cause in `signoff/pending` and the run records:
 
-- Routing and LVS: 45 router markers on M3 between signal wires and the pads of the
-  rail-to-M9 via stacks. The router's stubborn-tiles passes ran out of memory on the 47 GB
-  machine, so the route stage stops after its sixth pass, and a second router session reworked
-  every tile instead of the markers. The rail stacks now have one cut a level, so each pad covers
-  one M3 track instead of ten; this has not been through a run yet.
-- IR drop at the candidate-queue register file, 14.4% on VDD: the memory grid's M8 straps had cut
-  its stacks to five of each net's nineteen M4 supply stripes. The grid now has no M8 straps, and
-  a floorplan trial stacked 18 and 19; this has not been through a run yet.
-- Setup at 14 clock-gate enables (-4.2 ps), hold at one input (-22.4 ps), data slew at 115 pins
-  and clock slew at 20 register pins. Repair ran at global route on estimated parasitics with no
-  margin; it now aims 10 ps past setup and 20% under the slew limit, not yet run. No repair round
-  has run on the routed database yet.
-- Register skew at SS, 85.7 ps against 80 ps (Clock tree structure record).
+- Hold at memory read-data inputs (-14.9 ps at FF), whose registers are clocked after the mean
+  arrival that the port budget refers to. The flow's repair left them at +10 ps with its own
+  parasitics, and no repair round has run on the routed database.
+- Clock slew at 12 register pins (134.9 ps at TT, worst `u_back.u_return.count[2]`), not yet
+  traced, and data slew at 2 to 7 gate clones.
+- IR drop on VDD at the candidate-queue register file, 4.0%: its one VDD strap crosses it 0.5 um
+  from its right edge, so the current runs the length of its thin M4 stripes.
+- Register skew at SS, 84.4 ps against 80 ps (Clock tree structure record).
+- Detailed routing is stopped after six passes, because the stubborn-tiles passes ran out of
+  memory in the first release run; the second run was clean after five.
 - The cell count is about twice the plan, because registers dominate.
 - The final ABC pass of synthesis maps with the platform's speed script and no delay target, so
   adders and compares become ripple chains wherever they are not the slice's longest path.
