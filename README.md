@@ -29,7 +29,7 @@ at it.
 | Coverage | 90% of lines and branches | 100% and 100% | second release sign-off |
 | Size | about 50,000 placed cells | 101,998 cells at synthesis, above the plan | second release sign-off |
 | Utilization | 53% at RTL freeze | 52.9% at global placement, 4:1 die | `scripts/utilization.tcl`, second release run |
-| Routing | M1 to M7 signals, M9 power | clean; LVS clean; DRC deck clean on 108 of 540 windows | second release sign-off |
+| Routing | M1 to M7 signals, M8 and M9 power | clean; LVS clean; DRC deck clean on 108 of 540 windows | second release sign-off |
 | Electrical | Liberty's limits | **2 pins over 0.32 ns slew** at SS, 7 at FF; **clock slew 134.9 ps** at TT against 60 ps on 12 pins | second release sign-off |
 | IR drop | at most 3% per rail | **4.0% on VDD** at the candidate-queue register file, VSS passes | second release sign-off |
 | Power | reported | 95.7 mW on the workload at 909 ps | second release sign-off |
