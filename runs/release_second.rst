@@ -45,8 +45,9 @@ its right edge and the current runs the length of its 0.096 um stripes.
 
 The run read the first run's pending rows, so routing, lvs and slack failed only on rows under
 which nothing failed any more (``runs/release_second_signoff.txt``). The rows now list the second
-run's misses. A check run of the six affected checks with the new rows was started on the same
-database and had not finished when this record was written.
+run's misses. ``signoff run --only slack,electrical,clocks,ir,lvs,routing`` with the new rows on
+the same database passed lvs and routing, found slack, electrical, clocks and ir open, flagged no
+stale row, and ended SIGNOFF PARTIAL.
 
 Still open
 ----------

@@ -42,7 +42,8 @@ at it.
 The sign-off is `signoff run signoff/kudus_hrs.toml --record` on the final database and GDS; its
 figures are in `runs/signoff.csv` and its record in `runs/release_second.rst`. That run read the
 first run's pending rows and so ended SIGNOFF FAIL on rows under which nothing failed any more;
-the rows now list its own misses, and no whole run has yet read them.
+the rows now list its own misses. A run of the six affected checks with those rows on the same
+database found every miss open and no stale row; no whole run has yet read them.
 
 Closed: the specification, interface and review table; the reference model and cases; the RTL
 at full size; the testbench; mutants; the dense-rate goal; the constraints; the flow to GDS with
