@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS   := $(WORK_HOME)/results/asap7/kudus_hrs/base
+ECO_RESULTS := $(WORK_HOME)/results/asap7/kudus_hrs/eco
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. Flops without a scan
 # twin are barred, so that every register can be swapped for SDFH after synthesis.
@@ -11,7 +12,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_A
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-report early check-floorplan bench ci clean picture congestion cts route finish views signoff own-checks
+.PHONY: synth floorplan place place-report early check-floorplan bench ci clean picture congestion cts route finish eco views signoff own-checks
 
 # STAMPS
 # The flow's make follows file dates, and a new checkout dates every file anew. Each part of the
@@ -23,6 +24,7 @@ PLACE_INPUTS := $(wildcard rtl/*.sv models/*.v constraints/*.sdc) flow/config.mk
 PLACE_STAMP  := $(WORK_HOME)/place.$(shell cat $(PLACE_INPUTS) | sha1sum | cut -c1-12)
 CTS_STAMP    := $(WORK_HOME)/cts.$(shell cat $(PLACE_INPUTS) flow/cts.tcl | sha1sum | cut -c1-12)
 ROUTE_STAMP  := $(WORK_HOME)/route.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/supply_rc.tcl | sha1sum | cut -c1-12)
+ECO_STAMP    := $(WORK_HOME)/eco.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/supply_rc.tcl flow/eco.tcl | sha1sum | cut -c1-12)
 
 $(PLACE_STAMP):
 	rm -rf $(WORK_HOME)
@@ -35,6 +37,7 @@ $(CTS_STAMP): $(PLACE_STAMP)
 
 $(ROUTE_STAMP): $(CTS_STAMP)
 	rm -f $(WORK_HOME)/route.* $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -rf $(WORK_HOME)/eco.* $(ECO_RESULTS)
 	touch $@
 
 synth: $(PLACE_STAMP)
@@ -95,22 +98,42 @@ route: cts $(ROUTE_STAMP)
 finish: route
 	$(ORFS) finish
 
+# ECO ON THE ROUTED BLOCK
+# flow/eco.tcl mends the routed block (supply straps over the macros, clock slew and skew, data
+# slew, hold) with the extraction that sign-off reads, and routes the changed nets again. Its
+# result is the flow's eco variant, whose 6_final and GDS are the block that is signed off. A stamp
+# of the script's and the earlier stages' inputs skips a finished ECO.
+ECO := $(ORFS) FLOW_VARIANT=eco
+
+eco: finish
+	if [ ! -e $(ECO_STAMP) ]; then \
+	    rm -rf $(WORK_HOME)/eco.* $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb && \
+	    cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc && \
+	    cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco_in.spef && \
+	    $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	    $(ECO) do-6_report do-gds && \
+	    touch $(ECO_STAMP); \
+	fi
+	test -e $(ECO_STAMP)
+
 # HAND-OFF VIEWS
 # One session a corner, because with both loaded the fast view takes the slow clock-to-output, and
 # constraints without their driving cells (flow/views.tcl).
 VIEWS := $(CURDIR)/build/views
 
-views: finish
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+views: eco
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
-	    $(RESULTS)/kudus_hrs.lef $(RESULTS)/kudus_hrs_slow.lib $(RESULTS)/kudus_hrs_fast.lib $(VIEWS)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc \
+	    $(ECO_RESULTS)/kudus_hrs.lef $(ECO_RESULTS)/kudus_hrs_slow.lib $(ECO_RESULTS)/kudus_hrs_fast.lib $(VIEWS)
 
 # SIGN-OFF
 # The whole sign-off of the routed block, then the project's own checks. Figures are recorded in
 # runs/signoff.csv.
-signoff: finish views
+signoff: eco views
 	signoff run signoff/kudus_hrs.toml --out build/signoff-full --record; echo $$? > build/signoff-full.status
 	scripts/own_checks.sh
 	test "$$(cat build/signoff-full.status)" = 0

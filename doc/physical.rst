@@ -211,6 +211,36 @@ setup from ``scan_en`` is a false path: the port holds in functional mode and ch
 shift mode, whose period is 11 times longer, so no functional-period setup path starts there.
 Without it repair chased 20,000 clock-gate and SE endpoints. Hold from ``scan_en`` stays timed.
 
+ECO on the routed block
+-----------------------
+
+The whole sign-off of the routed block (Kudus-HRS runs, Second release run) left hold, clock
+slew, data slew, VDD drop and the skew target open. ``flow/eco.tcl`` mends them on the routed
+database, ``make eco``, and its result, the flow's ``eco`` variant, is the block that is signed
+off. It times the block with the routed block's extraction, the same that sign-off reads, at
+both corners, reads the constraints again on the built tree, and then:
+
+* Supply. A macro that only one M9 strap of a net crosses draws that net's current along its
+  0.096 um M4 stripes from that strap alone. The register file's one VDD strap stood 0.3 um from
+  its right edge, and it dropped 4% there. Such a macro gets a copy of the strap, with its stacks,
+  over its far edge, unless the copy would come within a micron of a strap of the other net.
+  The copy is a supply pin like every other strap.
+* Clock skew. The skew check takes each register's arrival midway between early and late at the
+  slow corner. Leaf nets whose earliest register is more than 77 ps ahead of the latest get a
+  BUFx2 between their driver and their registers, provided every register there launches with
+  30 ps of setup slack to spare. With both corners loaded only the late arrival is at hand, and
+  the target is scaled by its ratio to the midway one, 1.068 on the second release run.
+* Clock slew. A tree net whose register pins see more than 70 ps at the slow corner is split by
+  20 um squares, each group behind a BUFx12 at its centre. The tree builder had left one level-2
+  net driving 12 port and return-path registers up to 67 um away.
+* Data slew with ``repair_design`` at a 5% margin, then hold with ``repair_timing`` at 10 ps, then
+  setup if the edits left it under 5 ps.
+
+Only new and changed cells move in legalisation; every other cell is locked. The nets of new,
+changed or moved cells lose their wires, the global router routes them incrementally, and the
+detailed router runs on the whole block, four threads, at most ten passes. Fill, the final
+report and the GDS follow as in the base flow.
+
 Checks
 ------
 

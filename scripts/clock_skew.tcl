@@ -1,5 +1,6 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
-set results $root/build/flow/results/asap7/kudus_hrs/base
+# The final block is the ECO variant of the flow (flow/eco.tcl).
+set results $root/build/flow/results/asap7/kudus_hrs/eco
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -6,7 +6,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RESULTS = ROOT / "build/flow/results/asap7/kudus_hrs/base"
+# The final netlist is the ECO variant of the flow (flow/eco.tcl).
+RESULTS = ROOT / "build/flow/results/asap7/kudus_hrs/eco"
 OWN_MODELS = Path(__file__).resolve().parent / "sequential_cells.v"
 MACRO_MODELS = ROOT / "models"
 
