@@ -29,13 +29,14 @@ set clock_slew_limit [setting ECO_CLOCK_SLEW 70]
 set clock_group_span [setting ECO_CLOCK_GROUP_UM 20]
 set skew_target      [setting ECO_SKEW_TARGET 77]
 set skew_setup_room  [setting ECO_SKEW_SETUP_ROOM 30]
-set slew_margin      [setting ECO_SLEW_MARGIN 5]
 set hold_margin      [setting ECO_HOLD_MARGIN 10]
 set setup_margin     [setting ECO_SETUP_MARGIN 5]
 
 # PARASITICS AND CONSTRAINTS
-# The extraction of the routed block serves both corners. The constraints are read again on the
-# built tree, as in the clock-tree stage, so that port budgets count from the registers' mean arrival.
+# The extraction of the routed block serves both corners. A net that an edit changes loses its
+# extracted wire and is timed without one: placement estimates cannot be mixed in (EST-0104). The
+# constraints are read again on the built tree, as in the clock-tree stage, so that port budgets
+# count from the registers' mean arrival.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
 }
@@ -239,6 +240,15 @@ foreach net $clock_nets {
         }
     }
 }
+set arrivals {}
+foreach net $clock_nets {
+    foreach iterm [register_sinks $net] {
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend arrivals [late_arrival $iterm]
+        }
+    }
+}
+set mean [expr {[::tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 set floor [expr {$latest - $skew_target * $late_derate}]
 utl::info FLW 948 [format "latest register clock arrival %.1f ps (slow, late); leaf nets ahead of %.1f ps are delayed" $latest $floor]
 set delay_cell BUFx2_ASAP7_75t_L
@@ -289,10 +299,59 @@ foreach net [$block getNets] {
 utl::info FLW 950 [format "%d leaf nets delayed, %d kept for setup; register arrivals now %.1f to %.1f ps (slow, late), a spread of %.1f ps midway" \
     $delayed $kept $earliest $latest [expr {($latest - $earliest) / $late_derate}]]
 # 3. CLOCK SLEW
-# The tree builder left some nets that reach registers tens of microns from their driver, with an
-# edge over twice the limit at the far ones. Their register pins are grouped by squares of
-# clock_group_span, and each group gets a buffer at its centre.
+# The tree builder left a net of the register tree's own branch that reaches registers up to 67 um
+# from its driver, with an edge over twice the limit at the far ones. Its register pins are grouped
+# by squares of clock_group_span, and each group gets a buffer at its centre. The first ECO run fed
+# those buffers from the same long net, which cleared the slew but clocked the registers 27 ps
+# later still, the latest of the block (port and return-path registers, with the worst setup path).
+# Each group buffer is therefore fed from a net of the main tree within feed_reach of it, the one
+# whose driver's arrival plus the buffer's own delay (group_delay) comes nearest to the registers'
+# mean arrival, or else from the nearest.
 set buffer_cell BUFx12_ASAP7_75t_L
+set feed_reach [expr {[setting ECO_FEED_REACH_UM 30] * $dbu}]
+set group_delay [setting ECO_GROUP_DELAY 25]
+set feeds {}
+foreach net [$block getNets] {
+    set driver [driver_iterm $net]
+    if {[$net getSigType] ne "CLOCK" || [string match eco_* [$net getName]] || $driver eq ""
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set macro 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro 1
+        }
+    }
+    if {$macro} {
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    lappend feeds [list $net $x $y [get_property [sta_pin $driver] arrival_max_rise]]
+}
+proc feed_for {x y skip} {
+    set best ""
+    set best_cost 1e18
+    set nearest ""
+    set nearest_distance 1e18
+    foreach feed $::feeds {
+        lassign $feed net fx fy arrival
+        if {$net eq $skip} {
+            continue
+        }
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $feed
+        }
+        set cost [expr {abs($arrival + $::group_delay - $::mean)}]
+        if {$distance <= $::feed_reach && $cost < $best_cost} {
+            set best_cost $cost
+            set best $feed
+        }
+    }
+    return [expr {$best ne "" ? $best : $nearest}]
+}
 set split 0
 foreach net $clock_nets {
     set sinks [register_sinks $net]
@@ -318,6 +377,13 @@ foreach net $clock_nets {
         set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
             -buffer_name ${name}_buffer -net_name $name]
         clock_output $buffer
+        set feed [feed_for [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $net]
+        set input [[sta::sta_to_db_inst $buffer] findITerm A]
+        $input disconnect
+        $input connect [lindex $feed 0]
+        utl::info FLW 959 [format "%s fed from %s, driven at %.1f ps (slow, late), %.1f um away; register mean %.1f ps" \
+            [[sta::sta_to_db_inst $buffer] getName] [[lindex $feed 0] getName] [lindex $feed 3] \
+            [expr {(abs([lindex $feed 1] - $x * $dbu) + abs([lindex $feed 2] - $y * $dbu)) / $dbu}] $mean]
         incr index
     }
     utl::info FLW 946 [format "%s: clock slew %.1f ps at its registers, split into %d groups" \
@@ -329,8 +395,56 @@ utl::info FLW 947 "$split clock nets split"
 state "after the clock edits"
 
 # 4. DATA SLEW, HOLD AND SETUP
-repair_design -slew_margin $slew_margin -cap_margin 0 -verbose
-state "after repair_design"
+# Slew. repair_design judges a net that it changes without its wire: in the first ECO run it put a
+# BUFx5 in place of an INVx11 that drives 26 pins over 80 um, and the slew there rose from 0.327
+# to 0.365 ns after routing. It also judges one corner, and the scan_en branch to the walker's
+# clock gates, a BUFx24 driving 118 SE pins over 36 um of resistive wire, reached 0.3206 ns at the
+# fast corner only. So every net with a pin over Liberty's limit at either corner, with its
+# extracted wire, is split like the clock nets above: its loads are grouped by squares of
+# clock_group_span, each group behind a BUFx4 at its centre.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slow_nets [dict create]
+foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [get_property $pin direction] eq "input"} {
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            dict set slow_nets [$net getName] $net
+        }
+    }
+}
+set data_split 0
+dict for {name net} $slow_nets {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        utl::warn FLW 956 "$name: slew over the limit, and its driver is no buffer or inverter; left as it is"
+        continue
+    }
+    set groups [dict create]
+    set span [expr {$clock_group_span * $dbu}]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups "[expr {$x / $span}] [expr {$y / $span}]" [list $iterm $x $y]
+    }
+    set index 0
+    dict for {key group} $groups {
+        set x [expr {[::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
+        set y [expr {[::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]) / $dbu}]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap sink $group {sta_pin [lindex $sink 0]}] \
+            -location [list $x $y] -buffer_name "eco_${name}_$index" -net_name "eco_${name}_$index"
+        incr index
+    }
+    utl::info FLW 957 "$name: loads over the slew limit, split into $index groups"
+    incr data_split
+}
+utl::info FLW 958 "$data_split data nets split"
+state "after the data net splits"
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 state "after hold repair"
 set worst_setup 1e9
