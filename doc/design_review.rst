@@ -101,6 +101,9 @@ specification, and the test or run that covers it. Bench runs are named by their
        release run had M8 straps over the macros and failed IR at the register file (14.4%),
        whose stacks they had cut to five of each net; its routing left 45 markers at the wide
        rail stacks' M3 pads. Both are changed for the next run (Kudus-HRS runs, Release run).
+       The second release run routed clean and dropped 4.0% on VDD at the register file, whose
+       one VDD strap crossed it at its edge; the ECO's second strap there brought VDD to 2.0% and
+       VSS to 2.8% (Kudus-HRS runs, ECO runs).
    * - S1
      - A block with a wide range and a small maximum is skipped because the summed bounds are
        low, while another cursor's block ends earlier and its next block has a large maximum. A

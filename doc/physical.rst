@@ -134,7 +134,11 @@ switching activity 0.1, before the clock tree) and 3 mW in each SRAM.
 Rows thrice as dense as the mean reach 4.2 mV, and the register file 6.5 mV, 0.9% of the supply
 against the specification's 3%. The release run's sign-off measured 14.4% at the register file,
 because its grid holds five stacks of each net where this estimate counts eighteen (Kudus-HRS
-runs, Release run); the rows and the other macros stayed under 3%.
+runs, Release run); the rows and the other macros stayed under 3%. The second release run
+measured 4.0% (28 mV) there with 18 stacks: the estimate took the strap to be central, where it
+crossed 0.3 um from the macro's right edge, so the current ran the stripes' whole length. The ECO
+adds a second VDD strap over the left edge (see ECO on the routed block); the first ECO run then
+measured 2.0% on VDD and 2.8% on VSS (Kudus-HRS runs, ECO runs).
 
 Clocking
 --------
@@ -224,22 +228,31 @@ both corners, reads the constraints again on the built tree, and then:
   0.096 um M4 stripes from that strap alone. The register file's one VDD strap stood 0.3 um from
   its right edge, and it dropped 4% there. Such a macro gets a copy of the strap, with its stacks,
   over its far edge, unless the copy would come within a micron of a strap of the other net.
-  The copy is a supply pin like every other strap.
+  The copy is a supply pin like every other strap. The register file gets a VDD strap and each
+  posting buffer a VSS strap; the maxima buffer has no room for either.
 * Clock skew. The skew check takes each register's arrival midway between early and late at the
   slow corner. Leaf nets whose earliest register is more than 77 ps ahead of the latest get a
   BUFx2 between their driver and their registers, provided every register there launches with
   30 ps of setup slack to spare. With both corners loaded only the late arrival is at hand, and
   the target is scaled by its ratio to the midway one, 1.068 on the second release run.
 * Clock slew. A tree net whose register pins see more than 70 ps at the slow corner is split by
-  20 um squares, each group behind a BUFx12 at its centre. The tree builder had left one level-2
-  net driving 12 port and return-path registers up to 67 um away.
-* Data slew with ``repair_design`` at a 5% margin, then hold with ``repair_timing`` at 10 ps, then
-  setup if the edits left it under 5 ps.
+  20 um squares, each group behind a BUFx12 at its centre. The tree builder had left one net of
+  the register tree's own branch driving 12 port and return-path registers up to 67 um away.
+  Each group buffer is fed from a main-tree net within 30 um whose driver's arrival plus 25 ps
+  comes nearest to the registers' mean arrival. Fed from the long net itself, in the first ECO
+  run, the registers cleared the slew limit but were clocked 27 ps later still.
+* Data slew. Every net with a pin over Liberty's limit at either corner is split the same way,
+  each group behind a BUFx4. ``repair_design`` is not used: it judges a net that it changes
+  without its wire, since placement estimates cannot be mixed with the extraction, and it judges
+  one corner.
+* Hold with ``repair_timing`` at a 10 ps margin, then setup if the edits left it under 5 ps.
 
-Only new and changed cells move in legalisation; every other cell is locked. The nets of new,
-changed or moved cells lose their wires, the global router routes them incrementally, and the
-detailed router runs on the whole block, four threads, at most ten passes. Fill, the final
-report and the GDS follow as in the base flow.
+New nets are timed without wire until the block is extracted again, so the ECO's own figures are
+optimistic for them; sign-off on the result is the measure. Only new and changed cells move in
+legalisation; every other cell is locked. The nets of new, changed or moved cells lose their
+wires, the global router routes them incrementally, and the detailed router runs on the whole
+block, four threads, at most ten passes. Fill, the final report and the GDS follow as in the base
+flow.
 
 Checks
 ------

@@ -172,5 +172,26 @@ name the RTL and flow the run used.
      - see second release record
      - 17,245
 
+   * - first ECO run, whole sign-off
+     - d205807 on the second release database
+     - ECO, GDS, ``signoff run`` in both modes
+     - -65.4 (signoff parasitics)
+     - -1,721
+     - +1.3 (+15.8 at SS)
+     - 0 (incremental)
+     - 0
+     - 111,694 placed
+     - 17,294
+   * - second ECO run, whole sign-off
+     - b96d01b on the second release database
+     - ECO, GDS, ``signoff run`` in both modes
+     - -5.3 (signoff parasitics), 1 endpoint
+     - -5.3
+     - +6.7 (+16.6 at SS)
+     - 0 (incremental)
+     - 0
+     - 111,702 placed
+     - 17,295
+
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
-``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``.
+``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``.
