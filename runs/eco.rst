@@ -68,7 +68,10 @@ again. The detailed router, four threads, peak 40.6 GB, took 44 min: 1,452, 240,
 the whole ``signoff run`` (15 min) and the own checks.
 
 Sign-off: SIGNOFF FAIL, 24 checks passed; ir, clocks and the hold rows failed only on pending rows
-under which nothing fails any more (``runs/eco_second_signoff.txt``).
+under which nothing fails any more (``runs/eco_second_signoff.txt``). With the rows replaced by
+the two misses below, ``signoff run --only slack,electrical,clocks,ir`` on the same database
+passed ir and clocks, found slack and electrical open under the new rows, flagged no stale row,
+and ended SIGNOFF PARTIAL.
 
 ==================  ==========================  ==========================
 Check               Second release run          Second ECO run

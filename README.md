@@ -46,8 +46,10 @@ repair. The runs and what each changed are in `runs/release.rst`, `runs/release_
 The sign-off is `signoff run signoff/kudus_hrs.toml --record` on the final database and GDS, the
 ECO variant's `6_final`; its figures are in `runs/signoff.csv` and its record in `runs/eco.rst`.
 That run read the second release run's pending rows and so also failed on rows under which
-nothing failed any more (hold, clock slew, VDD drop); the rows now list its own two misses, and a
-run of the affected checks with them is recorded in `runs/eco.rst`.
+nothing failed any more (hold, clock slew, VDD drop); the rows now list its own two misses. A run
+of the affected checks (slack, electrical, clocks, ir) with the new rows on the same database
+found both misses open under them and no stale row (SIGNOFF PARTIAL, `runs/eco.rst`); no whole
+run has yet read them.
 
 Closed: the specification, interface and review table; the reference model and cases; the RTL
 at full size; the testbench; mutants; the dense-rate goal; the constraints; the flow to GDS with
