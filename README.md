@@ -113,8 +113,7 @@ The test command, which CI runs from a clean checkout:
 It runs synthesis, floorplan and placement with the check stage, the placement report, the
 floorplan check, `signoff run --early` on the placed database, and
 `signoff run signoff/kudus_hrs.toml --only lock,design,bench,coverage,mutants,goals`. A run of
-`.ci/run` on a clean clone at commit 4c56bad took 22 min 15 s on 8 threads, all checks passing,
-beside a flow run and a sign-off run on the same machine.
+`.ci/run` on a clean clone at commit 4402739 took 23 min 49 s on 8 threads, all checks passing.
 
 Outside CI:
 
