@@ -12,7 +12,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_A
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-report early check-floorplan bench ci clean picture congestion cts route finish eco views signoff own-checks
+.PHONY: synth floorplan place place-report early check-floorplan bench goals ci clean picture congestion cts route finish eco views signoff own-checks
 
 # STAMPS
 # The flow's make follows file dates, and a new checkout dates every file anew. Each part of the
@@ -20,11 +20,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 # that depend on it: the RTL, models, constraints, settings and placement hooks clear everything,
 # the clock-tree hook the results from the clock tree on, the routing hook those from routing on.
 PLACE_INPUTS := $(wildcard rtl/*.sv models/*.v constraints/*.sdc) flow/config.mk flow/macro_place.tcl \
-                flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
+                flow/pins.tcl flow/pdn.tcl flow/macro_straps.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
 PLACE_STAMP  := $(WORK_HOME)/place.$(shell cat $(PLACE_INPUTS) | sha1sum | cut -c1-12)
-CTS_STAMP    := $(WORK_HOME)/cts.$(shell cat $(PLACE_INPUTS) flow/cts.tcl | sha1sum | cut -c1-12)
-ROUTE_STAMP  := $(WORK_HOME)/route.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/supply_rc.tcl | sha1sum | cut -c1-12)
-ECO_STAMP    := $(WORK_HOME)/eco.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/supply_rc.tcl flow/eco.tcl | sha1sum | cut -c1-12)
+CTS_STAMP    := $(WORK_HOME)/cts.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/clock_edits.tcl | sha1sum | cut -c1-12)
+ROUTE_STAMP  := $(WORK_HOME)/route.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/clock_edits.tcl flow/global_route.tcl flow/supply_rc.tcl | sha1sum | cut -c1-12)
+ECO_STAMP    := $(WORK_HOME)/eco.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/clock_edits.tcl flow/global_route.tcl flow/supply_rc.tcl flow/eco.tcl | sha1sum | cut -c1-12)
 
 $(PLACE_STAMP):
 	rm -rf $(WORK_HOME)
@@ -62,9 +62,17 @@ check-floorplan: place
 	    openroad -exit -no_init -no_splash -threads 8 scripts/check_floorplan.tcl
 
 bench:
-	signoff run signoff/kudus_hrs.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff-bench
+	signoff run signoff/kudus_hrs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-ci: place place-report check-floorplan early bench
+# The goals need the bench's rate and the die's area, read here from the placed database.
+goals: place
+	signoff run signoff/kudus_hrs.toml --only bench,placement,goals -D layout=base/3_place --out build/signoff-goals
+
+# The bench needs nothing from the flow, so it runs beside synthesis and placement.
+ci:
+	mkdir -p build; $(MAKE) --no-print-directory bench > build/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory place place-report check-floorplan early goals; status=$$?; \
+	wait $$bench || status=1; cat build/bench.log; exit $$status
 
 clean:
 	rm -rf $(WORK_HOME)
@@ -90,10 +98,12 @@ cts: place $(CTS_STAMP)
 # Detailed routing with eight workers was killed at 49 GB, in its first stubborn-tiles pass (pass
 # 7), on a 47 GB machine. Its first six passes peaked at 40.5 GB and took 15 to 20 minutes each
 # where six workers took 21 to 27. The router therefore stops after its sixth pass, and what it
-# leaves is in its report (5_route_drc.rpt). A second router session on the routed database
-# reworked every tile again (Kudus-HRS runs, Release run).
+# leaves is in its report (5_route_drc.rpt), and the stage fails on any violation left. A second
+# router session on the routed database reworked every tile again (Kudus-HRS runs, Release run).
 route: cts $(ROUTE_STAMP)
 	$(ORFS) DETAILED_ROUTE_END_ITERATION=6 route
+	@violations=$$(grep -c "violation type" $(WORK_HOME)/reports/asap7/kudus_hrs/base/5_route_drc.rpt); \
+	if [ "$$violations" != 0 ]; then echo "detailed route left $$violations violations"; exit 1; fi
 
 finish: route
 	$(ORFS) finish
@@ -117,6 +127,9 @@ eco: finish
 	    touch $(ECO_STAMP); \
 	fi
 	test -e $(ECO_STAMP)
+	@if [ -s $(ECO_RESULTS)/6_0_eco_misses.txt ]; then \
+	    echo "ECO left violations:"; cat $(ECO_RESULTS)/6_0_eco_misses.txt; exit 1; \
+	fi
 
 # HAND-OFF VIEWS
 # One session a corner, because with both loaded the fast view takes the slow clock-to-output, and
@@ -136,6 +149,7 @@ views: eco
 signoff: eco views
 	signoff run signoff/kudus_hrs.toml --out build/signoff-full --record; echo $$? > build/signoff-full.status
 	scripts/own_checks.sh
+	cp build/reports/gated_flops.txt runs/clock_gating.txt
 	test "$$(cat build/signoff-full.status)" = 0
 
 own-checks:

@@ -55,6 +55,8 @@ export PDN_TCL         = $(FLOW_DIR)/pdn.tcl
 export M9_STRAP_WIDTH  = 0.4
 export M9_STRAP_PITCH  = 10.8
 export M9_STRAP_OFFSET = 2.0
+# A macro that only one strap of a net crosses gets a second (flow/macro_straps.tcl).
+export POST_PDN_TCL    = $(FLOW_DIR)/macro_straps.tcl
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -78,7 +80,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supply_rc.tcl
+# Repair at global route aims hold past the gap to the extracted block: the second release run
+# repaired hold to +10.0 ps there and read -10.8 ps at SS and -14.9 ps at FF once routed and
+# extracted (flow/global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+export GRT_HOLD_SLACK_MARGIN  = 30
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # FINISH

@@ -313,6 +313,19 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# SLEW AND SKEW ON THE BUILT TREE
+# Long leaf nets are split, then early leaf nets delayed (flow/clock_edits.tcl). The skew target
+# is 10 ps inside the 80 ps limit, for the routed clock wires that the estimate does not see.
+source $::env(FLOW_DIR)/clock_edits.tcl
+lassign [clock_flop_arrivals] earliest latest mean
+utl::info FLW 963 [format "tree as built: flops clocked %.1f to %.1f ps, mean %.1f ps (slow, late)" $earliest $latest $mean]
+clock_split_slow_nets 60 45 20 30 25 BUFx12_ASAP7_75t_L cts
+estimate_parasitics -placement
+clock_delay_early_leaves 70 30 BUFx2_ASAP7_75t_L cts
+estimate_parasitics -placement
+lassign [clock_flop_arrivals] earliest latest mean
+utl::info FLW 964 [format "tree after the edits: flops clocked %.1f to %.1f ps, mean %.1f ps (slow, late)" $earliest $latest $mean]
+
 # REPAIR
 # Hold buffers crowd the channel mouths, where the legalizer's default reach can fall short.
 repair_timing_helper

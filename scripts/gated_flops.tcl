@@ -85,7 +85,7 @@ set pass [expr {$share >= $bar}]
 # Written to be copied into the run records as it stands.
 file mkdir $report_dir
 set report [open $report_dir/gated_flops.txt w]
-puts $report "Clock-gated flops in [file tail $odb]"
+puts $report "Clock-gated flops in [file tail [file dirname $odb]]/[file tail $odb], written by scripts/gated_flops.tcl"
 puts $report "A flop is gated when an ICG lies on its clock path, traced back through buffers and inverters.\n"
 puts $report [format "Flops          %d" $flops]
 puts $report [format "Gated          %d" $gated]

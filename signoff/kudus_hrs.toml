@@ -1,12 +1,16 @@
 include = "signoff/kudus_hrs.limits.toml"
 design = "design.json"
 
+# The database that the layout checks read. CI reads the placed one (-D layout=base/3_place).
+[vars]
+layout = "eco/6_final"
+
 # About 120,000 placed cells, flat: every tool gets four times its usual time.
 patience = 4
 
 [files]
 synth = "build/flow/results/asap7/kudus_hrs/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kudus_hrs/eco/6_final.odb"
+odb = "build/flow/results/asap7/kudus_hrs/$layout.odb"
 gds = "build/flow/results/asap7/kudus_hrs/eco/6_final.gds"
 
 [[mode]]
