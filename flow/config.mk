@@ -76,15 +76,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets clk
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold repair after the tree aims past the gap to the extracted block (flow/cts.tcl).
+export CTS_HOLD_SLACK_MARGIN  = 25
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 
 # GLOBAL ROUTE
-# Repair at global route aims hold past the gap to the extracted block: the second release run
-# repaired hold to +10.0 ps there and read -10.8 ps at SS and -14.9 ps at FF once routed and
-# extracted (flow/global_route.tcl).
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
-export GRT_HOLD_SLACK_MARGIN  = 30
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supply_rc.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # FINISH
