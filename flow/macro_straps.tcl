@@ -24,7 +24,8 @@ proc macro_strap_boxes {net} {
 }
 
 # Copies the strap model and the stacks under it inside bbox, moved by dx, as a new special wire
-# and a new M9 pin of net. Returns the number of vias copied.
+# and a new M9 pin of net, each shape with its original's type (the stacks' pads are DRCFILL).
+# Returns the number of vias copied.
 proc macro_strap_copy {net model bbox dx} {
     set swire [odb::dbSWire_create $net ROUTED]
     set stacks 0
@@ -43,14 +44,14 @@ proc macro_strap_copy {net model bbox dx} {
                 set cx [expr {([$box xMin] + [$box xMax]) / 2 + $dx}]
                 set cy [expr {([$box yMin] + [$box yMax]) / 2}]
                 if {[$box getBlockVia] ne "NULL"} {
-                    odb::dbSBox_create $swire [$box getBlockVia] $cx $cy FOLLOWPIN
+                    odb::dbSBox_create $swire [$box getBlockVia] $cx $cy [$box getWireShapeType]
                 } else {
-                    odb::dbSBox_create $swire [$box getTechVia] $cx $cy FOLLOWPIN
+                    odb::dbSBox_create $swire [$box getTechVia] $cx $cy [$box getWireShapeType]
                 }
                 incr stacks
             } elseif {[[$box getTechLayer] getName] ne "M9" && [$box yMin] >= [$bbox yMin] && [$box yMax] <= [$bbox yMax]} {
                 odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] [$box yMin] \
-                    [expr {[$box xMax] + $dx}] [$box yMax] STRIPE
+                    [expr {[$box xMax] + $dx}] [$box yMax] [$box getWireShapeType]
             } elseif {[[$box getTechLayer] getName] eq "M9" && $box eq $model} {
                 odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] [$box yMin] \
                     [expr {[$box xMax] + $dx}] [$box yMax] STRIPE

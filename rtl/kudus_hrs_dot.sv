@@ -164,7 +164,22 @@ module kudus_hrs_dot
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !new_read || bank_select == 4'b0001 << read_bank);
+`ifndef SYNTHESIS
+  // The reset stage powers up at random, so at the first edge its copies can differ and leave
+  // some regions uncleared. Checks start after a reset cycle at any later edge, which every
+  // region shares.
+  logic clocked    = 1'b0;
+  logic reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked)
+      reset_done <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_done)
+    !new_read || bank_select == 4'b0001 << read_bank);
+`endif
 
   assign tile_read_row  = stall_last ? stage1_row : {head[4:0], beat[2]};
   assign query_read     = (new_read & loading) | (stall_last & stage1_query_read);

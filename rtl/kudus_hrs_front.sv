@@ -53,11 +53,25 @@ module kudus_hrs_front (
     compare_threshold_score <= threshold_score;
   end
 
+`ifndef SYNTHESIS
+  // The reset stage powers up at random, so at the first edge its copies can differ and leave
+  // some regions uncleared. Checks start after a reset cycle at any later edge, which every
+  // region shares.
+  logic clocked    = 1'b0;
+  logic reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked)
+      reset_done <= 1'b1;
+  end
+
   // The compares read the inputs of the previous cycle, so a change at the threshold
   // inputs is in their result registers within 2 cycles.
-  threshold_latency : assert property (@(posedge clk) disable iff (reset)
+  threshold_latency : assert property (@(posedge clk) disable iff (reset || !reset_done)
     {compare_threshold_valid, compare_threshold_slot, compare_threshold_score} ==
       $past({threshold_valid, threshold_slot, threshold_score}));
+`endif
 
   // INGRESS
   logic                    header_write;

@@ -71,7 +71,22 @@ module kudus_hrs_fusion
   assign score_slot   = stage_slot[LAST];
   assign ring_release = (stage_doc[LAST] | stage_marker[LAST]) & ~stall;
 
-  assert property (@(posedge clk) disable iff (reset) !(dot_valid && (|stage_doc[5:1])));
+`ifndef SYNTHESIS
+  // The reset stage powers up at random, so at the first edge its copies can differ and leave
+  // some regions uncleared. Checks start after a reset cycle at any later edge, which every
+  // region shares.
+  logic clocked    = 1'b0;
+  logic reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked)
+      reset_done <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_done)
+    !(dot_valid && (|stage_doc[5:1])));
+`endif
 
   // OPERANDS
   logic                         operand_clk;

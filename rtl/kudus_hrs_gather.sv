@@ -278,7 +278,22 @@ module kudus_hrs_gather
     assign ring_last[position] = last;
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(alloc && ring_used == 6'(GATHER_SLOTS)));
+`ifndef SYNTHESIS
+  // The reset stage powers up at random, so at the first edge its copies can differ and leave
+  // some regions uncleared. Checks start after a reset cycle at any later edge, which every
+  // region shares.
+  logic clocked    = 1'b0;
+  logic reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked)
+      reset_done <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_done)
+    !(alloc && ring_used == 6'(GATHER_SLOTS)));
+`endif
 
   // CREDIT
   logic [5:0] used_next;

@@ -174,7 +174,22 @@ module kudus_hrs_return
 
   assign return_stall_request = count >= COUNT_BITS'(HIGH_WATER);
 
-  assert property (@(posedge clk) disable iff (reset) !(push && !head_write && count == COUNT_BITS'(DEPTH)));
+`ifndef SYNTHESIS
+  // The reset stage powers up at random, so at the first edge its copies can differ and leave
+  // some regions uncleared. Checks start after a reset cycle at any later edge, which every
+  // region shares.
+  logic clocked    = 1'b0;
+  logic reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked)
+      reset_done <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_done)
+    !(push && !head_write && count == COUNT_BITS'(DEPTH)));
+`endif
 
   // TILE WRITE PORTS
   always_comb begin

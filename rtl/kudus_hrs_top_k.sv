@@ -167,11 +167,25 @@ module kudus_hrs_top_k
   assign threshold_slot  = list_slot;
   assign threshold_score = list_score[TOP_K-1];
 
+`ifndef SYNTHESIS
+  // The reset stage powers up at random, so at the first edge its copies can differ and leave
+  // some regions uncleared. Checks start after a reset cycle at any later edge, which every
+  // region shares.
+  logic clocked    = 1'b0;
+  logic reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked)
+      reset_done <= 1'b1;
+  end
+
   // The outputs are the last entry's own registers: no stage between a list change and
   // the front, within the two that the front may add.
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_done)
     threshold_valid == (list_count == 6'(TOP_K))
     && (!threshold_valid || threshold_score == list_score[TOP_K-1]));
+`endif
 
   // RESULT BUFFER
   logic result_clk;
@@ -223,6 +237,8 @@ module kudus_hrs_top_k
   // made from it would hold the stall for ever.
   assign result_stall_request = (score_marker & (result_full | copy)) | (marker & result_full);
 
-  assert property (@(posedge clk) disable iff (reset) !(copy && result_full));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (reset || !reset_done) !(copy && result_full));
+`endif
 
 endmodule
