@@ -1,3 +1,4 @@
+import math
 import random
 import sys
 from pathlib import Path
@@ -35,6 +36,8 @@ read with ``$readmemh``. They must not be edited by hand. We change the generato
 # them. A candidate with U(L) at or below that score is certainly not read, and every other one
 # is counted as read. The count is exact for queries that nothing can prune.
 READ_LAG = 32 + 16
+GATHER_SLOTS = 32
+QUEUE_ENTRIES = 64
 
 
 def read_limit(documents, dense_bound, b):
@@ -54,7 +57,63 @@ def read_limit(documents, dense_bound, b):
     return len(read)
 
 
+# WALK LENGTH
+# Before a query's threshold is valid every candidate is read. The walker then stops once the
+# candidate queue is full, and the queue moves on only as the ring frees a slot, which happens
+# when a document is scored. When the 32nd document has been scored, at most the 32 ring slots,
+# the queue and a few candidates in the stages between them lie beyond it.
+# A skip decision is pipelined, so the walker goes on emitting while it is formed. We allow it
+# SKIP_LAG candidates, more than the walker emits in the decision's cycles at one a cycle. The
+# walker's target is one candidate a cycle, and a query must save at least half a cycle for
+# each candidate that its skips remove.
+SKIP_LAG = 12
+THRESHOLD_AFTER = TOP_K + GATHER_SLOTS + QUEUE_ENTRIES + 8
+SKIP_CREDIT = 0.5
+
+
+def walk_length(term_blocks, weights, dense_bound, b, threshold=None, lag=SKIP_LAG,
+                valid_after=THRESHOLD_AFTER):
+    """Candidates that the walker emits. With a threshold, every block skip that the rule of the
+    specification allows under it is taken lag candidates after the last block change of any
+    cursor, once valid_after candidates have left."""
+    cursors = [[blocks, 0, 0, weight] for blocks, weight in zip(term_blocks, weights) if blocks]
+    emitted = 0
+    age = 0
+    while True:
+        active = [cursor for cursor in cursors if cursor[1] < len(cursor[0])]
+        if not active:
+            return emitted
+
+        # Block skip
+        if threshold is not None and emitted >= valid_after and age >= lag:
+            bound = sum(weight * max(impact for _, impact in blocks[block])
+                        for blocks, block, _, weight in active)
+            smallest_last = min(blocks[block][-1][0] for blocks, block, _, _ in active)
+            if fused_bound(dense_bound, b, bound) <= threshold:
+                for cursor in active:
+                    if cursor[0][cursor[1]][-1][0] == smallest_last:
+                        cursor[1], cursor[2] = cursor[1] + 1, 0
+                age = 0
+                continue
+
+        # Next candidate
+        doc = min(blocks[block][position][0] for blocks, block, position, _ in active)
+        moved = False
+        for cursor in active:
+            blocks, block, position, _ = cursor
+            if blocks[block][position][0] == doc:
+                if position + 1 == len(blocks[block]):
+                    cursor[1], cursor[2] = block + 1, 0
+                    moved = True
+                else:
+                    cursor[2] = position + 1
+        emitted += 1
+        age = 0 if moved else age + 1
+
+
 # CASE BUILDER
+MARK_WINDOW, MARK_RATE, MARK_SKIP = range(3)
+
 
 class Case:
     def __init__(self, name, seed, junk=False):
@@ -68,6 +127,7 @@ class Case:
         self.next_id = 0
         self.hold = 0           # input beats taken before the result stream opens
         self.batch = 0          # input beat that opens the batch phase, 0 for none
+        self.marks = []         # measured windows: pause, start and end beats, kind, reference, amount
 
     def noise(self, width=128):
         return self.rng.getrandbits(width) if self.junk else 0
@@ -135,6 +195,21 @@ class Case:
                                term_count=len(terms), junk=self.noise()))
         return documents
 
+    # Measured windows
+    def window(self, terms, query_embedding, coefficients, marker, bound="loose"):
+        """A query that starts on an empty slice, followed by the index load marker. The marker's
+        header waits in the input buffer until the query has left the walker, and its last beat,
+        which closes the window, then follows at the input rate."""
+        pause = len(self.beats)
+        documents = self.ask(terms, query_embedding, coefficients, bound=bound)
+        start = len(self.beats) - 1
+        self.send(marker)
+        self.marks.append([pause, start, len(self.beats) - 1, MARK_WINDOW, 0, 0])
+        return len(self.marks) - 1, documents
+
+    def term_blocks(self, terms):
+        return [self.shadow.blocks[first:first + count] for first, count, _ in terms]
+
     # Output
     def write(self):
         model = Slice(self.error_words)
@@ -152,6 +227,20 @@ class Case:
               "0" * 33)
         lines("errors.hex", [f"{word:06x}" for word in sorted(self.error_words)], "000000")
         lines("resets.hex", [f"{index:08x}" for index in self.resets], "00000000")
+
+        # Reads of each query where nothing can prune it, all ones elsewhere
+        exact = [len(result.documents) if len(result.documents) < TOP_K
+                 or result.query.dense_bound > max(d.fusion.s for d in result.documents) else (1 << 32) - 1
+                 for result in results]
+        lines("reads.hex", [f"{reads:08x}" for reads in exact], "ffffffff")
+
+        # Windows, with the result and status beats ahead of each pause
+        rows = []
+        for pause, start, end, kind, reference, amount in self.marks:
+            earlier = Slice(self.error_words)
+            ahead = sum(len(result.beats) for result in earlier.run(self.beats[:pause]))
+            rows += [pause, ahead, len(earlier.statuses), start, end, kind, reference, amount]
+        lines("marks.hex", [f"{word:08x}" for word in rows], "00000000")
         reads = sum(read_limit(result.documents, result.query.dense_bound, result.query.coefficients.b)
                     for result in results)
 
@@ -163,8 +252,11 @@ class Case:
             earlier = Slice(self.error_words)
             ahead = [sum(len(result.beats) for result in earlier.run(self.beats[:self.batch])),
                      len(earlier.statuses)]
+        if self.marks and (self.resets or self.batch):
+            raise ModelError(f"{self.name}: windows do not go with resets or a batch phase")
         meta = [len(self.beats), len(expected), len(model.statuses), len(self.error_words),
-                len(results), len(self.resets), reads, self.hold, self.batch, *ahead] + [0] * 5
+                len(results), len(self.resets), reads, self.hold, self.batch, *ahead,
+                len(self.marks)] + [0] * 4
         lines("meta.hex", [f"{word:08x}" for word in meta], None)
 
         # Documents read for certain: no pruning below 32 documents or under a loose bound
@@ -502,7 +594,84 @@ def walker():
     if (ranked[0].doc != 2049 or bound > threshold or weight * 100 > threshold
             or lasts[4] != 2048 or lasts[3] != 2049 or min(lasts[:3] + lasts[5:]) <= 2049):
         raise ModelError("block-end case must rank 2049 first on both postings and skip cursor 5 alone")
+    walk_windows(case)
     return case
+
+
+def walk_windows(case):
+    """Walks measured at the ports, for the walker's rate and for block skips."""
+    rng = random.Random(82)
+    zeros = [0] * 256
+    flat = lexical_only()
+    marker = index_packet(248, [Block(((4_000_000 + block, 1),)) for block in range(8)])
+
+    def winners(start, impact):
+        return [(doc, impact) for doc in range(start, start + 2 * TOP_K, 2)]
+
+    def checked(terms, documents, skippable):
+        # The winners come first, so the threshold is final once it is valid.
+        threshold = sorted(documents, key=rank_key)[TOP_K - 1].fusion.s
+        blocks = case.term_blocks(terms)
+        weights = [weight for _, _, weight in terms]
+        every = walk_length(blocks, weights, 0, flat.b, threshold, lag=0, valid_after=TOP_K)
+        if (every < len(documents)) != skippable or walk_length(blocks, weights, 0, flat.b) != len(documents):
+            raise ModelError(f"walk window {'without' if skippable else 'with'} skippable blocks")
+        return walk_length(blocks, weights, 0, flat.b, threshold)
+
+    def pair(reference_terms, terms, kind, cursors):
+        reference, earlier = case.window(reference_terms, zeros, flat, marker, bound=0)
+        checked(reference_terms, earlier, False)
+        _, documents = case.window(terms, zeros, flat, marker, bound=0)
+        if kind == MARK_SKIP:
+            amount = math.ceil(SKIP_CREDIT * (len(documents) - checked(terms, documents, True)))
+        else:
+            amount = checked(terms, documents, False) - len(earlier)
+        case.marks[-1][3:] = [kind | cursors << 8, reference, amount]
+
+    # Walker rate, one to four cursors
+    # Every term reads the same list, so each candidate advances every cursor. The spacer's one
+    # block lies past the list with a bound far above the threshold, so no block is skipped, and
+    # its document wins last. The long query has 100 more blocks than the short one, and the
+    # difference of the two walks is the walker's time for those candidates.
+    shared = winners(100_000, 200) + postings(rng, 4 * 160, 100_100, 104_000, (1, 150))
+    listed, spacer = case.load(0, [shared, [(3_000_000, 255)]])
+    for cursors in (1, 2, 4):
+        pair(*([(listed[0], 8 + count, 1)] * cursors + [(*spacer, 255)] for count in (60, 160)),
+             MARK_RATE, cursors)
+
+    # Walker rate, eight cursors
+    # Seven terms read one list and the eighth a list of the same documents. In each block the
+    # first list peaks at the first posting and the second at the third, so the summed block
+    # bound (800) stays above the winners' 750 while no loser reaches it.
+    documents = list(range(200_000, 200_000 + 2 * TOP_K, 2)) + sorted(rng.sample(range(200_100, 204_000), 400))
+    first_list, second_list = [], []
+    for index, doc in enumerate(documents):
+        if index < TOP_K:
+            first_list.append((doc, 100))
+            second_list.append((doc, 50))
+        else:
+            first_list.append((doc, 100 if index % 4 == 0 else rng.randint(1, 20)))
+            second_list.append((doc, 100 if index % 4 == 2 else rng.randint(1, 20)))
+    seven, eighth = case.load(0, [first_list, second_list])
+    pair(*([(seven[0], 8 + count, 1)] * 7 + [(eighth[0], 8 + count, 1)] for count in (40, 100)),
+         MARK_RATE, 8)
+
+    # Block skip and its twin
+    # Seven loser lists hold groups of 22 documents in which every list's block ends on the
+    # group's last document, and the first term holds the winners and one posting past the
+    # losers. In the twin that posting's impact keeps U(S) above the threshold, so no block is
+    # skipped. In the skipping query every group may be dropped once the threshold is valid.
+    groups = 32
+    losers = [[] for _ in range(7)]
+    for group in range(groups):
+        low = 500_100 + 100 * group
+        spread = sorted(rng.sample(range(low, low + 99), 21))
+        for term in range(7):
+            losers[term] += sorted((doc, rng.randint(1, 255)) for doc in spread[term::7])
+            losers[term].append((low + 99, rng.randint(1, 255)))
+    strong, weak, *loser_ranges = case.load(0, [winners(500_000, 200) + [(900_000, 255)],
+                                                winners(500_000, 200) + [(900_000, 1)]] + losers)
+    pair(*([(*head, 200)] + [(*r, 1) for r in loser_ranges] for head in (strong, weak)), MARK_SKIP, 7)
 
 
 def cursor_tour(rng, cursors=8):

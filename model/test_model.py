@@ -6,7 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from kudus_hrs_model import (SCORE_MAX, SCORE_MIN, TOP_K, Block, Coefficients, Slice, Term,  # noqa: E402
                              config_packet, fuse, fused_bound, index_packet, lexical_term,
                              query_packet, rnd, sat)
-from make_cases import READ_LAG, read_limit  # noqa: E402
+from make_cases import READ_LAG, read_limit, walk_length  # noqa: E402
 
 failures = []
 
@@ -179,6 +179,22 @@ check("read limit: bound above every score", read_limit(pruned.documents, SCORE_
 failed, = run([load, query_packet(1, [Term(0, len(chain) // 4, 1)], 100, flat, zeros)], error_words=[5])
 check("read limit: a failed read does not count", read_limit(failed.documents, 100, flat.b),
       TOP_K + READ_LAG + 1)
+
+
+
+# WALK LENGTH
+# Two cursors whose blocks end together on 9 and then on 19, 14 documents in all.
+pairs = [[[(1, 1), (3, 1), (5, 1), (9, 1)], [(11, 1), (13, 1), (15, 1), (19, 1)]],
+         [[(2, 1), (4, 1), (6, 1), (9, 1)], [(12, 1), (14, 1), (16, 1), (19, 1)]]]
+check("walk: no threshold", walk_length(pairs, [1, 1], 0, 16384), 14)
+check("walk: U(S) above the threshold", walk_length(pairs, [1, 1], 0, 16384, 1, lag=0, valid_after=0), 14)
+check("walk: skips two candidates after each change", walk_length(pairs, [1, 1], 0, 16384, 100, lag=2,
+                                                                   valid_after=0), 4)
+check("walk: threshold valid after five", walk_length(pairs, [1, 1], 0, 16384, 100, lag=2, valid_after=5), 7)
+# The first cursor drops its block ending on 9 while the second keeps its block ending on 30,
+# so 2 and 4 still leave.
+check("walk: only the block ending first", walk_length([pairs[0], [[(2, 1), (4, 1), (6, 1), (30, 1)]]], [1, 1],
+                                                       0, 16384, 100, lag=1, valid_after=0), 3)
 
 if failures:
     print(f"FAIL: {len(failures)} check(s) failed")

@@ -26,5 +26,6 @@ check gated_flops $openroad_check scripts/gated_flops.tcl
 check slvt_share $openroad_check scripts/slvt_share.tcl
 check scan_shift python3 scripts/scan_shift.py
 check reset_x python3 scripts/reset_x.py
+check reset_random python3 scripts/reset_random.py
 
 exit $status
