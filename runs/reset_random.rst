@@ -128,7 +128,11 @@ result beat was waiting on ``m_axis`` with 1 to 4 reads outstanding, and at the 
 The patched RTL gives the same netlist. A generic Yosys synthesis of both trees
 (``read_slang -D SYNTHESIS --ignore-assertions``, macros and the clock gate as black boxes,
 ``synth -flatten -noabc``) gave identical ``stat`` output (90,556 cells, 19,872 flops, 210 clock
-gates). The two ``write_verilog -noattr`` netlists are byte for byte the same. On the patched
+gates). The two ``write_verilog -noattr`` netlists are byte for byte the same. The flow's own
+synthesis (ABC, at the slow corner) of 665e686 gave the same 101,998 cells as that of e69eae1, but
+916 lines of the two netlists differ once the source attributes are set aside: synthesis named a
+few merged nets from other, equal compare levels of the top K list. Those two netlists were not
+proved equal here; sign-off proves the final netlist equal to the synthesised one. On the patched
 copy, ``signoff run signoff/kudus_hrs.toml --only design,bench`` and ``--only coverage,mutants``
 passed with the figures of the release: 14 of 14 design items, 14 of 14 bench items, 904 of 904
 lines and 229 of 229 branches, 29 of 30 and 18 of 20 mutants caught.
