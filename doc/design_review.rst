@@ -59,9 +59,12 @@ specification, and the test or run that covers it. Bench runs are named by their
      - medium
      - None to the memories, which the requirements fix. The specification states the walker
        rate as one candidate a cycle while at most four cursors advance together, and 4/k for k.
-     - ``test=walker`` with eight identical lists checks the results. The rate was measured only
-       in a scratch unit harness (0.83, 0.69 and 0.41 candidates a cycle for 2, 4 and 8 cursors),
-       below the target for two or more cursors; this is open (Kudus-HRS specification, Term
+     - ``test=walker`` with eight identical lists checks the results and prints the rate
+       (``walker_candidates_per_cycle_k1`` to ``_k8``): 1.000, 0.889, 0.727 and 0.421
+       candidates a cycle for 1, 2, 4 and 8 cursors, below the target for two or more cursors.
+       Each cursor has one prefetched block and a refill arrives 3 cycles after its grant, one
+       grant a cycle. The dense rate is not limited by it (``test=workload``, 16.07 cycles a
+       document against 16 for the lanes); the shortfall is open (Kudus-HRS specification, Term
        walker).
    * - R6
      - ``m_axi_arready`` seen one cycle late leaves a request on the bus after its handshake, so

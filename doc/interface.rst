@@ -259,9 +259,11 @@ Where requests meet
 ==========================================  =====================================================
 Case                                        Outcome
 ==========================================  =====================================================
-Index load behind running queries           Its header waits (``s_axis_tready`` low) until every
-                                            earlier query has left the term walker. Earlier
-                                            queries read the old blocks, later ones the new.
+Index load behind running queries           Its header and the few beats behind it enter the
+                                            input buffer, then ``s_axis_tready`` falls until
+                                            every earlier query has left the term walker.
+                                            Earlier queries read the old blocks, later ones the
+                                            new.
 Configuration behind running queries        Accepted at once. Each query keeps the base that was
                                             in effect when its header was accepted.
 All 8 query slots taken                     The next query's header waits (``s_axis_tready``

@@ -136,9 +136,20 @@ against the specification's 3%. The release run's sign-off measured 14.4% at the
 because its grid holds five stacks of each net where this estimate counts eighteen (Kudus-HRS
 runs, Release run); the rows and the other macros stayed under 3%. The second release run
 measured 4.0% (28 mV) there with 18 stacks: the estimate took the strap to be central, where it
-crossed 0.3 um from the macro's right edge, so the current ran the stripes' whole length. The ECO
-adds a second VDD strap over the left edge (see ECO on the routed block); the first ECO run then
-measured 2.0% on VDD and 2.8% on VSS (Kudus-HRS runs, ECO runs).
+crossed 0.3 um from the macro's right edge, so the current ran the stripes' whole length. A
+second VDD strap over its left edge, added then by the ECO, brought it to 2.0% on VDD and 2.8% on
+VSS (Kudus-HRS runs, ECO runs), and the grid now has such straps from the floorplan on.
+
+Second straps over the macros. A macro that only one strap of a net crosses draws that net's
+current along its 0.096 um M4 stripes from that strap alone. The register file's one VDD strap
+stood 0.3 um from its right edge, and the second release run measured 4.0% there (Kudus-HRS runs,
+Second release run). ``flow/macro_straps.tcl``, run after pdngen (``POST_PDN_TCL``), gives such a
+macro a copy of the strap and of its stacks, as far from the first as it can go inside the macro
+without coming within a micron of a strap of the other net: at the far edge where that is free,
+otherwise the nearest free place inward, never nearer the first strap than half their distance.
+The copy is a supply pin like every other strap. At the floorplan of e69eae1 it added six: VDD and
+VSS over the register file and the maxima buffer, and VSS over each posting buffer. The maxima
+buffer had no second strap before, since the copy at its far edge crowded the other net.
 
 Clocking
 --------
@@ -169,8 +180,29 @@ After the tree:
 * Inside each scan chain the flops are taken branch by branch, in the order in which the chain
   first reaches each branch, with both ends kept. Neighbours on one branch need no hold buffer.
 * The constraints are read again with ``::clock_tree_built`` set, so that port delays count
-  from the registers' mean clock arrival, and timing is repaired at both corners
-  (``SKIP_CTS_REPAIR_TIMING`` keeps the stage's own repair from running first).
+  from the registers' mean clock arrival.
+* Long leaf nets are split (``flow/clock_edits.tcl``). A leaf net whose register pins see more
+  than 60 ps, or reach more than 45 um from its driver, is cut into 20 um squares, each group
+  behind a BUFx12 at its centre. Each group buffer is fed from a tree net within 30 um whose
+  driver's arrival plus 25 ps comes nearest to the registers' mean arrival, since groups fed from
+  the long net itself came 27 ps late (Kudus-HRS runs, ECO runs). The tree builder leaves such
+  nets on the register tree's own branch: at e69eae1 one drove flops up to 74 um away with a
+  143.6 ps edge, and three nets were split.
+* Early leaf nets are delayed. The skew check takes each flop's arrival midway between early and
+  late at the slow corner, and only the late one is at hand here, 1.068 times the midway spread
+  on the second release run. A leaf net of flops whose earliest flop is more than 70 ps (midway)
+  ahead of the latest gets a BUFx2 between its driver and its flops, if every flop there has
+  30 ps of setup slack to spare. The target is 10 ps inside the 80 ps limit, for the routed clock
+  wires that the placement estimate does not see. At e69eae1 four nets were delayed, and the
+  flops' late arrivals spanned 336.8 to 411.1 ps.
+* Timing is repaired at both corners (``SKIP_CTS_REPAIR_TIMING`` keeps the stage's own repair
+  from running first), at 10 ps margins for setup and hold.
+
+Hold repair at global route aims at 30 ps (``GRT_HOLD_SLACK_MARGIN``, set in
+``flow/global_route.tcl``). The second release run repaired hold to +10.0 ps there and read
+-10.8 ps at SS and -14.9 ps at FF once routed and extracted, a gap of 21 to 25 ps between the
+global router's parasitics and the extraction, and its ECO then needed 432 hold buffers. Setup
+keeps the flow's 10 ps margin.
 
 The structure was chosen on the placed database from the sinks' arrivals (Kudus-HRS runs, Clock
 tree structure). The builder's own balancing of gated against free branches, which put every
@@ -218,41 +250,31 @@ Without it repair chased 20,000 clock-gate and SE endpoints. Hold from ``scan_en
 ECO on the routed block
 -----------------------
 
-The whole sign-off of the routed block (Kudus-HRS runs, Second release run) left hold, clock
-slew, data slew, VDD drop and the skew target open. ``flow/eco.tcl`` mends them on the routed
-database, ``make eco``, and its result, the flow's ``eco`` variant, is the block that is signed
-off. It times the block with the routed block's extraction, the same that sign-off reads, at
-both corners, reads the constraints again on the built tree, and then:
+``flow/eco.tcl`` (``make eco``) takes the routed block's last few violations, and its result, the
+flow's ``eco`` variant, is the block that is signed off. It times the block with its extraction,
+the same that sign-off reads, at both corners, and reads the constraints again on the built tree.
+The ECO session applies the flow's barred-cell list (``DONT_USE_CELLS``), which ``load_design``
+does not, so its repair uses no HB or other barred cell.
 
-* Supply. A macro that only one M9 strap of a net crosses draws that net's current along its
-  0.096 um M4 stripes from that strap alone. The register file's one VDD strap stood 0.3 um from
-  its right edge, and it dropped 4% there. Such a macro gets a copy of the strap, with its stacks,
-  over its far edge, unless the copy would come within a micron of a strap of the other net.
-  The copy is a supply pin like every other strap. The register file gets a VDD strap and each
-  posting buffer a VSS strap; the maxima buffer has no room for either.
-* Clock skew. The skew check takes each register's arrival midway between early and late at the
-  slow corner. Leaf nets whose earliest register is more than 77 ps ahead of the latest get a
-  BUFx2 between their driver and their registers, provided every register there launches with
-  30 ps of setup slack to spare. With both corners loaded only the late arrival is at hand, and
-  the target is scaled by its ratio to the midway one, 1.068 on the second release run.
-* Clock slew. A tree net whose register pins see more than 70 ps at the slow corner is split by
-  20 um squares, each group behind a BUFx12 at its centre. The tree builder had left one net of
-  the register tree's own branch driving 12 port and return-path registers up to 67 um away.
-  Each group buffer is fed from a main-tree net within 30 um whose driver's arrival plus 25 ps
-  comes nearest to the registers' mean arrival. Fed from the long net itself, in the first ECO
-  run, the registers cleared the slew limit but were clocked 27 ps later still.
-* Data slew. Every net with a pin over Liberty's limit at either corner is split the same way,
-  each group behind a BUFx4. ``repair_design`` is not used: it judges a net that it changes
-  without its wire, since placement estimates cannot be mixed with the extraction, and it judges
-  one corner.
-* Hold with ``repair_timing`` at a 10 ps margin, then setup if the edits left it under 5 ps.
+* Straps and clock. The grid and clock-tree stages make these edits; the ECO repeats them only
+  where the routed block still shows a need: a macro under one strap of a net, a leaf net of
+  flops more than 77 ps (midway) ahead of the latest, or register pins that see more than 70 ps.
+  If any acts, the block is routed and extracted before the repair rounds.
+* Repair rounds, at most two. Each round repairs on a fresh extraction of the block as the round
+  before left it: nets with a pin over Liberty's slew limit at either corner are split by 20 um
+  squares behind BUFx4s, hold is repaired at a 10 ps margin, and setup if it is under 5 ps. The
+  changed cells are legalised, their nets routed again and the block extracted once more. The
+  second ECO run repaired hold on the old extraction with the new nets timed without wire (no
+  placement estimate can be mixed in, EST-0104), and its own hold buffers then cost 5.3 ps of
+  setup on one path and put one pin over the slew limit (Kudus-HRS runs, ECO runs).
+* ``repair_design`` is not used: it judges a net that it changes without its wire, and it
+  judges one corner.
 
-New nets are timed without wire until the block is extracted again, so the ECO's own figures are
-optimistic for them; sign-off on the result is the measure. Only new and changed cells move in
-legalisation; every other cell is locked. The nets of new, changed or moved cells lose their
-wires, the global router routes them incrementally, and the detailed router runs on the whole
-block, four threads, at most ten passes. Fill, the final report and the GDS follow as in the base
-flow.
+Only new and changed cells move in legalisation; every other cell is locked. The nets of new,
+changed or moved cells lose their wires, the global router routes them incrementally, and the
+detailed router runs on the whole block, four threads, at most ten passes. Setup, hold or slew
+violations left on the last extraction are written to ``6_0_eco_misses.txt``, and ``make eco``
+fails on them. Fill, the final report and the GDS follow as in the base flow.
 
 Checks
 ------
