@@ -132,16 +132,29 @@ eco: finish
 	fi
 
 # HAND-OFF VIEWS
-# One session a corner, because with both loaded the fast view takes the slow clock-to-output, and
-# constraints without their driving cells (flow/views.tcl).
+# The timing views are written one corner a session, because with both loaded the fast view takes
+# the slow clock-to-output, and from constraints without their driving cells (flow/views.tcl).
+# Each mode's SDC is the tool's own writing of the mode's file, with the insertion delay that the
+# corner sessions measured (scripts/views_sdc.tcl). The kit has one RC set, so the SS and FF SPEF
+# are one extraction under two names. Every view is then read back (scripts/check_views.sh).
 VIEWS := $(CURDIR)/build/views
 
 views: eco
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_func CORNERS=slow VIEWS_MODE=func
+	$(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_scan_shift CORNERS=slow \
+	    VIEWS_MODE=scan_shift
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc \
-	    $(ECO_RESULTS)/kudus_hrs.lef $(ECO_RESULTS)/kudus_hrs_slow.lib $(ECO_RESULTS)/kudus_hrs_fast.lib $(VIEWS)
+	cp $(ECO_RESULTS)/6_final.odb $(VIEWS)/kudus_hrs.odb
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/kudus_hrs.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/kudus_hrs.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/kudus_hrs_slow.spef
+	ln -f $(VIEWS)/kudus_hrs_slow.spef $(VIEWS)/kudus_hrs_fast.spef
+	cp $(ECO_RESULTS)/kudus_hrs.lef $(ECO_RESULTS)/kudus_hrs_slow.lib $(ECO_RESULTS)/kudus_hrs_fast.lib \
+	    $(ECO_RESULTS)/kudus_hrs_func.sdc $(ECO_RESULTS)/kudus_hrs_scan_shift.sdc $(VIEWS)
+	scripts/check_views.sh $(VIEWS)
 
 # SIGN-OFF
 # The whole sign-off of the routed block, then the project's own checks. Figures are recorded in

@@ -1,0 +1,92 @@
+Views read-back
+===============
+
+The views step now writes one SDC for each mode and quotes the insertion delay at SS and FF in
+them, and it ends with a read-back of every view (``scripts/check_views.sh``). These runs tried
+both on a stand-in of the block, because no routed database existed while the next layout run
+was going. The figures below are those of the stand-in and say nothing about the block.
+
+Stand-in
+--------
+
+The clock-tree database (``4_cts.odb`` and its SDC) of the layout run in progress, from main at
+1a1f355 with that run's uncommitted flow changes, was copied into the results folder of an ECO
+variant in a build folder of its own, as ``6_final.odb`` and ``6_final.sdc``. Because it is not
+routed, its SPEF came from ``estimate_parasitics -placement -spef_file``, its netlist from
+``write_verilog`` without physical-only cells, and its GDS from the flow's ``do-gds`` on a DEF
+of it. The commands of the views target were then run by hand with ``NUM_CORES=4``: both corner
+sessions of ``flow/views.tcl``, ``scripts/views_sdc.tcl`` for each mode, the copies into a views
+folder and ``scripts/check_views.sh`` on it.
+
+The four sessions took 2 min with a peak of 1.3 GB, and the check 26 s with a peak of 0.7 GB::
+
+    views check: netlist has 551 port bits and 110342 cells
+    PASS views netlist
+    PASS views func_sdc
+    PASS views scan_shift_sdc
+    views check: LEF has 551 signal pins and supplies '{VDD power} {VSS ground}'
+    PASS views lef
+    views check: slow clock to output 157.5 to 360.3 ps
+    PASS views slow_lib
+    views check: fast clock to output 88.1 to 181.5 ps
+    PASS views fast_lib
+    views check: GDS top cell kudus_hrs, (0,0;440.64,110.16), 167 cells
+    PASS views gds
+    VIEWS PASS
+
+The SDC of mode ``func`` begins::
+
+    # Port delays count from the registers' mean clock arrival. Measured from the clk pin
+    # with an ideal edge, on the routed block and its extraction:
+    #   SS (slow)  mean 336.0 ps, registers 295.8 to 381.6 ps
+    #   FF (fast)  mean 226.2 ps, registers 196.6 to 262.5 ps
+    # With a propagated clock, add the corner's mean to every port delay.
+    create_clock -name clk -period 909.0000 [get_ports {clk}]
+
+On the placed database before it, the clock was still one unbuffered net. Its model gave
+clock-to-output arcs down to -2,873 ps on ``scan_out`` and the FF model was not the quicker, so
+the check failed there, as it should on a model that is not of a built tree.
+
+Broken views
+------------
+
+``scripts/check_views_faults.sh`` copies the views folder (hard links), writes one view anew with
+a fault, runs the check on the copy and requires it to fail in the named part. All 12 faults were
+caught, in 4 min 40 s:
+
+==============  ============================================  ==============  =================================================================
+Fault           Change                                        Failed part     Message
+==============  ============================================  ==============  =================================================================
+lef_port        LEF without pin ``scan_in[3]``                lef             kudus_hrs.lef lacks 'scan_in[3] input' of the netlist
+lef_moved_pin   ``m_axis_tlast`` moved 1 um east in the LEF   lef             LEF pin m_axis_tlast has 1 shapes, the database's 1; first
+                                                                              difference 'M5 265480 0 265504 84' against 'M5 264480 0 264504 84'
+lef_strap       first VDD strap left out of the LEF           lef             LEF pin VDD has 42 shapes, the database's 43
+sdc_port        ``func`` SDC names ``no_such_port``           func_sdc        Warning 366: kudus_hrs_func.sdc line 1686, port 'no_such_port'
+                                                                              not found.
+sdc_source      ``scan_shift`` SDC sources sdc.tcl            scan_shift_sdc  scan_shift SDC sources another file
+sdc_mode        ``func`` SDC holds ``scan_en`` at 1           func_sdc        func SDC holds scan_en at '1', not 0
+sdc_insertion   ``func`` SDC without its FF insertion line    func_sdc        func SDC states no insertion delay at FF
+lib_port        SS model with ``rst_x`` for ``rst_n``         slow_lib        kudus_hrs_slow.lib has 'rst_x input', which the netlist lacks
+lib_corner      SS model copied over the FF model             fast_lib        the fast model's clock to output (157.5 to 360.3 ps) is no
+                                                                              quicker than the slow one's (157.5 to 360.3 ps)
+netlist_cell    one BUFx4 renamed to an unknown cell          netlist         Warning 198: module BUFx4_ASAP7_75t_X not found
+spef_corner     FF SPEF differs from the SS SPEF              spef            the SS and FF SPEF files differ, though the kit has one extraction
+gds_name        GDS top cell renamed                          gds             top cells ['other'], expected [kudus_hrs]
+==============  ============================================  ==============  =================================================================
+
+With ``sta`` and ``openroad`` off the PATH, every part but the GDS one failed, and a folder that
+does not exist failed every part. The renamed cell also failed both SDC parts, which read the
+same netlist. The first try of
+``lef_moved_pin`` broke the LEF's syntax instead (its pattern matched ``DIRECTION``), and the check
+failed on the parse error; the fault was mended to move the pin's shape alone.
+
+Not checked
+-----------
+
+* The patched ``views`` target itself has not run; its commands were run one by one as above.
+* A routed block's SPEF, from OpenRCX and several times larger than the stand-in's 85 MB, has not
+  been read in the netlist session, so neither its time and memory nor its net names are known.
+* The check reports the drivers that the SPEF leaves unannotated (119 on the stand-in) but does
+  not fail on them.
+* The insertion delays above are of the stand-in's tree before routing and hold repair.
+* The ``[[rebuilt]]`` entries proposed for committed views have not been run.

@@ -85,7 +85,7 @@ Open, each with its cause in `signoff/pending` and the run records:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, physical design, design review |
+| `doc/` | specification, interface, physical design, integration, design review |
 | `rtl/` | SystemVerilog, one module a file; `kudus_hrs.sv` is the top |
 | `models/` | the project's behavioural models of the four macro types |
 | `model/` | Python reference model and the case generator (`make_cases.py`) |
@@ -123,7 +123,7 @@ Outside CI:
 | `eco` | `flow/eco.tcl` on the routed block (supply straps, clock skew and slew, data slew, hold), then its final report and GDS, the flow's `eco` variant; about 75 minutes, peak 41 GB |
 | `signoff` | every stage from a clean checkout to the ECO's GDS, the views, the whole `signoff run` (`build/signoff-full`, figures in `runs/signoff.csv`) and `scripts/own_checks.sh` |
 | `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift and four-state reset simulation of the final netlist |
-| `views` | LEF and one Liberty a corner of the ECO's block, each written in a session of its own, with the GDS, netlist, SPEF and SDC, in `build/views` |
+| `views` | the hand-off views of the ECO's block in `build/views`: database, GDS, LEF, one Liberty a corner (each written in a session of its own), netlist, SPEF for SS and FF (one extraction), one stand-alone SDC a mode; then `scripts/check_views.sh` reads each back |
 | `congestion` | the congestion picture of the global-route database (`runs/release_congestion.png`) |
 | `picture` | the placed layout picture |
 
