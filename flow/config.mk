@@ -77,7 +77,7 @@ export FLOW_SDC_FILE          = $(SDC_FILE)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets clk
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold repair after the tree aims past the gap to the extracted block (flow/cts.tcl).
-export CTS_HOLD_SLACK_MARGIN  = 25
+export CTS_HOLD_SLACK_MARGIN  = 15
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 

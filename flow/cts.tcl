@@ -328,9 +328,10 @@ utl::info FLW 964 [format "tree after the edits: flops clocked %.1f to %.1f ps, 
 
 # REPAIR
 # Hold repaired to 10 ps here and at global route read -10.8 ps at SS and -14.9 ps at FF once
-# routed and extracted (Kudus-HRS runs, Second release run), so hold aims past that gap here, on
-# placement estimates. At global route the same aim found 25,000 endpoints and repaired three a
-# second, against about twenty here. Global route keeps the flow's 10 ps.
+# routed and extracted (Kudus-HRS runs, Second release run), so hold aims further here, on
+# placement estimates, where repair is about seven times faster than at global route. An aim of
+# 25 ps found 23,021 endpoints and stopped at the buffer limit (RSZ-0060, 22,000); 15 ps is
+# taken, and global route keeps the flow's 10 ps.
 # Hold buffers crowd the channel mouths, where the legalizer's default reach can fall short.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
