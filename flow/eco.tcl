@@ -246,6 +246,48 @@ proc split_slow_data_nets {span_um round} {
     utl::info FLW 958 "round $round: $split data nets split"
 }
 
+# Hold. repair_timing can leave endpoints in a round (RSZ-0064); at the clock-tree stage of
+# 840bcdd it left the network input registers 27 ps short after 11,036 buffers, two of them on
+# each such path. Each endpoint still under the margin then gets a chain of BUFx2 before its pin,
+# one for every 8 ps missing, where its setup slack allows 25 ps a buffer.
+proc mend_hold {margin round} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mended 0
+    set left 0
+    # Paths are freed once the netlist changes, so the endpoints are listed first.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+            -slack_max $margin -sort_by_slack] {
+        lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach endpoint $endpoints {
+        lassign $endpoint name slack
+        set pin [get_pins $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            incr left
+            continue
+        }
+        set count [expr {int(ceil(($margin - $slack) / 8.0))}]
+        set room [get_property $pin slack_max]
+        if {$room < $count * 25 + $margin} {
+            utl::warn FLW 969 [format "%s: hold %.1f ps, setup %.1f ps leaves no room for %d buffers" \
+                [get_full_name $pin] $slack $room $count]
+            incr left
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set name "eco${round}_hold_${mended}_$index"
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $name -net_name ${name}_net
+        }
+        incr mended
+    }
+    utl::info FLW 970 "round $round: $mended hold endpoints mended with delay chains, $left left"
+}
+
 # Each round repairs on the extraction that the round before left, and the block is routed and
 # extracted again after it.
 while {$round < $repair_rounds && ($worst_setup < 0 || $worst_hold < 0 || $over > 0)} {
@@ -253,6 +295,9 @@ while {$round < $repair_rounds && ($worst_setup < 0 || $worst_hold < 0 || $over 
     global_route -start_incremental
     split_slow_data_nets $group_span $round
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+    if {[catch {mend_hold $hold_margin $round} message]} {
+        utl::warn FLW 971 "round $round: delay chains not inserted: $message"
+    }
     lassign [state "round $round, after hold repair"] worst_setup worst_hold over
     if {$worst_setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
