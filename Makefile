@@ -115,13 +115,18 @@ finish: route
 # of the script's and the earlier stages' inputs skips a finished ECO.
 ECO := $(ORFS) FLOW_VARIANT=eco
 
+# The ECO session runs with two allocator arenas (MALLOC_ARENA_MAX). In the base flow of 840bcdd
+# the detailed router grew from 3.7 to 25 GB in the first fifth of its first pass, before any
+# violation was stored, and never gave the memory back, which points at the allocator's
+# per-thread arenas rather than the router's data.
+
 eco: finish
 	if [ ! -e $(ECO_STAMP) ]; then \
 	    rm -rf $(WORK_HOME)/eco.* $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb && \
 	    cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc && \
 	    cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco_in.spef && \
-	    $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    MALLOC_ARENA_MAX=2 $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    $(ECO) do-6_report do-gds && \
 	    touch $(ECO_STAMP); \

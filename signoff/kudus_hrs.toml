@@ -1,7 +1,8 @@
 include = "signoff/kudus_hrs.limits.toml"
 design = "design.json"
 
-# The database that the layout checks read. CI reads the placed one (-D layout=base/3_place).
+# The layout that the checks read: the ECO's block, which is signed off. The base flow's routed
+# block is judged with -D layout=base/6_final, and CI reads the placed one (base/3_place).
 [vars]
 layout = "eco/6_final"
 
@@ -11,7 +12,7 @@ patience = 4
 [files]
 synth = "build/flow/results/asap7/kudus_hrs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/kudus_hrs/$layout.odb"
-gds = "build/flow/results/asap7/kudus_hrs/eco/6_final.gds"
+gds = "build/flow/results/asap7/kudus_hrs/$layout.gds"
 
 [[mode]]
 name = "func"
