@@ -12,7 +12,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_A
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-report early check-floorplan bench goals ci clean picture congestion cts route finish eco views signoff own-checks
+.PHONY: synth floorplan place place-report early check-floorplan bench goals ci clean picture routed-picture congestion cts route finish eco views signoff own-checks
 
 # STAMPS
 # The flow's make follows file dates, and a new checkout dates every file anew. Each part of the
@@ -83,12 +83,19 @@ picture: place
 	    openroad -exit -no_init -no_splash scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/place_boxes.txt runs/trial_place.png 1600
 
+# Layout picture of a routed database, the ECO's block unless LAYOUT names another
+LAYOUT ?= eco/6_final
+routed-picture:
+	PICTURE_ODB=$(WORK_HOME)/results/asap7/kudus_hrs/$(LAYOUT).odb PICTURE_BOXES=$(WORK_HOME)/routed_boxes.txt \
+	    openroad -exit -no_init -no_splash scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/routed_boxes.txt runs/$(subst /,_,$(LAYOUT))_route.png 1600
+
 # Congestion picture of the global-route database: route-guide demand over track capacity
 congestion:
 	mkdir -p $(WORK_HOME)/congestion
 	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_MAP=$(WORK_HOME)/congestion/map.txt \
 	    openroad -exit -no_init -no_splash -threads 4 scripts/congestion_map.tcl
-	$(PYTHON_EXE) scripts/congestion_picture.py $(WORK_HOME)/congestion/map.txt runs/release_congestion.png 2000 \
+	$(PYTHON_EXE) scripts/congestion_picture.py $(WORK_HOME)/congestion/map.txt runs/closure_congestion.png 2000 \
 	    > $(WORK_HOME)/congestion/summary.txt
 
 # CLOCK TREE, ROUTING AND GDS

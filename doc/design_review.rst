@@ -93,7 +93,10 @@ specification, and the test or run that covers it. Bench runs are named by their
        with the pins spread over 90 um on M5 and M7.
      - The trial placement (Kudus-HRS runs, Trial placement at 909 ps) overflowed 3,242 times
        under tile 0 with the R data split over two channels in a 55% core. The release run's
-       global route, at the 53% outline with the R channel at one mouth, has no overflow.
+       global route, at the 53% outline with the R channel at one mouth, has no overflow. The
+       closure run's global route, with 11,036 hold buffers from the clock-tree stage, has none
+       either, though 0.58% of its GCells carry more guides than tracks on some layer, mostly
+       M2; its detailed route ended clean after five passes (Kudus-HRS runs, Closure run).
    * - R9
      - Straps reaching the macros' M4 supply stripes would sit on M5 to M7, which carry the
        signal buses across the macros.
@@ -106,7 +109,9 @@ specification, and the test or run that covers it. Bench runs are named by their
        rail stacks' M3 pads. Both are changed for the next run (Kudus-HRS runs, Release run).
        The second release run routed clean and dropped 4.0% on VDD at the register file, whose
        one VDD strap crossed it at its edge; the ECO's second strap there brought VDD to 2.0% and
-       VSS to 2.8% (Kudus-HRS runs, ECO runs).
+       VSS to 2.8% (Kudus-HRS runs, ECO runs). The grid now adds such straps itself, six at the
+       floorplan, and the base flow's routed block dropped 2.03% on VDD and 1.61% on VSS, both
+       at the register file, with routing clean (Kudus-HRS runs, Closure run).
    * - S1
      - A block with a wide range and a small maximum is skipped because the summed bounds are
        low, while another cursor's block ends earlier and its next block has a large maximum. A

@@ -192,6 +192,27 @@ name the RTL and flow the run used.
      - 0
      - 111,702 placed
      - 17,295
+   * - closure run, clock-tree stage at a 25 ps hold aim
+     - 665e686
+     - clock tree, stopped by RSZ-0060
+     - n/a
+     - n/a
+     - -27.4 (placement estimate, 22,000 buffers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - closure run, base flow's whole sign-off
+     - 840bcdd (clock tree on)
+     - GDS, ``signoff run`` in both modes
+     - -9.0 (signoff parasitics), 17 endpoints
+     - -76
+     - -4.2 (+14.1 at SS), 2 endpoints
+     - 0
+     - 0
+     - 117,670 placed
+     - 17,715
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
-``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``.
+``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
+``closure.rst``, ``workload.rst``, ``reset_random.rst``, ``views_check.rst``.

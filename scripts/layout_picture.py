@@ -1,5 +1,5 @@
 # Renders the instance boxes from scripts/layout_boxes.tcl to a PNG with KLayout: macros dark,
-# register groups coloured by unit, other cells grey.
+# register groups coloured by unit, other cells grey, with a legend of the colours.
 import sys
 
 import klayout.db as db
@@ -36,19 +36,38 @@ with open(boxes_path) as boxes:
 outline = layout.layer(100, 0, "die")
 top.shapes(outline).insert(die)
 
+# LEGEND
+# Two rows of swatches under the die, each named after its unit. The label layer has a white frame
+# to hide the origin mark of each text.
+names = ["macro"] + [name for name in COLOURS if name not in ("other", "macro")] + ["other"]
+labels = top.shapes(layout.layer(102, 0, "labels"))
+for index, name in enumerate(names):
+    if name not in layers:
+        layers[name] = layout.layer(len(layers) + 1, 0, name)
+    left = die.left + 62.0 * (index % 7)
+    middle = die.bottom - 5.0 - 7.0 * (index // 7)
+    top.shapes(layers[name]).insert(db.DBox(left, middle - 2.0, left + 8.0, middle + 2.0))
+    text = db.DText(name.removeprefix("u_").replace("_", " "), left + 10.0, middle)
+    text.valign = db.VAlign.VAlignCenter
+    labels.insert(text)
+view_box = db.DBox(die.left - 2.0, die.bottom - 16.0, die.right + 2.0, die.top + 2.0)
+
 # VIEW
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-color", "#000000")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
 view.max_hier()
 order = ["other"] + [name for name in COLOURS if name not in ("other", "macro")] + ["macro"]
-for name in order + ["die"]:
+for name in order + ["die", "labels"]:
     if name == "die":
         info, colour, dither = db.LayerInfo(100, 0, "die"), 0x000000, 1
+    elif name == "labels":
+        info, colour, dither = db.LayerInfo(102, 0, "labels"), 0xffffff, 1
     elif name in layers:
         info, colour, dither = layout.get_info(layers[name]), COLOURS[name], 0
     else:
@@ -59,5 +78,5 @@ for name in order + ["die"]:
     node.frame_color = colour
     node.dither_pattern = dither
     view.insert_layer(view.end_layers(), node)
-view.zoom_box(die.enlarged(2.0, 2.0))
-view.save_image(png_path, width, int(width * (die.height() + 4) / (die.width() + 4)))
+view.zoom_box(view_box)
+view.save_image(png_path, width, int(width * view_box.height() / view_box.width()))

@@ -1,0 +1,153 @@
+Closure run
+===========
+
+The second release run reached sign-off only through an ECO that also carried a power-grid fix,
+clock-tree fixes and 432 hold buffers (Kudus-HRS runs, ECO runs). This run moves each class of
+fix to the stage that causes it and leaves the ECO the last few. It was built from an empty
+``build/flow`` at 665e686 (the reset assertions' guard, simulation only) with ``make finish``;
+the clock-tree stage ran twice, see below, and the run continued at 840bcdd, whose changes touch
+only that stage. Eight threads throughout.
+
+Grid
+----
+
+``flow/macro_straps.tcl`` now runs after pdngen (``POST_PDN_TCL``). The floorplan log::
+
+   [INFO FLW-0944] u_front.u_candidate_queue.u_regfile.u_macro: VDD strap added at x 92.546 um with 90 vias, 7.53 um from the first (farthest point was 7.83 um from a strap)
+   [INFO FLW-0944] u_front.u_candidate_queue.u_regfile.u_macro: VSS strap added at x 98.632 um with 95 vias, 3.95 um from the first (farthest point was 5.93 um from a strap)
+   [INFO FLW-0944] u_front.u_maxima.u_macro: VDD strap added at x 71.680 um with 275 vias, 4.00 um from the first (farthest point was 7.00 um from a strap)
+   [INFO FLW-0944] u_front.u_maxima.u_macro: VSS strap added at x 69.104 um with 275 vias, 3.98 um from the first (farthest point was 6.76 um from a strap)
+   [INFO FLW-0944] u_front.u_posting_high.u_macro: VSS strap added at x 17.300 um with 275 vias, 9.02 um from the first (farthest point was 9.32 um from a strap)
+   [INFO FLW-0944] u_front.u_posting_low.u_macro: VSS strap added at x 50.020 um with 275 vias, 9.34 um from the first (farthest point was 9.64 um from a strap)
+   [INFO FLW-0945] 6 macro straps added
+
+The maxima buffer, which the ECO could not serve (a copy at its far edge crowded the other net),
+now has a second strap of each net, placed inward from the far edge where the other net leaves a
+micron free. The first attempt copied the stack pads as straps (``STRIPE``), and the floorplan
+check of CI read them as M5 and M6 straps; the copies now keep their originals' types
+(``DRCFILL`` pads, ``STRIPE`` vias).
+
+Clock tree
+----------
+
+``flow/cts.tcl`` now splits long leaf nets and delays early ones (``flow/clock_edits.tcl``)
+before repair::
+
+   [INFO FLW-0963] tree as built: flops clocked 336.0 to 407.3 ps, mean 371.9 ps (slow, late)
+   [INFO FLW-0946] clknet_leaf_331_clk: clock slew 39.9 ps, flops up to 53.1 um from its driver, split into 3 groups
+   [INFO FLW-0946] clknet_2_2__leaf_clk_regs: clock slew 143.6 ps, flops up to 74.2 um from its driver, split into 5 groups
+   [INFO FLW-0946] clknet_2_3__leaf_clk_regs: clock slew 85.4 ps, flops up to 49.7 um from its driver, split into 5 groups
+   [INFO FLW-0950] 4 leaf nets delayed, 0 kept for setup
+   [INFO FLW-0964] tree after the edits: flops clocked 336.8 to 411.1 ps, mean 371.9 ps (slow, late)
+
+``clknet_2_2__leaf_clk_regs`` is the net that missed the clock slew limit in the second release
+run (134.9 ps at TT there), and the estimate sees it too. The late spread after the edits is
+74.3 ps, about 69.6 ps midway, inside the 70 ps aim.
+
+Hold was first aimed at 30 ps in the repair after global route. That repair found 24,963
+endpoints under the aim and mended about three a second, so the run was stopped after 1,092
+buffers and the aim moved to the clock-tree stage, where repair runs on placement estimates
+about seven times faster. At 25 ps it found 23,021 endpoints and stopped the stage at the buffer
+limit::
+
+   [INFO RSZ-0032] Inserted 22000 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+At 15 ps (840bcdd) it found 10,995 endpoints and inserted 11,036 buffers (+3.0% area), against
+5,421 at 10 ps. It left the network input registers (``u_front.u_ingress.port_data``) at -27 ps
+with two buffers on each path. The reason is the port budget at FF: the input delay counts from
+a reference register that is near the mean at SS but arrives at 216.5 ps at FF, while
+``port_data[104]`` is clocked at 282.4 ps through a leaf buffer with 66 ps of mostly wire delay,
+which does not scale with the corner. Setup at the stage's end was -103 ps, on the enable of the
+return path's clock gates, which the gate split gives 71 loads and a 514 ps edge until repair at
+global route buffers it, as in earlier runs.
+
+Global route
+------------
+
+Repair at global route, the flow's 10 ps margins::
+
+   [INFO RSZ-0094] Found 1052 endpoints with setup violations.     (worst -72.2 ps)
+   [INFO RSZ-0046] Found 734 endpoints with hold violations.       (worst -28.5 ps)
+   [INFO RSZ-0032] Inserted 1140 hold buffers.                     (worst +10.0 ps)
+
+Setup ended at -10.2 ps (12 endpoints under the margin), on the enable of
+``u_front.u_ingress.u_request_gate``. The route's wire is 1,103,719 um, and the congestion map
+of the global route (``make congestion``, ``runs/closure_congestion.png`` and
+``runs/closure_congestion.txt``) has 0.58% of the GCells with more guides than tracks on some
+layer, mostly M2, while the global router itself reports no overflow.
+
+.. image:: closure_congestion.png
+
+Detailed route
+--------------
+
+The router, eight threads, passes 0 to 4: 37,794, 4,646, 3,337, 61 and 0 violations, in 65 min
+(74 min with the stage's set-up and writing). The route stage now fails on any violation left;
+it left none, inside the six-pass stop. Memory, from the router's own lines and a sampler of the
+process every 30 s::
+
+   [INFO DRT-0267] cpu time = 00:00:01, elapsed time = 00:00:01, memory = 3777.82 (MB), peak = 3777.02 (MB)
+       Completing 10% with 0 violations.
+       elapsed time = 00:01:33, memory = 15202.64 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:03:09, memory = 25297.92 (MB).
+   ...
+   [INFO DRT-0267] cpu time = 07:47:33, elapsed time = 01:05:24, memory = 34088.37 (MB), peak = 44242.87 (MB)
+
+Pin access, track assignment and the guides take 3.8 GB. The rest comes in the first fifth of
+pass 0, before any violation is stored, and is never given back: 25 GB at 20%, 36 GB at the end of
+pass 0, and a peak of 44.2 GB at the end of pass 4, on a 47 GB machine. Route data that grows
+with the number of tiles done would rise through the whole pass, so we take this as memory that
+the allocator's per-thread arenas keep, not the router's own. The ECO session runs with two arenas
+(``MALLOC_ARENA_MAX=2``) to test that; its result is not yet in. The six-pass stop stays, with the
+reason that the first release run's router was killed at 49 GB in its seventh pass.
+
+Base flow's sign-off
+--------------------
+
+``signoff run signoff/kudus_hrs.toml -D layout=base/6_final --out build/signoff-base`` judged the
+base flow's routed block before any ECO (``runs/closure_base_signoff.txt``): SIGNOFF FAIL, 26
+checks passed, slack failed, electrical open under its pending row; record failed because
+``runs/signoff.csv`` holds the second ECO run's figures.
+
+==================  ==========================  ==========================
+Check               Second release run          Base flow, this run
+==================  ==========================  ==========================
+setup at SS         +2.3 ps                     **-9.0 ps**, 17 endpoints, -76 ps in all
+hold                -10.8 ps SS, -14.9 FF       +14.1 ps SS, **-4.2 ps FF**, 2 endpoints
+clock slew (TT)     134.9 ps, 12 pins           49.9 ps, passes
+data slew           2 pins SS, 7 FF             **3 pins**, worst 0.3289 ns at FF
+port skew           42.1 ps                     29.8 ps
+IR drop, VDD        4.0%                        2.03%, passes
+IR drop, VSS        passes                      1.61%, passes
+routing, LVS, DRC   clean                       clean
+skew (own)          84.4 ps SS, 52.2 FF         71.4 ps SS, 49.0 ps FF, passes
+gated flops (own)   99.7%                       99.7%
+SLVT share (own)    n/a                         6.8%
+power               95.65 mW                    95.47 mW
+cell area           17,245 um2                  17,715 um2 (58.4% of the core)
+wire                895,233 um                  901,638 um
+==================  ==========================  ==========================
+
+The grid now meets 3% on both rails without the ECO. The worst VDD point is inside the register
+file (14.2 mV at 96.6, 95.0 um), the worst VSS point at its read-clock buffer (11.3 mV): the
+8.36 um macro, 18 stripes a net, is still where each rail drops most, now from two straps of each
+net. VSS fell from 2.8% in the second ECO run to 1.6%, since the register file and the maxima
+buffer gained a second VSS strap. The skew and clock-slew targets are met by the clock-tree stage,
+and hold is within 4.2 ps of closing at FF, against 14.9 ps before.
+
+What is left for the ECO:
+
+* Setup, -9.0 ps: ``u_stall.stall_held[3]``, clocked at 350.4 ps through the split net's group
+  buffer ``cts_clknet_2_2__leaf_clk_regs_group_3``, drives the stall broadcast through 13 stages
+  to ``wd_in[82]`` of tile 3's memory, whose clock buffer sits 30 ps ahead of the registers by
+  design (Kudus-HRS physical design, Clocking) and arrives at 273.7 ps.
+* Hold at FF, -4.2 ps on 2 endpoints: ``m_axi_rdata[81]`` into ``u_back.u_return.port_data[81]``,
+  a port input whose register is clocked after the mean arrival that its budget counts from.
+* Slew: the SE pins of two return-path clock-gate parts, 0.3215 to 0.3289 ns on the ``scan_en``
+  branch, over Liberty's 0.32 ns.
+
+The ECO's own figures on entry agreed: setup -9.0 ps at SS, hold -4.2 ps at FF, 3 slew
+violations. It made no strap or clock edit, split one net for slew, inserted 161 hold buffers on
+139 endpoints (432 on 426 in the second ECO run) and repaired setup to +5.2 ps before routing.
