@@ -138,7 +138,9 @@ runs, Release run); the rows and the other macros stayed under 3%. The second re
 measured 4.0% (28 mV) there with 18 stacks: the estimate took the strap to be central, where it
 crossed 0.3 um from the macro's right edge, so the current ran the stripes' whole length. A
 second VDD strap over its left edge, added then by the ECO, brought it to 2.0% on VDD and 2.8% on
-VSS (Kudus-HRS runs, ECO runs), and the grid now has such straps from the floorplan on.
+VSS (Kudus-HRS runs, ECO runs). The grid now has such straps from the floorplan on, and the
+base flow's routed block of 840bcdd dropped 2.03% on VDD and 1.61% on VSS, each worst at the
+register file (Kudus-HRS runs, Closure run).
 
 Second straps over the macros. A macro that only one strap of a net crosses draws that net's
 current along its 0.096 um M4 stripes from that strap alone. The register file's one VDD strap
@@ -147,7 +149,8 @@ Second release run). ``flow/macro_straps.tcl``, run after pdngen (``POST_PDN_TCL
 macro a copy of the strap and of its stacks, as far from the first as it can go inside the macro
 without coming within a micron of a strap of the other net: at the far edge where that is free,
 otherwise the nearest free place inward, never nearer the first strap than half their distance.
-The copy is a supply pin like every other strap. At the floorplan of e69eae1 it added six: VDD and
+The copy is a supply pin like every other strap, and its shapes keep their originals' types.
+At the floorplan of 840bcdd it added six: VDD and
 VSS over the register file and the maxima buffer, and VSS over each posting buffer. The maxima
 buffer had no second strap before, since the copy at its far edge crowded the other net.
 
@@ -186,27 +189,25 @@ After the tree:
   behind a BUFx12 at its centre. Each group buffer is fed from a tree net within 30 um whose
   driver's arrival plus 25 ps comes nearest to the registers' mean arrival, since groups fed from
   the long net itself came 27 ps late (Kudus-HRS runs, ECO runs). The tree builder leaves such
-  nets on the register tree's own branch: at e69eae1 one drove flops up to 74 um away with a
+  nets on the register tree's own branch: at 840bcdd one drove flops up to 74 um away with a
   143.6 ps edge, and three nets were split.
 * Early leaf nets are delayed. The skew check takes each flop's arrival midway between early and
   late at the slow corner, and only the late one is at hand here, 1.068 times the midway spread
   on the second release run. A leaf net of flops whose earliest flop is more than 70 ps (midway)
   ahead of the latest gets a BUFx2 between its driver and its flops, if every flop there has
   30 ps of setup slack to spare. The target is 10 ps inside the 80 ps limit, for the routed clock
-  wires that the placement estimate does not see. At e69eae1 four nets were delayed, and the
-  flops' late arrivals spanned 336.8 to 411.1 ps.
+  wires that the placement estimate does not see. At 840bcdd four nets were delayed, and the
+  flops' late arrivals spanned 336.8 to 411.1 ps. The routed block's skew was 71.4 ps at SS.
 * Timing is repaired at both corners (``SKIP_CTS_REPAIR_TIMING`` keeps the stage's own repair
   from running first), at 10 ps margins for setup and hold.
 
-Hold repair at global route aims at 30 ps (``GRT_HOLD_SLACK_MARGIN``, set in
-``flow/global_route.tcl``). The second release run repaired hold to +10.0 ps there and read
--10.8 ps at SS and -14.9 ps at FF once routed and extracted, a gap of 21 to 25 ps between the
-global router's parasitics and the extraction, and its ECO then needed 432 hold buffers. Setup
-keeps the flow's 10 ps margin.
-
-The structure was chosen on the placed database from the sinks' arrivals (Kudus-HRS runs, Clock
-tree structure). The builder's own balancing of gated against free branches, which put every
-gate on a separate macro tree and added delay buffers, left 107 to 165 ps of skew.
+Hold is repaired after the tree at a 15 ps aim (``CTS_HOLD_SLACK_MARGIN``), on placement
+estimates, and at global route at the flow's 10 ps. The second release run repaired both to
+10 ps and read -10.8 ps at SS and -14.9 ps at FF once routed and extracted, and its ECO needed 432
+hold buffers. A 30 ps aim at global route found 24,963 endpoints and mended about three a second,
+and a 25 ps aim after the tree stopped at the buffer limit (22,000, RSZ-0060). At 15 ps the tree
+stage inserted 11,036 buffers, global route 1,140 more, and the routed block read -4.2 ps at FF on
+two port inputs, whose ECO then needed 161 (Kudus-HRS runs, Closure run).
 
 Synthesis and scan
 ------------------
