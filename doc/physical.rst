@@ -10,6 +10,11 @@ that the logic between them and the south edge is one band of rows.
 Size and outline
 ----------------
 
+The RTL and macro models are frozen at 443147a, and the outline below, the 4:1 die of 440.64 x
+110.16 um (48,541 um2), stands in the specification's limits as a goal. A later RTL change needs a
+reason from a report, a review or a failing test; the one so far, 665e686, guards the assertions
+after a random start and is not synthesized.
+
 The outline is fixed for RTL freeze at 53% utilization, counted as standard cells (scan flops,
 taps and port buffers included), plus the macros, over the core, as read after global placement.
 At the freezing RTL that area is 25,093 um2 (15,323 um2 of cells and 9,770 um2 of macros, Kudus-HRS

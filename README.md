@@ -1,85 +1,114 @@
 # Kudus-HRS
 
-Kudus-HRS is one slice of a hybrid sparse-dense retrieval scorer: it walks a query's posting
+Kudus-HRS is one slice of a hybrid sparse-dense retrieval scorer. It walks a query's posting
 lists document-at-a-time, prunes documents that cannot reach the top 32, reads the int8
 embedding of every survivor from its HBM pseudo-channel, and fuses lexical and dense scores into
-a sorted top-32 list. Its results equal exhaustive scoring, bit for bit. It is one flat ASAP7
-block at 1.1 GHz with nine SRAM macros, built with OpenROAD-flow-scripts and the project's own
-hooks.
+a sorted top-32 list whose results equal exhaustive scoring, bit for bit. It is one flat ASAP7
+block of 440.64 x 110.16 um at 1.1 GHz with nine SRAM macros, built with
+OpenROAD-flow-scripts and the project's own hooks.
 
-![Placement of the routed slice after the ECO: macros dark, registers coloured by unit](runs/eco_route.png)
+![Routed slice, base flow of 840bcdd: macros dark, registers coloured by unit as the legend names them, other cells grey](runs/base_6_final_route.png)
 
-The design is **not signed off**. The second release run (`make signoff` from a clean checkout at
-4c56bad, route stage from 44b768c) built the routed block; an ECO stage on that routed database
-(`flow/eco.tcl`, `make eco`) then mended its misses, and `make signoff` in the same checkout at
-b96d01b ran the ECO, the views, the whole `signoff run` in both modes and the own checks. Routing,
-LVS, DRC, hold, clock slew, IR drop, port skew and 20 other checks pass, and so do all own
-checks. Two misses remain, each listed in `signoff/pending` with its figure: setup at SS, -5.3 ps
-on one endpoint, and one pin 0.0022 ns over the slew limit, both left by the ECO's own hold
-repair. The runs and what each changed are in `runs/release.rst`, `runs/release_second.rst` and
-`runs/eco.rst`. The outline for RTL freeze is proposed: a 4:1 die of 440.64 x 110.16 um
-(48,541 um2), 52.9% full at global placement, and the RTL is ready to freeze at it.
+The design is **not signed off**. The RTL and macro models are frozen at 443147a; the only later
+RTL change (665e686) is simulation-only code that guards the assertions after a random start.
+The outline at freeze, the 4:1 die of 440.64 x 110.16 um (48,541 um2), is a goal of the locked
+limits and passes.
+
+The closure run (Kudus-HRS runs, Closure run) moved every fix of the earlier ECO to the stage that
+causes it: second M9 straps over the macros in the grid, long clock nets split and early ones
+delayed in the clock-tree stage, hold aimed past the gap to extraction there. Its base flow,
+routed clean and judged whole before any ECO, is within a few ps of sign-off. The ECO on it
+(`make eco`) needed no strap or clock edit and 161 hold buffers, but its run had not ended when
+these figures were written, so no sign-off of the ECO's block stands yet.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+Base flow of 840bcdd (build from an empty folder at 665e686, clock tree on from 840bcdd),
+`signoff run signoff/kudus_hrs.toml -D layout=base/6_final` on its routed block, before any ECO.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | **WNS -5.3 ps** at SS on 1 of 45,533 endpoints; +156.7 ps at TT | second ECO sign-off, b96d01b |
-| Hold | every corner, 10 ps uncertainty | +16.6 ps at SS, +11.7 ps at TT, +6.7 ps at FF | second ECO sign-off |
-| Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | second ECO sign-off (bench) |
-| Rank safety | results equal exhaustive scoring | 11 of 11 bench runs pass on the RTL, and on the synthesized and final netlists | second ECO sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | second ECO sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% | second ECO sign-off |
-| Size | about 50,000 placed cells | 101,998 cells at synthesis, 111,702 placed, above the plan | second ECO sign-off |
-| Utilization | 53% at RTL freeze | 52.9% at global placement, 4:1 die | `scripts/utilization.tcl`, second ECO run |
-| Routing | M1 to M7 signals, M8 and M9 power | clean; LVS clean; DRC deck clean on 108 of 540 windows | second ECO sign-off |
-| Electrical | Liberty's limits | **1 pin over 0.32 ns slew** at SS (`input166/A`, 0.3222 ns), none at TT and FF; clock slew 54.0 ps at TT against 60 | second ECO sign-off |
-| IR drop | at most 3% per rail | 2.0% on VDD, 2.8% on VSS | second ECO sign-off |
-| Port skew | within 45.45 ps of the mean arrival | 37.1 ps at SS | second ECO sign-off |
-| Power | reported | 95.7 mW on the workload at 909 ps | second ECO sign-off |
-| SLVT | at most 28% of cells | 7.1% | `scripts/slvt_share.tcl`, second ECO run |
-| Clock gating | at least 80% of flops gated | 99.7% | `scripts/gated_flops.tcl`, second ECO run |
-| Skew | within 80 ps | 77.6 ps at SS, 46.6 ps at FF | `scripts/clock_skew.tcl`, second ECO run |
-| Scan | full scan, 16 chains | 16 of 16 chains shift in simulation of the final netlist | `scripts/scan_shift.py`, second ECO run |
-| Reset | no control output unknown after reset | none of 5 in Icarus, final netlist | `scripts/reset_x.py`, second ECO run |
+| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | **-9.0 ps** at SS, 17 endpoints; +173.9 ps at TT | sign-off, slack |
+| Hold | every corner, 10 ps uncertainty | +14.1 ps SS, +5.0 ps TT, **-4.2 ps FF** on 2 port inputs | sign-off, slack |
+| Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | sign-off, goals |
+| Rank safety | results equal exhaustive scoring | bench 14 of 14 on the RTL; gate simulation 22 of 22 on the synthesized and final netlists | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off |
+| Size | about 100,000 synthesized, 112,000 placed | 101,998 synthesized, 117,670 placed | sign-off |
+| Outline | die at most 48,541 um2 | 48,541 um2; 52.9% at global placement, 58.4% routed | sign-off, goals; `scripts/utilization.tcl` |
+| Routing | M1 to M7 signals, M8 and M9 power | clean; LVS clean; DRC clean | sign-off |
+| Electrical | Liberty's limits | **3 pins over 0.32 ns** slew (0.3289 ns at FF, `scan_en` branch); clock slew 49.9 ps at TT against 60 | sign-off |
+| IR drop | at most 3% per rail | 2.03% on VDD, 1.61% on VSS | sign-off, ir |
+| Port skew | within 45.45 ps of the mean arrival | 29.8 ps | sign-off, clocks |
+| Power | reported | 95.5 mW on the workload at 909 ps | sign-off, power |
+| SLVT | at most 28% of cells | 6.8% | `scripts/slvt_share.tcl` |
+| Clock gating | at least 80% of flops gated | 99.7% | `scripts/gated_flops.tcl` |
+| Skew | within 80 ps | 71.4 ps at SS, 49.0 ps at FF | `scripts/clock_skew.tcl` |
 
-The sign-off is `signoff run signoff/kudus_hrs.toml --record` on the final database and GDS, the
-ECO variant's `6_final`; its figures are in `runs/signoff.csv` and its record in `runs/eco.rst`.
-That run read the second release run's pending rows and so also failed on rows under which
-nothing failed any more (hold, clock slew, VDD drop); the rows now list its own two misses. A run
-of the affected checks (slack, electrical, clocks, ir) with the new rows on the same database
-found both misses open under them and no stale row (SIGNOFF PARTIAL, `runs/eco.rst`); no whole
-run has yet read them.
+The own checks of scan shift, four-state reset and reset from random start ran on the second ECO
+run's netlist and on the RTL respectively; see the run records.
 
-Closed: the specification, interface and review table; the reference model and cases; the RTL
-at full size; the testbench; mutants; the dense-rate goal; the constraints; the flow to GDS with
-its hand-off views and the ECO stage; routing, LVS and DRC; hold; clock slew; IR drop; port skew;
-the clock-tree structure and the 80 ps skew target; the own checks (written, each seen to fail on
-a bad input); the whole sign-off run in both modes; the outline for RTL freeze.
+## Closed and open
 
-Open, each with its cause in `signoff/pending` and the run records:
+Closed: the specification, interface, review table and integration notes; the reference model,
+cases, testbench and mutants (both control faults of block skipping now caught); the RTL at full
+size, frozen; the constraints; the flow to GDS with its checks, hand-off views and ECO stage;
+routing, LVS and DRC; IR drop, clock slew, skew and port skew from the base flow itself; the
+outline goal.
 
-- Setup at SS, -5.3 ps on `u_stall.stall_now[3]` to `u_front.u_query_slots.allocate_pointer[3]`.
-  The ECO's hold repair put an HB4xp67 (85 ps) on that register's output while it timed the new
-  clock-group net without its wire.
-- Slew at `input166/A`, 0.3222 ns at SS against 0.32: the ECO's hold repair left its driver
-  72 um away. The next step for both is a second ECO round on the extracted result.
-- Detailed routing is stopped after six passes in the base flow, because the stubborn-tiles
-  passes ran out of memory in the first release run; the second run was clean after five, and the
-  ECO's router, at most ten passes, clean after seven.
-- The ECO times the nets that it changes without wire (extraction and placement estimates cannot
-  be mixed in one session), so its own figures for them are optimistic; both remaining misses
-  come from that.
-- The ECO session does not apply the flow's barred-cell list, so its hold repair used 432
-  HB4xp67 delay cells, which the flow bars with `*xp*`. Routing, LVS and DRC pass with them;
-  the next ECO run should bar them as the flow does.
-- The cell count is about twice the plan, because registers dominate.
-- The final ABC pass of synthesis maps with the platform's speed script and no delay target, so
-  adders and compares become ripple chains wherever they are not the slice's longest path.
-- The walker's rate is below its target when several cursors advance together. It does not
-  limit the dense rate.
-- RTL assertions fire at time 0 in Verilator from random start values, because the reset
-  pipeline itself starts random. Every assertion is guarded by reset.
+Open, with causes in `runs/closure.rst` and `signoff/pending`:
+
+- The ECO's block of the closure run is not yet signed off. The base flow leaves setup -9.0 ps
+  (the stall broadcast into tile 3's memory, which is clocked 30 ps early by design), hold
+  -4.2 ps on two `m_axi_rdata` inputs at FF, and three SE pins on the `scan_en` branch 1 to 9 ps
+  over the slew limit. The ECO repaired all three before routing (setup +5.2 ps, hold +10.0 ps,
+  no slew violation, on the old extraction) and was routing when this was written.
+- `signoff/pending` still lists the second ECO run's two misses; it must be rewritten from the
+  closure run's ECO sign-off.
+- Detailed routing peaks at 44 GB of 47: the memory comes in the first fifth of the first pass
+  and is never given back. The ECO now runs with two allocator arenas to test whether the
+  allocator holds it. The base flow stops the router after six passes for that reason; this run
+  was clean after five, and the route stage now fails on any violation left.
+- The hand-off views and their read-back check have run on a stand-in database only
+  (`runs/views_check.rst`).
+- The walker's rate is below its target when several cursors advance (0.889, 0.727 and 0.421
+  candidates a cycle for 2, 4 and 8); it does not limit the dense rate.
+- The final ABC pass maps with the platform's speed script and no delay target, so adders and
+  compares become ripple chains wherever they are not the slice's longest path.
+- The memories' views are typical only, so their timing, power and drop are estimates.
+
+## Commands
+
+The test command, which CI runs from a clean checkout:
+
+    make ci
+
+It runs synthesis, floorplan and placement with the check stage, the placement report, the
+floorplan check and `signoff run --early` on the placed database; beside them,
+`signoff run --only lock,design,bench,coverage,mutants`; and last
+`signoff run --only bench,placement,goals -D layout=base/3_place`. A run of `.ci/run` on a clean
+clone of 33ee11b took 19 min 53 s, all passing.
+
+| Target | Does |
+|---|---|
+| `cts`, `route`, `finish` | clock tree, routing (fails on any violation left), fill, final report and GDS of the base flow |
+| `eco` | `flow/eco.tcl` on the routed block, then its final report and GDS, the flow's `eco` variant; fails on any setup, hold or slew violation left |
+| `views` | hand-off views of the ECO's block in `build/views`, each read back by `scripts/check_views.sh` |
+| `signoff` | every stage from a clean checkout to the ECO's GDS, the views, the whole `signoff run` with `--record`, `scripts/own_checks.sh`, and `runs/clock_gating.txt` from the final block |
+| `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift, four-state reset and reset from random start |
+| `routed-picture`, `picture`, `congestion` | layout pictures with a legend, and the global route's congestion picture |
+
+Each part of the flow carries a stamp of its inputs' content, so a changed input clears the
+results that depend on it. `python3 model/make_cases.py` rewrites the cases and
+`python3 model/test_model.py` checks the model.
+
+## Tools
+
+The project needs the `signoff` command installed on the build machine: it is the project's
+sign-off, and only its SIGNOFF PASS counts. The own checks stand where it does not judge a
+target, and are not sign-off. The project also needs OpenROAD-flow-scripts (`$FLOW_HOME`),
+Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout's Python module
+(`$PYTHON_EXE`) and Python 3.11.
 
 ## Layout of the repository
 
@@ -90,46 +119,9 @@ Open, each with its cause in `signoff/pending` and the run records:
 | `models/` | the project's behavioural models of the four macro types |
 | `model/` | Python reference model and the case generator (`make_cases.py`) |
 | `tests/cases/` | cases written by `model/make_cases.py` |
-| `tb/` | self-checking testbench and AXI4 memory model |
+| `tb/` | self-checking testbenches and the AXI4 memory model |
 | `constraints/` | SDC for `func` and `scan_shift` |
 | `flow/` | ORFS settings and Tcl hooks |
-| `scripts/` | floorplan check, layout picture and the own checks (`own_checks.sh`) |
+| `scripts/` | floorplan check, pictures, views check and the own checks (`own_checks.sh`) |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `runs/` | run table, records, layout picture and report excerpts |
-
-## Tools
-
-The project needs the `signoff` command installed on the build machine: it is the project's
-sign-off, and only its SIGNOFF PASS counts. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout's Python module
-(`$PYTHON_EXE`) and Python 3.11.
-
-## Commands
-
-The test command, which CI runs from a clean checkout:
-
-    make ci
-
-It runs synthesis, floorplan and placement with the check stage, the placement report, the
-floorplan check, `signoff run --early` on the placed database, and
-`signoff run signoff/kudus_hrs.toml --only lock,design,bench,coverage,mutants,goals`. A run of
-`.ci/run` on a clean clone at commit 4402739 took 23 min 49 s on 8 threads, all checks passing.
-
-Outside CI:
-
-| Target | Does |
-|---|---|
-| `cts`, `route`, `finish` | clock tree, routing, fill, final report and GDS of the base flow |
-| `eco` | `flow/eco.tcl` on the routed block (supply straps, clock skew and slew, data slew, hold), then its final report and GDS, the flow's `eco` variant; about 75 minutes, peak 41 GB |
-| `signoff` | every stage from a clean checkout to the ECO's GDS, the views, the whole `signoff run` (`build/signoff-full`, figures in `runs/signoff.csv`) and `scripts/own_checks.sh` |
-| `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift and four-state reset simulation of the final netlist |
-| `views` | the hand-off views of the ECO's block in `build/views`: database, GDS, LEF, one Liberty a corner (each written in a session of its own), netlist, SPEF for SS and FF (one extraction), one stand-alone SDC a mode; then `scripts/check_views.sh` reads each back |
-| `congestion` | the congestion picture of the global-route database (`runs/release_congestion.png`) |
-| `picture` | the placed layout picture |
-
-Each part of the flow carries a stamp of its inputs' content, so a changed input clears the
-results that depend on it. `python3 model/make_cases.py` rewrites the cases and
-`python3 model/test_model.py` checks the model.
-
-The own checks stand where the sign-off command does not judge a target. They are not sign-off:
-only SIGNOFF PASS from `signoff` signs the block off.
+| `runs/` | run table, records, layout pictures and report excerpts |
