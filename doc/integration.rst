@@ -10,7 +10,9 @@ note (Kudus-HRS interface), and the floorplan is in the physical design note (Ku
 design).
 
 The block is not signed off (see Open items). Measured figures name the run that gave them.
-Those of the second ECO run (``make signoff`` at commit b96d01b) carry the tag [ECO-2] wherever
+Those of the second ECO run (``make signoff`` at commit b96d01b) carry the tag [ECO-2], and those
+of the closure run's base flow (its routed block before the ECO, judged whole at 840bcdd) the tag
+[BASE-3], wherever
 they are quoted, because the next run will replace them. Positions, pitches and budgets come from
 the flow settings and constraints and carry no tag.
 
@@ -111,6 +113,9 @@ Corner   Mean (ps)        Registers (ps)            Run
 =======  ===============  ========================  ======================================
 SS       336.7            302.5 to 380.0            [ECO-2], skew report of the own checks
 FF       not recorded     spread 46.6               [ECO-2], skew report of the own checks
+SS       317.4            spread 71.4               [BASE-3], sign-off clocks and own checks
+TT       240.8                                      [BASE-3], sign-off clocks
+FF       197.7            spread 49.0               [BASE-3], sign-off clocks and own checks
 =======  ===============  ========================  ======================================
 
 The [ECO-2] figures include the BUFx4 driver that the constraints put on ``clk``. The views step
@@ -141,7 +146,8 @@ all ports                                         scan_shift   10,000       3,00
 ================================================  ===========  ===========  ============  ==========
 
 The registers on port paths stay within 45.45 ps (5% of the period) of the mean arrival, and
-measured 37.1 ps at SS [ECO-2]. The block's hold slack at FF is +6.7 ps [ECO-2], which leaves the
+measured 37.1 ps at SS [ECO-2] and 29.8 ps [BASE-3]. The block's hold slack at FF is +6.7 ps
+[ECO-2] and -4.2 ps before the ECO [BASE-3], which leaves the
 top little hold margin to spend at the ports.
 
 Every output comes from a register except the constants ``m_axi_arlen``, ``m_axi_arsize``,
@@ -200,6 +206,9 @@ Figure                             Value                                        
 Power on the workload              95.72 mW at TT, bench workload, 909 ps          [ECO-2]
 IR drop, VDD                       2.0% of the supply, 67% of the 3% budget        [ECO-2]
 IR drop, VSS                       2.8% of the supply, 93% of the 3% budget        [ECO-2]
+Power on the workload              95.47 mW at TT, bench workload, 909 ps          [BASE-3]
+IR drop, VDD                       2.03% of the supply, 68% of the 3% budget       [BASE-3]
+IR drop, VSS                       1.61% of the supply, 54% of the 3% budget       [BASE-3]
 =================================  ==============================================  ===========
 
 Power is counted with the sign-off workload (the bench's traffic on the final netlist, clocked
@@ -243,16 +252,15 @@ Open items
 ----------
 
 The whole sign-off of the second ECO run ended SIGNOFF FAIL, and a run of the affected checks
-with the updated pending rows ended SIGNOFF PARTIAL [ECO-2]. At the top these remain:
+with the updated pending rows ended SIGNOFF PARTIAL [ECO-2]. The closure run's base flow, judged
+whole before its ECO, ended SIGNOFF FAIL on setup -9.0 ps at SS, hold -4.2 ps at FF on two
+``m_axi_rdata`` inputs and three SE pins of the ``scan_en`` branch 1 to 9 ps over the slew limit
+[BASE-3]. Its ECO had not finished when these notes were written, so no block is signed off. At
+the top these remain:
 
-* Setup at SS is -5.3 ps on one internal endpoint, ``u_stall.stall_now[3]`` to
-  ``u_front.u_query_slots.allocate_pointer[3]`` [ECO-2].
-* One pin is 2.2 ps over Liberty's 0.32 ns slew limit at SS: ``input166/A``, the port buffer of
-  ``m_axi_rdata[130]``, driven by a hold buffer 72 um away [ECO-2].
-* The ECO's hold repair used 432 HB4xp67 delay cells, which the flow bars [ECO-2].
 * The memory views are typical only (see Memory views).
-* The FF insertion delay of the second ECO run was not recorded. The next ``make views`` writes
-  both corners into the SDC files.
+* The FF insertion delay of a signed-off block is not recorded yet. The next ``make views``
+  writes both corners into the SDC files.
 * Sign-off judges none of the hand-off views. The timing models have not been compared with
   flat timing of the block, and the views' read-back check has run only on a stand-in of the
   block (Kudus-HRS runs, Views read-back), not yet on a routed one.
