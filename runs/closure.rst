@@ -151,3 +151,29 @@ What is left for the ECO:
 The ECO's own figures on entry agreed: setup -9.0 ps at SS, hold -4.2 ps at FF, 3 slew
 violations. It made no strap or clock edit, split one net for slew, inserted 161 hold buffers on
 139 endpoints (432 on 426 in the second ECO run) and repaired setup to +5.2 ps before routing.
+
+ECO
+---
+
+``make eco`` on the base flow's routed block, with the ECO script of 840bcdd and later (barred-cell
+list applied, repair rounds on fresh extractions, delay chains for what repair leaves), four
+router threads and two allocator arenas::
+
+   [INFO FLW-0940] ECO on entry, slow: worst setup -9.0 ps, worst hold 13.5 ps
+   [INFO FLW-0940] ECO on entry, fast: worst setup 232.7 ps, worst hold -4.2 ps
+   [INFO FLW-0945] 0 macro straps added
+   [INFO FLW-0950] 0 leaf nets delayed, 0 kept for setup
+   [INFO FLW-0947] 0 clock nets split
+   [INFO FLW-0957] net25955: loads over the slew limit, split into 8 groups
+   [INFO RSZ-0032] Inserted 161 hold buffers.
+   [INFO FLW-0970] round 1: 0 hold endpoints mended with delay chains, 0 left
+   [INFO FLW-0940] ECO round 1, after setup repair, slow: worst setup 5.2 ps, worst hold 16.8 ps
+   [INFO FLW-0940] ECO round 1, after setup repair, fast: worst setup 232.7 ps, worst hold 10.0 ps
+   [INFO FLW-0952] round 1: 174 new or changed cells to legalise
+   [INFO FLW-0953] round 1: 332 nets to route again
+
+Its entry figures equal sign-off's. The grid and the clock tree left it nothing to do, and its
+hold repair needed 161 buffers where the second ECO run needed 432, none of them barred cells.
+The figures after repair are on the base block's extraction with the changed nets timed without
+wire; the round's own extraction after routing is the measure, and a second round follows if it
+still shows a violation.
