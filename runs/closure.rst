@@ -177,3 +177,10 @@ hold repair needed 161 buffers where the second ECO run needed 432, none of them
 The figures after repair are on the base block's extraction with the changed nets timed without
 wire; the round's own extraction after routing is the measure, and a second round follows if it
 still shows a violation.
+
+The ECO's router was still in pin access when the session ended (50,000 access groups after
+about 40 minutes, at 5.2 GB), so the round's extraction, the ECO's verdict and the sign-off of
+its block are not in this record. Its pin access ran far slower than the base flow's (60,000
+groups in about 6 minutes), with four threads against eight, with CI running beside it for
+22 minutes, and with two allocator arenas; which of the three slowed it was not separated, and
+whether the arenas keep pass 0 from growing as the base flow's did was not reached.

@@ -87,7 +87,8 @@ It runs synthesis, floorplan and placement with the check stage, the placement r
 floorplan check and `signoff run --early` on the placed database; beside them,
 `signoff run --only lock,design,bench,coverage,mutants`; and last
 `signoff run --only bench,placement,goals -D layout=base/3_place`. A run of `.ci/run` on a clean
-clone of 33ee11b took 19 min 53 s, all passing.
+clone of 33ee11b took 19 min 53 s, and one of 659e4d0, the last commit that touched what CI runs,
+22 min 2 s while an ECO run held four of the 15 cores; both passed.
 
 | Target | Does |
 |---|---|
