@@ -69,7 +69,7 @@ workload). The walker case grew from 14,530 to 27,551 cycles.
 Third run
 ---------
 
-``signoff run signoff/kudus_hrs.toml --only bench,coverage,mutants --out build/helper_bench/final``
+``signoff run signoff/kudus_hrs.toml --only bench,coverage,mutants --out build/bench_final``
 on commit e69eae1 with the changes to the testbench, the memory model, the case generator, the
 model's tests and the cases not yet committed. The RTL, ``design.json`` and the sign-off
 configuration are those of e69eae1::
