@@ -42,7 +42,7 @@ Base flow of 840bcdd (build from an empty folder at 665e686, clock tree on from 
 | Port skew | within 45.45 ps of the mean arrival | 29.8 ps | sign-off, clocks |
 | Power | reported | 95.5 mW on the workload at 909 ps | sign-off, power |
 | SLVT | at most 28% of cells | 6.8% | `scripts/slvt_share.tcl` |
-| Clock gating | at least 80% of flops gated | 99.7% | `scripts/gated_flops.tcl` |
+| Clock gating | at least 80% of flops gated | 99.7% of 19,872 flops (`runs/clock_gating.txt`) | `scripts/gated_flops.tcl` |
 | Skew | within 80 ps | 71.4 ps at SS, 49.0 ps at FF | `scripts/clock_skew.tcl` |
 
 The own checks of scan shift, four-state reset and reset from random start ran on the second ECO
