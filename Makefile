@@ -122,10 +122,9 @@ finish: route
 # of the script's and the earlier stages' inputs skips a finished ECO.
 ECO := $(ORFS) FLOW_VARIANT=eco
 
-# The ECO session runs with two allocator arenas (MALLOC_ARENA_MAX). In the base flow of 840bcdd
-# the detailed router grew from 3.7 to 25 GB in the first fifth of its first pass, before any
-# violation was stored, and never gave the memory back, which points at the allocator's
-# per-thread arenas rather than the router's data.
+# The detailed router's memory grows in the first pass, 3.8 to 25 GB in its first fifth on the
+# base flow and the same with two allocator arenas (MALLOC_ARENA_MAX=2) in the ECO, so it is the
+# router's own and not the allocator's (Kudus-HRS runs, Closure run).
 
 eco: finish
 	if [ ! -e $(ECO_STAMP) ]; then \
@@ -133,7 +132,7 @@ eco: finish
 	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb && \
 	    cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc && \
 	    cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco_in.spef && \
-	    MALLOC_ARENA_MAX=2 $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    $(ECO) do-6_report do-gds && \
 	    touch $(ECO_STAMP); \

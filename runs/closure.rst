@@ -97,10 +97,8 @@ process every 30 s::
 
 Pin access, track assignment and the guides take 3.8 GB. The rest comes in the first fifth of
 pass 0, before any violation is stored, and is never given back: 25 GB at 20%, 36 GB at the end of
-pass 0, and a peak of 44.2 GB at the end of pass 4, on a 47 GB machine. Route data that grows
-with the number of tiles done would rise through the whole pass, so we take this as memory that
-the allocator's per-thread arenas keep, not the router's own. The ECO session runs with two arenas
-(``MALLOC_ARENA_MAX=2``) to test that; its result is not yet in. The six-pass stop stays, with the
+pass 0, and a peak of 44.2 GB at the end of pass 4, on a 47 GB machine. The ECO tested whether the
+allocator's per-thread arenas hold it (see ECO below): they do not. The six-pass stop stays, with the
 reason that the first release run's router was killed at 49 GB in its seventh pass.
 
 Base flow's sign-off
@@ -178,9 +176,15 @@ The figures after repair are on the base block's extraction with the changed net
 wire; the round's own extraction after routing is the measure, and a second round follows if it
 still shows a violation.
 
-The ECO's router was still in pin access when the session ended (50,000 access groups after
-about 40 minutes, at 5.2 GB), so the round's extraction, the ECO's verdict and the sign-off of
-its block are not in this record. Its pin access ran far slower than the base flow's (60,000
-groups in about 6 minutes), with four threads against eight, with CI running beside it for
-22 minutes, and with two allocator arenas; which of the three slowed it was not separated, and
-whether the arenas keep pass 0 from growing as the base flow's did was not reached.
+The ECO's router ended pin access after about 45 minutes (its base-flow counterpart took about
+6, with eight threads against four and without CI beside it) and started pass 0 at 6.5 GB. With
+two allocator arenas its memory rose just as in the base flow, to 22.0 GB at 10% of pass 0 and
+26.9 GB a few minutes later::
+
+       Completing 10% with 0 violations.
+       elapsed time = 00:03:36, memory = 21975.44 (MB).
+
+So the arenas are not the cause: the growth is the router's own data in its first pass, before any
+violation is stored. What it holds was not found; the six-pass stop and its reason stand, and the
+setting was taken out again. The session ended with this router in pass 0, so the round's
+extraction, the ECO's verdict and the sign-off of its block are not in this record.

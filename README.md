@@ -66,9 +66,9 @@ Open, with causes in `runs/closure.rst` and `signoff/pending`:
 - `signoff/pending` still lists the second ECO run's two misses; it must be rewritten from the
   closure run's ECO sign-off.
 - Detailed routing peaks at 44 GB of 47: the memory comes in the first fifth of the first pass
-  and is never given back. The ECO now runs with two allocator arenas to test whether the
-  allocator holds it. The base flow stops the router after six passes for that reason; this run
-  was clean after five, and the route stage now fails on any violation left.
+  and is never given back, the same with two allocator arenas, so it is the router's own data;
+  what it holds is not yet found. The base flow stops the router after six passes for that
+  reason; this run was clean after five, and the route stage now fails on any violation left.
 - The hand-off views and their read-back check have run on a stand-in database only
   (`runs/views_check.rst`).
 - The walker's rate is below its target when several cursors advance (0.889, 0.727 and 0.421
