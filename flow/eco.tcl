@@ -31,7 +31,7 @@ set group_span       [setting ECO_CLOCK_GROUP_UM 20]
 set skew_target      [setting ECO_SKEW_TARGET 77]
 set skew_setup_room  [setting ECO_SKEW_SETUP_ROOM 30]
 set hold_margin      [setting ECO_HOLD_MARGIN 10]
-set setup_margin     [setting ECO_SETUP_MARGIN 5]
+set setup_margin     [setting ECO_SETUP_MARGIN 10]
 set repair_rounds    [setting ECO_REPAIR_ROUNDS 2]
 
 # PARASITICS AND CONSTRAINTS
@@ -139,12 +139,17 @@ proc place_and_route {before round} {
     utl::info FLW 953 "round $round: [dict size $touched] nets to route again"
     global_route -end_incremental -verbose
 
-    set_thread_count [setting ECO_ROUTE_THREADS 4]
+    # Pin access on a routed block is checked against every wire already there: on the closure
+    # run's block it took 2 h 56 min of CPU (55 min at 4 threads), against 51 min of CPU before
+    # routing. Eight threads halve it; the router then peaks near the base flow's figure.
+    set_thread_count [setting ECO_ROUTE_THREADS 8]
     detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt \
         -droute_end_iter [setting ECO_ROUTE_END_ITERATION 10] -verbose 1
     if {![design_is_routed]} {
         utl::error FLW 965 "ECO round $round: the design has unrouted nets"
     }
+    # A saved database per round, so that a later step can be run again from it
+    write_db $::env(RESULTS_DIR)/6_0_eco_round_$round.odb
 }
 
 # Extraction of the block as it now stands, read at both corners
