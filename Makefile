@@ -9,10 +9,10 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/kudus_hrs/eco
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* ICG*
 
 # A fixed thread count keeps placement results the same from run to run.
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place place-report early check-floorplan bench goals ci clean picture routed-picture congestion cts route finish eco views signoff own-checks
+.PHONY: synth floorplan place-db check-func check-scan-shift place place-report early check-floorplan bench goals ci clean picture routed-picture congestion cts route finish eco views signoff own-checks
 
 # STAMPS
 # The flow's make follows file dates, and a new checkout dates every file anew. Each part of the
@@ -46,18 +46,25 @@ synth: $(PLACE_STAMP)
 floorplan: synth
 	$(ORFS) floorplan
 
-place: floorplan
+# The checks on the placed database read it and nothing else, so they can run side by side.
+place-db: floorplan
 	$(ORFS) place
+
+check-func: place-db
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_func CHECK_MODE=func
+
+check-scan-shift: place-db
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_scan_shift CHECK_MODE=scan_shift
 
-place-report: place
+place: check-func check-scan-shift
+
+place-report: place-db
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_7_report
 
-early: place
+early: place-db
 	signoff run signoff/kudus_hrs.toml --early $(RESULTS)/3_place.odb --out build/flow/signoff-early
 
-check-floorplan: place
+check-floorplan: place-db
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
 	    openroad -exit -no_init -no_splash -threads 8 scripts/check_floorplan.tcl
 
@@ -65,13 +72,13 @@ bench:
 	signoff run signoff/kudus_hrs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # The goals need the bench's rate and the die's area, read here from the placed database.
-goals: place
+goals: place-db
 	signoff run signoff/kudus_hrs.toml --only bench,placement,goals -D layout=base/3_place --out build/signoff-goals
 
 # The bench needs nothing from the flow, so it runs beside synthesis and placement.
 ci:
 	mkdir -p build; $(MAKE) --no-print-directory bench > build/bench.log 2>&1 & bench=$$!; \
-	$(MAKE) --no-print-directory place place-report check-floorplan early goals; status=$$?; \
+	$(MAKE) --no-print-directory -j6 place place-report check-floorplan early goals; status=$$?; \
 	wait $$bench || status=1; cat build/bench.log; exit $$status
 
 clean:
