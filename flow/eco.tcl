@@ -93,6 +93,72 @@ proc changed {before} {
     return 0
 }
 
+# DETAILED ROUTING IN ATTEMPTS
+# The router checks pin access on the routed block against the wires already there, and can stop
+# in its first pass with DRT-1231 (a pin without access point) on a net whose wire is still in
+# place: in the closure run's ECO, the SE pin of an unmoved scan flop on an untouched scan-enable
+# net. Each such net loses its wire too, and the router runs again, up to ECO_ROUTE_ATTEMPTS times.
+proc route_in_attempts {round} {
+    set block [ord::get_db_block]
+    set attempts [setting ECO_ROUTE_ATTEMPTS 3]
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        set log $::env(REPORTS_DIR)/6_0_eco_route_${round}_$attempt.log
+        utl::teeFileBegin $log
+        set failed [catch {
+            detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt \
+                -droute_end_iter [setting ECO_ROUTE_END_ITERATION 10] -verbose 1
+        } message]
+        utl::teeFileEnd
+        if {!$failed} {
+            return
+        }
+        set stream [open $log]
+        set text [read $stream]
+        close $stream
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        set freed 0
+        foreach {whole pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 973 "ECO round $round: the router named pin $pin, which is not in the block"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+                utl::info FLW 974 "ECO round $round, attempt $attempt: $pin has no access point; net [$net getName] loses its wire"
+                continue
+            }
+            # The pin's own net had no wire left: the wires of the cells within a micron of it go
+            # too.
+            set box [$inst getBBox]
+            set margin [expr {[$block getDbUnitsPerMicron]}]
+            foreach other [$block getInsts] {
+                set near [$other getBBox]
+                if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
+                    [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} {
+                    continue
+                }
+                foreach near_iterm [$other getITerms] {
+                    set near_net [$near_iterm getNet]
+                    if {$near_net ne "NULL" && [$near_net getSigType] ni {POWER GROUND} &&
+                        [$near_net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$near_net getWire]
+                        incr freed
+                        utl::info FLW 974 "ECO round $round, attempt $attempt: $pin has no access point; net [$near_net getName] beside it loses its wire"
+                    }
+                }
+            }
+        }
+        if {$freed == 0} {
+            utl::error FLW 975 "ECO round $round, attempt $attempt: detailed route failed: $message"
+        }
+    }
+    utl::error FLW 976 "ECO round $round: detailed route failed in $attempts attempts"
+}
+
 # LEGALISATION AND ROUTING
 # Cells that neither are new nor changed master stay where they are. The nets of every new,
 # changed or moved cell lose their wires and are routed again.
@@ -143,8 +209,7 @@ proc place_and_route {before round} {
     # run's block it took 2 h 56 min of CPU (55 min at 4 threads), against 51 min of CPU before
     # routing. Eight threads halve it; the router then peaks near the base flow's figure.
     set_thread_count [setting ECO_ROUTE_THREADS 8]
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt \
-        -droute_end_iter [setting ECO_ROUTE_END_ITERATION 10] -verbose 1
+    route_in_attempts $round
     if {![design_is_routed]} {
         utl::error FLW 965 "ECO round $round: the design has unrouted nets"
     }
