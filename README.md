@@ -83,12 +83,13 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs synthesis, floorplan and placement with the check stage, the placement report, the
-floorplan check and `signoff run --early` on the placed database; beside them,
-`signoff run --only lock,design,bench,coverage,mutants`; and last
-`signoff run --only bench,placement,goals -D layout=base/3_place`. A run of `.ci/run` on a clean
-clone of 33ee11b took 19 min 53 s, and one of 659e4d0, the last commit that touched what CI runs,
-22 min 2 s while an ECO run held four of the 15 cores; both passed.
+It runs synthesis, floorplan and placement; beside them,
+`signoff run --only lock,design,bench,coverage,mutants`; and then, side by side on the placed
+database, the check stage in both modes, the placement report, the floorplan check,
+`signoff run --early` and `signoff run --only bench,placement,goals -D layout=base/3_place`. A
+run of `.ci/run` on a clean clone of 258f01c, with an ECO run holding eight of the 15 cores,
+passed in 13 min 56 s (22 min 2 s at 659e4d0, when the checks on the placed database ran one
+after another).
 
 | Target | Does |
 |---|---|
