@@ -5,8 +5,8 @@
 #      (flow/macro_straps.tcl, flow/clock_edits.tcl), judged on the routed clock;
 #   2. rounds of data slew, hold and setup repair, each on a fresh extraction of the block as the
 #      round before left it, so that no repair is judged on a net without its wire.
-# Only new and changed cells move in legalisation, their nets are routed again, and the result is
-# the eco variant's 6_1_fill, from which the flow writes 6_final and the GDS. Whatever the ECO set
+# Only new and changed cells move in legalisation, the block is routed again in full on its kept
+# global-route guides (see place_and_route), and the result is the eco variant's 6_1_fill, from which the flow writes 6_final and the GDS. Whatever the ECO set
 # out to fix and still finds on the last extraction is written to 6_0_eco_misses.txt, and the make
 # target fails on it.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -161,7 +161,7 @@ proc route_in_attempts {round} {
 
 # LEGALISATION AND ROUTING
 # Cells that neither are new nor changed master stay where they are. The nets of every new,
-# changed or moved cell lose their wires and are routed again.
+# changed or moved cell get new global routes; then every signal net is routed again in detail.
 proc place_and_route {before round} {
     set block [ord::get_db_block]
     set moving 0
@@ -207,7 +207,25 @@ proc place_and_route {before round} {
 
     # Pin access on a routed block is checked against every wire already there: on the closure
     # run's block it took 2 h 56 min of CPU (55 min at 4 threads), against 51 min of CPU before
-    # routing. Eight threads halve it; the router then peaks near the base flow's figure.
+    # routing. The router gets eight threads, as in the base flow.
+    # Full reroute on the kept guides. Routed incrementally, the closure run's ECO stopped three
+    # times with DRT-1231 on a scan pin of an unmoved flop (SE of two u_query_slots flops, then SI
+    # of a u_top_k flop) whose net the router had ripped up in a later pass: pin access on the
+    # routed block finds no access point for some pins that the base route had reached, and each
+    # attempt found one more. With every signal wire taken off, pin access runs as in the base
+    # flow, where it found an access point for every pin. ECO_ROUTE_MODE=incremental routes only
+    # the nets that the round touched.
+    if {[setting ECO_ROUTE_MODE full] eq "full"} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        utl::info FLW 977 "round $round: every signal wire taken off ($cleared nets) for a full detailed route on the guides"
+    }
+
     set_thread_count [setting ECO_ROUTE_THREADS 8]
     route_in_attempts $round
     if {![design_is_routed]} {
