@@ -268,7 +268,7 @@ does not, so its repair uses no HB or other barred cell.
   If any acts, the block is routed and extracted before the repair rounds.
 * Repair rounds, at most two. Each round repairs on a fresh extraction of the block as the round
   before left it: nets with a pin over Liberty's slew limit at either corner are split by 20 um
-  squares behind BUFx4s, hold is repaired at a 10 ps margin, and setup if it is under 5 ps. The
+  squares behind BUFx4s, hold is repaired at a 10 ps margin, and setup if it is under 10 ps. The
   changed cells are legalised, their nets routed again and the block extracted once more. The
   second ECO run repaired hold on the old extraction with the new nets timed without wire (no
   placement estimate can be mixed in, EST-0104), and its own hold buffers then cost 5.3 ps of
@@ -277,10 +277,16 @@ does not, so its repair uses no HB or other barred cell.
   judges one corner.
 
 Only new and changed cells move in legalisation; every other cell is locked. The nets of new,
-changed or moved cells lose their wires, the global router routes them incrementally, and the
-detailed router runs on the whole block, four threads, at most ten passes. Setup, hold or slew
-violations left on the last extraction are written to ``6_0_eco_misses.txt``, and ``make eco``
-fails on them. Fill, the final report and the GDS follow as in the base flow.
+changed or moved cells get new global routes incrementally. Then every signal wire is taken off
+and the detailed router routes the whole block again on the kept guides, eight threads, at most
+ten passes. Routed incrementally, with only the touched nets' wires taken off, the router stopped
+three times with DRT-1231, each time at another scan pin of an unmoved flop whose net it had
+ripped up: pin access on the routed block, which counts every wire already there, found no
+access point for pins that the base route had reached (Kudus-HRS runs, Closure run).
+``ECO_ROUTE_MODE=incremental`` keeps that mode, with up to three attempts, each taking the wire off
+the net of the pin that the router named. Setup, hold or slew violations left on the last
+extraction are written to ``6_0_eco_misses.txt``, and ``make eco`` fails on them. Fill, the final
+report and the GDS follow as in the base flow.
 
 Checks
 ------
