@@ -186,5 +186,38 @@ two allocator arenas its memory rose just as in the base flow, to 22.0 GB at 10%
 
 So the arenas are not the cause: the growth is the router's own data in its first pass, before any
 violation is stored. What it holds was not found; the six-pass stop and its reason stand, and the
-setting was taken out again. The session ended with this router in pass 0, so the round's
-extraction, the ECO's verdict and the sign-off of its block are not in this record.
+setting was taken out again. That session ended with this router in pass 0.
+
+ECO, incremental route in attempts
+----------------------------------
+
+The next ECO runs (7c7c2f8, 258f01c) repaired setup to a 10 ps aim (+14.3 ps before routing, 9
+cells resized, pins swapped on 5) with the same 161 hold buffers and the same net split, 176 cells
+in all, and routed the 335 touched nets with eight router threads. Pin access took 6 min 53 s
+(53 min of CPU), so the 45 minutes above came from the four threads and the runs beside it.
+
+The first of them (7c7c2f8) stopped in pass 0 of the detailed route::
+
+   [ERROR DRT-1231] Pin u_front.u_query_slots.slot_const\[321\]$_DFF_P_/SE does not have access point
+
+The flop had not moved and its scan-enable net (``net14082``) had not been touched: the router had
+ripped the net up near a violation and then found no access point for the pin, which the base
+route had reached. Pin access on the routed block counts every wire already there. The second run
+(258f01c) took the wire off each net that the router named and ran it again, up to three times in
+one session::
+
+   [INFO FLW-0974] ECO round 1, attempt 1: u_front.u_query_slots.slot_const\[321\]$_DFF_P_/SE has no access point; net net14082 loses its wire
+   [INFO FLW-0974] ECO round 1, attempt 2: u_front.u_query_slots.slot_const\[553\]$_DFF_P_/SE has no access point; net scan_enable_13_4 loses its wire
+   [INFO FLW-0974] ECO round 1, attempt 3: u_back.u_top_k.list_doc\[486\]$_DFFE_PP_/SI has no access point; net net21512 loses its wire
+   [ERROR FLW-0976] ECO round 1: detailed route failed in 3 attempts
+
+Each attempt ripped up more nets and found another scan pin without access (the third in pass 2,
+after 1,791 and 938 violations in passes 0 and 1). The router kept its data between attempts and
+started the second at 30.7 GB, peaking at 42.9 GB. While the first run's router held 40 GB, a CI
+run beside it lost a placement check to the kernel's out-of-memory killer (exit 137); the CI run
+was repeated alone and passed, and a 24 GB swap file was added to the build machine for the rest
+of the session.
+
+The ECO now takes every signal wire off after the round's edits and routes the whole block again
+on the kept guides (``ECO_ROUTE_MODE``, default ``full``), so that pin access runs as in the base
+flow, where every pin had an access point.
