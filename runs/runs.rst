@@ -212,6 +212,16 @@ name the RTL and flow the run used.
      - 0
      - 117,670 placed
      - 17,715
+   * - closure run, ECO routed incrementally, attempts on DRT-1231
+     - 258f01c
+     - ECO round 1, stopped in detailed route pass 2 (three pins without access point)
+     - +14.3 before routing (estimate for changed nets)
+     - n/a
+     - +10.0 before routing
+     - 0
+     - 938 after pass 1
+     - 169 added (161 hold, 8 split)
+     - n/a
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
