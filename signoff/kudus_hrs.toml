@@ -60,3 +60,26 @@ reason = "beats are counted by the read's ID and the fixed burst length, so rlas
 what = "constant_output"
 names = ["m_axis_tdata[22]", "m_axis_tdata[23]"]
 reason = "result stream bits 23 and 22 are zero in every beat kind (entry, trailer and status)"
+
+# COMMITTED HAND-OFF VIEWS
+# Written by make views (flow/views.tcl, scripts/views_sdc.tcl) from the signed-off block and
+# committed under views/; each must equal the one that the same make run has just built.
+[[rebuilt]]
+committed = "views/kudus_hrs.lef"
+built = "build/views/kudus_hrs.lef"
+
+[[rebuilt]]
+committed = "views/kudus_hrs_slow.lib"
+built = "build/views/kudus_hrs_slow.lib"
+
+[[rebuilt]]
+committed = "views/kudus_hrs_fast.lib"
+built = "build/views/kudus_hrs_fast.lib"
+
+[[rebuilt]]
+committed = "views/kudus_hrs_func.sdc"
+built = "build/views/kudus_hrs_func.sdc"
+
+[[rebuilt]]
+committed = "views/kudus_hrs_scan_shift.sdc"
+built = "build/views/kudus_hrs_scan_shift.sdc"
