@@ -24,7 +24,7 @@ PLACE_INPUTS := $(wildcard rtl/*.sv models/*.v constraints/*.sdc) flow/config.mk
 PLACE_STAMP  := $(WORK_HOME)/place.$(shell cat $(PLACE_INPUTS) | sha1sum | cut -c1-12)
 CTS_STAMP    := $(WORK_HOME)/cts.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/clock_edits.tcl | sha1sum | cut -c1-12)
 ROUTE_STAMP  := $(WORK_HOME)/route.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/clock_edits.tcl flow/supply_rc.tcl | sha1sum | cut -c1-12)
-ECO_STAMP    := $(WORK_HOME)/eco.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/clock_edits.tcl flow/supply_rc.tcl flow/eco.tcl | sha1sum | cut -c1-12)
+ECO_STAMP    := $(WORK_HOME)/eco.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/clock_edits.tcl flow/supply_rc.tcl flow/eco.tcl flow/extract_spef.tcl | sha1sum | cut -c1-12)
 
 $(PLACE_STAMP):
 	rm -rf $(WORK_HOME)

@@ -235,17 +235,16 @@ proc place_and_route {before round} {
     write_db $::env(RESULTS_DIR)/6_0_eco_round_$round.odb
 }
 
-# Extraction of the block as it now stands, read at both corners
+# Extraction of the block as it now stands, read at both corners. The round's saved database is
+# extracted in a session of its own (flow/extract_spef.tcl): extraction in this one would order
+# its wires and drop the router's patches from the block that is written at the end.
 proc extract {round} {
-    if {![info exists ::process_corner_defined]} {
-        define_process_corner -ext_model_index 0 X
-        set ::process_corner_defined 1
-    }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/6_0_eco_round_$round.spef
-    write_spef $spef
+    set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/6_0_eco_round_$round.odb
+    set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/6_0_eco_round_$round.spef
+    exec >@stdout 2>@stderr $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+        $::env(FLOW_DIR)/extract_spef.tcl
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
+        read_spef -corner $corner $::env(EXTRACT_SPEF)
     }
 }
 
