@@ -221,3 +221,43 @@ of the session.
 The ECO now takes every signal wire off after the round's edits and routes the whole block again
 on the kept guides (``ECO_ROUTE_MODE``, default ``full``), so that pin access runs as in the base
 flow, where every pin had an access point.
+
+ECO, full route
+---------------
+
+The ECO of 4a72d21 made the same edits (161 hold buffers, one net split, setup to +14.3 ps before
+routing), took every signal wire off and routed the block again on its kept guides, eight
+threads::
+
+   [INFO FLW-0977] round 1: every signal wire taken off (119295 nets) for a full detailed route on the guides
+   [INFO DRT-0199]   Number of violations = 38341.
+   [INFO DRT-0199]   Number of violations = 4509.
+   [INFO DRT-0199]   Number of violations = 3133.
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 07:32:40, elapsed time = 01:02:53, memory = 37297.36 (MB), peak = 42915.15 (MB)
+   [INFO FLW-0940] ECO after round 1, extracted, slow: worst setup 1.7 ps, worst hold 17.8 ps
+   [INFO FLW-0940] ECO after round 1, extracted, fast: worst setup 232.6 ps, worst hold 6.2 ps
+   [INFO FLW-0968] ECO left no setup, hold or slew violation
+
+Pin access found an access point for every pin, as in the base flow, and the router was clean
+after five passes, as there. Setup at SS lost 12.6 ps between the repair's estimate and the
+extraction, against the 10 ps aim.
+
+Its whole sign-off (``make signoff``) passed slack, electrical, clocks, IR and every other timing
+and function check, but failed DRC and LVS::
+
+   FAIL  lvs          6 of 7 items passed, 438 s
+           fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS
+   FAIL  drc          2 of 8 items passed, 759 s
+           fail rule/V1.M2.EN.2: 31158 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           fail rule/M3.S.6: 2714 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+The markers lay all over the sampled windows, at V1 and V2 stacked on one M2 pad no larger than
+the cut. The router had drawn an M2 patch there. Its database after routing
+(``6_0_eco_round_1.odb``) held 196,943 patches (``RECT`` in its DEF), as the base flow's does; the
+final database held 6. A session that read the routed database, ran ``extract_parasitics`` and
+wrote a DEF also held 6: extraction orders the wires of the database that it runs on and drops the
+patches. The earlier ECO runs extracted nothing in their own session. The ECO now extracts each
+round's saved database in a session of its own (``flow/extract_spef.tcl``) and keeps its own
+wires as the router left them.
