@@ -96,7 +96,8 @@ specification, and the test or run that covers it. Bench runs are named by their
        global route, at the 53% outline with the R channel at one mouth, has no overflow. The
        closure run's global route, with 11,036 hold buffers from the clock-tree stage, has none
        either, though 0.58% of its GCells carry more guides than tracks on some layer, mostly
-       M2; its detailed route ended clean after five passes (Kudus-HRS runs, Closure run).
+       M2; its detailed route ended clean after five passes, and so did the ECO's full route of
+       the signed-off block on the same guides (Kudus-HRS runs, Closure run).
    * - R9
      - Straps reaching the macros' M4 supply stripes would sit on M5 to M7, which carry the
        signal buses across the macros.
@@ -111,7 +112,8 @@ specification, and the test or run that covers it. Bench runs are named by their
        one VDD strap crossed it at its edge; the ECO's second strap there brought VDD to 2.0% and
        VSS to 2.8% (Kudus-HRS runs, ECO runs). The grid now adds such straps itself, six at the
        floorplan, and the base flow's routed block dropped 2.03% on VDD and 1.61% on VSS, both
-       at the register file, with routing clean (Kudus-HRS runs, Closure run).
+       at the register file, with routing clean. The signed-off block, after the ECO, drops the
+       same (Kudus-HRS runs, Closure run).
    * - S1
      - A block with a wide range and a small maximum is skipped because the summed bounds are
        low, while another cursor's block ends earlier and its next block has a large maximum. A

@@ -9,12 +9,10 @@ power, clock and time the block at the top. The ports and their protocols are in
 note (Kudus-HRS interface), and the floorplan is in the physical design note (Kudus-HRS physical
 design).
 
-The block is not signed off (see Open items). Measured figures name the run that gave them.
-Those of the second ECO run (``make signoff`` at commit b96d01b) carry the tag [ECO-2], and those
-of the closure run's base flow (its routed block before the ECO, judged whole at 840bcdd) the tag
-[BASE-3], wherever
-they are quoted, because the next run will replace them. Positions, pitches and budgets come from
-the flow settings and constraints and carry no tag.
+Measured figures name the run that gave them. Those of the signed-off block (``make signoff``
+at commit cff11cb, the ECO variant's ``6_final``) carry the tag [SIGNOFF]. A few older figures,
+from the second ECO run (``make signoff`` at commit b96d01b), carry the tag [ECO-2]. Positions,
+pitches and budgets come from the flow settings and constraints and carry no tag.
 
 Hand-off views
 --------------
@@ -86,10 +84,9 @@ stacks. The M9 straps are the supply pins:
 
 * 0.4 um wide, running north to south over the core height;
 * VDD from x = 2.88 um and VSS from x = 8.28 um, each every 10.8 um, 41 VDD and 40 VSS straps;
-* one more strap of a net over each macro that only one strap of that net crosses. In the
-  second ECO run the ECO added a VDD strap over the register file and a VSS strap over each
-  posting buffer [ECO-2]. From e69eae1 on the grid adds them at the floorplan, six at that
-  commit (Kudus-HRS physical design, Power grid).
+* one more strap of a net over each macro that only one strap of that net crosses, six in all:
+  VDD and VSS over the register file and over the maxima buffer, VSS over each posting buffer
+  (Kudus-HRS physical design, Power grid).
 
 M8 holds no wires, only the landing pads of the via stacks under the M9 straps. The abstract
 covers M1 to M9 with one obstruction over the whole block, so as delivered the top routes nothing
@@ -108,20 +105,19 @@ Clock
 The insertion delay is the mean arrival at the register clock pins, each register's arrival
 taken midway between early and late.
 
-=======  ===============  ========================  ======================================
-Corner   Mean (ps)        Registers (ps)            Run
-=======  ===============  ========================  ======================================
-SS       336.7            302.5 to 380.0            [ECO-2], skew report of the own checks
-FF       not recorded     spread 46.6               [ECO-2], skew report of the own checks
-SS       317.4            spread 71.4               [BASE-3], sign-off clocks and own checks
-TT       240.8                                      [BASE-3], sign-off clocks
-FF       197.7            spread 49.0               [BASE-3], sign-off clocks and own checks
-=======  ===============  ========================  ======================================
+=======  ================  ==================  ===================================
+Corner   From the pin (ps)  With driver (ps)    Run
+=======  ================  ==================  ===================================
+SS       298.6              317.2               [SIGNOFF], views step and sign-off
+TT                          240.5               [SIGNOFF], sign-off
+FF       189.7              197.5               [SIGNOFF], views step and sign-off
+=======  ================  ==================  ===================================
 
-The [ECO-2] figures include the BUFx4 driver that the constraints put on ``clk``. The views step
-measures from an ideal edge at the pin, without that driver. The figures in the hand-off SDC
-files are lower by the driver's delay, and they are the ones that match the timing models. The
-memories are clocked ahead of the registers, by 4 to 71 ps at SS [ECO-2].
+The views step measures from an ideal edge at the pin, and its figures, which the hand-off SDC
+files quote with the registers' range (266.3 to 334.7 ps at SS, 167.8 to 219.8 ps at FF), are
+the ones that match the timing models. Sign-off's figures include the BUFx4 driver that the
+constraints put on ``clk``. The memories are clocked ahead of the registers, by 4 to 71 ps at SS
+[ECO-2].
 
 The top must balance its own tree against the block's insertion delay, because the port budgets
 count from it. The timing models carry that delay in their arcs. Timing the top with them gives
@@ -146,9 +142,9 @@ all ports                                         scan_shift   10,000       3,00
 ================================================  ===========  ===========  ============  ==========
 
 The registers on port paths stay within 45.45 ps (5% of the period) of the mean arrival, and
-measured 37.1 ps at SS [ECO-2] and 29.8 ps [BASE-3]. The block's hold slack at FF is +6.7 ps
-[ECO-2] and -4.2 ps before the ECO [BASE-3], which leaves the
-top little hold margin to spend at the ports.
+measured 29.8 ps at SS [SIGNOFF]. The block's worst hold slack at FF is +5.5 ps, on
+``m_axi_rdata[211]`` into its port register [SIGNOFF], which leaves the top little hold margin to
+spend at the ports.
 
 Every output comes from a register except the constants ``m_axi_arlen``, ``m_axi_arsize``,
 ``m_axi_arburst`` and ``m_axi_araddr[7:0]``, and ``m_axis_tdata[23:22]`` are always 0. Every
@@ -180,8 +176,8 @@ memories are not scanned.
 Item                       Value                                       Run
 =========================  ==========================================  ==========================
 Chains                     16, of 1,242 flops each                     release run, own checks
-Flops                      19,872                                      [ECO-2], skew report
-Shift in simulation        16 of 16 chains shift, final netlist        [ECO-2]
+Flops                      19,872                                      [SIGNOFF]
+Shift in simulation        16 of 16 chains shift, final netlist        [SIGNOFF], own checks
 ``scan_en`` in ``func``    held at 0
 ``scan_en`` in shift       held at 1, clock at 10 ns
 =========================  ==========================================  ==========================
@@ -203,19 +199,17 @@ Power and IR drop
 =================================  ==============================================  ===========
 Figure                             Value                                           Run
 =================================  ==============================================  ===========
-Power on the workload              95.72 mW at TT, bench workload, 909 ps          [ECO-2]
-IR drop, VDD                       2.0% of the supply, 67% of the 3% budget        [ECO-2]
-IR drop, VSS                       2.8% of the supply, 93% of the 3% budget        [ECO-2]
-Power on the workload              95.47 mW at TT, bench workload, 909 ps          [BASE-3]
-IR drop, VDD                       2.03% of the supply, 68% of the 3% budget       [BASE-3]
-IR drop, VSS                       1.61% of the supply, 54% of the 3% budget       [BASE-3]
+Power on the workload              95.49 mW at TT, bench workload, 909 ps          [SIGNOFF]
+IR drop, VDD                       2.03% of the supply, 68% of the 3% budget       [SIGNOFF]
+IR drop, VSS                       1.61% of the supply, 54% of the 3% budget       [SIGNOFF]
 =================================  ==============================================  ===========
 
 Power is counted with the sign-off workload (the bench's traffic on the final netlist, clocked
 at 909 ps) and extracted parasitics, with 3 mW added for each of the nine memories, as the
 specification's limits set. The drop is the block's own, from its M9 pins inward. If the 3%
 budget is to hold from the chip's bumps to the block's cells, the top's grid may add at most
-1.0 points on VDD and 0.2 points on VSS at the block. The current of the memories, and so the
+0.97 points on VDD and 1.39 points on VSS at the block. Both rails drop most at the register
+file and its read-clock buffer. The current of the memories, and so the
 drop near them, rests on the 3 mW estimate.
 
 Memory views
@@ -251,18 +245,12 @@ the check to fail on it. Its record is in Kudus-HRS runs, Views read-back.
 Open items
 ----------
 
-The whole sign-off of the second ECO run ended SIGNOFF FAIL, and a run of the affected checks
-with the updated pending rows ended SIGNOFF PARTIAL [ECO-2]. The closure run's base flow, judged
-whole before its ECO, ended SIGNOFF FAIL on setup -9.0 ps at SS, hold -4.2 ps at FF on two
-``m_axi_rdata`` inputs and three SE pins of the ``scan_en`` branch 1 to 9 ps over the slew limit
-[BASE-3]. Its ECO had not finished when these notes were written, so no block is signed off. At
-the top these remain:
+The whole sign-off of the block (``make signoff`` at cff11cb) ended SIGNOFF PASS [SIGNOFF]. At the
+top these remain:
 
 * The memory views are typical only (see Memory views).
-* The FF insertion delay of a signed-off block is not recorded yet. The next ``make views``
-  writes both corners into the SDC files.
-* Sign-off judges none of the hand-off views. The timing models have not been compared with
-  flat timing of the block, and the views' read-back check has run only on a stand-in of the
-  block (Kudus-HRS runs, Views read-back), not yet on a routed one.
+* Sign-off compares the committed LEF, Liberty and SDC files with those that the run built, and
+  the read-back check passed on the signed-off block (Kudus-HRS runs, Views read-back). The
+  timing models have not been compared with flat timing of the block.
 * The abstract blocks every layer over the block. No top-level routing over it has been
   planned or checked.

@@ -261,3 +261,48 @@ wrote a DEF also held 6: extraction orders the wires of the database that it run
 patches. The earlier ECO runs extracted nothing in their own session. The ECO now extracts each
 round's saved database in a session of its own (``flow/extract_spef.tcl``) and keeps its own
 wires as the router left them.
+
+Whole sign-off
+--------------
+
+``make eco`` at cff11cb (extraction in its own session) gave the same route, pass by pass, and the
+same figures; its final database kept the router's 196,943 patches. ``make signoff`` then wrote
+the views, which equalled the committed ones, ran ``signoff run signoff/kudus_hrs.toml --record``
+in both modes and the own checks::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lvs          7 of 7 items passed, 368 s
+   PASS  slack        36 of 36 items passed, 407 s
+   PASS  drc          3 of 3 items passed, 757 s
+   PASS  routing      6 of 6 items passed, 968 s
+   SIGNOFF PASS kudus_hrs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS clock_skew_slow 68.5ps
+   PASS clock_skew_fast 51.9ps
+   PASS scan_shift 16/16
+
+==================  ==========================  ==========================
+Check               Base flow, this run         Signed-off block (ECO)
+==================  ==========================  ==========================
+setup at SS         **-9.0 ps**, 17 endpoints   +1.7 ps
+hold                +14.1 ps SS, **-4.2 ps FF**  +17.8 ps SS, +5.5 ps FF
+clock slew (TT)     49.9 ps                     49.3 ps
+data slew           **3 pins**, 0.3289 ns FF    0 pins, worst 0.3011 ns SS
+port skew           29.8 ps                     29.8 ps
+IR drop             2.03% VDD, 1.61% VSS        2.03% VDD, 1.61% VSS
+routing, LVS, DRC   clean                       clean
+skew (own)          71.4 ps SS, 49.0 ps FF      68.5 ps SS, 51.9 ps FF
+power               95.47 mW                    95.49 mW
+cells               117,670                     117,839
+cell area           17,715 um2                  17,727 um2
+wire                901,638 um                  902,130 um
+==================  ==========================  ==========================
+
+The worst setup path at SS runs from ``u_stall.stall_held[3]`` through the stall broadcast to the
+enable of a return-path clock gate (``runs/closure_final_setup_ss.txt``). The worst hold path at
+FF is ``m_axi_rdata[211]`` into its port register, through one of the ECO's hold buffers
+(``runs/closure_final_hold_ff.txt``). The layout picture is ``runs/eco_6_final_route.png``; the
+ECO kept the base flow's global routes, whose congestion picture is
+``runs/closure_congestion.png``.
+
+Not checked: this block was not built by one ``make signoff`` from an empty build folder (see
+the introduction), and the timing models have not been compared with flat timing.

@@ -222,7 +222,17 @@ name the RTL and flow the run used.
      - 938 after pass 1
      - 169 added (161 hold, 8 split)
      - n/a
+   * - closure run, ECO with full route, whole sign-off
+     - cff11cb
+     - ECO's GDS, views, ``signoff run --record`` in both modes, own checks: SIGNOFF PASS
+     - +1.7 (signoff parasitics)
+     - 0
+     - +5.5 (+17.8 at SS)
+     - 0
+     - 0
+     - 117,839 placed
+     - 17,727
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
-``closure.rst``, ``workload.rst``, ``reset_random.rst``, ``views_check.rst``.
+``closure.rst`` (with ``closure_final_setup_ss.txt`` and ``closure_final_hold_ff.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``.

@@ -2,9 +2,9 @@ Views read-back
 ===============
 
 The views step now writes one SDC for each mode and quotes the insertion delay at SS and FF in
-them, and it ends with a read-back of every view (``scripts/check_views.sh``). These runs tried
-both on a stand-in of the block, because no routed database existed while the next layout run
-was going. The figures below are those of the stand-in and say nothing about the block.
+them, and it ends with a read-back of every view (``scripts/check_views.sh``). The first runs
+tried both on a stand-in of the block, because no routed database existed then; the stand-in's
+figures say nothing about the block. The signed-off block's run follows them.
 
 Stand-in
 --------
@@ -80,13 +80,36 @@ same netlist. The first try of
 ``lef_moved_pin`` broke the LEF's syntax instead (its pattern matched ``DIRECTION``), and the check
 failed on the parse error; the fault was mended to move the pin's shape alone.
 
+Signed-off block
+----------------
+
+``make signoff`` at cff11cb ran the views target on the ECO's routed block, and the read-back
+check passed, SPEF (213 MB from OpenRCX) included::
+
+    views check: netlist has 551 port bits and 117848 cells
+    PASS views netlist
+    PASS views func_sdc
+    PASS views scan_shift_sdc
+    views check: LEF has 551 signal pins and supplies '{VDD power} {VSS ground}'
+    PASS views lef
+    views check: slow clock to output 148.4 to 242.5 ps
+    PASS views slow_lib
+    views check: fast clock to output 82.9 to 141.1 ps
+    PASS views fast_lib
+    views check: GDS top cell kudus_hrs, (0,0;440.64,110.16), 190 cells
+    PASS views gds
+    VIEWS PASS
+
+The SDC files quote 298.6 ps at SS (registers 266.3 to 334.7 ps) and 189.7 ps at FF (167.8 to
+219.8 ps). The LEF, both Liberty files and both SDC files are committed under ``views/`` and
+listed under ``[[rebuilt]]``. The run before it (the same block without the router's patches, see
+Kudus-HRS runs, Closure run) wrote them, and sign-off found the ones of this run equal::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+
 Not checked
 -----------
 
-* The patched ``views`` target itself has not run; its commands were run one by one as above.
-* A routed block's SPEF, from OpenRCX and several times larger than the stand-in's 85 MB, has not
-  been read in the netlist session, so neither its time and memory nor its net names are known.
-* The check reports the drivers that the SPEF leaves unannotated (119 on the stand-in) but does
-  not fail on them.
-* The insertion delays above are of the stand-in's tree before routing and hold repair.
-* The ``[[rebuilt]]`` entries proposed for committed views have not been run.
+* The check reports the drivers that the SPEF leaves unannotated but does not fail on them, and
+  the routed block's count was not printed.
+* The timing models have not been compared with flat timing of the block.

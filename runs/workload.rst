@@ -74,4 +74,10 @@ power check of the sign-off simulates the workload itself on the final netlist a
 activity of that simulation, at the signed-off 909 ps period. The configuration has no
 ``[power]`` section, so the check takes its default, a run named after the workload; two runs
 match (``test=workload`` and ``test=workload,seed=2``), and which one it read is in the power
-check's report. The power figures are not part of this record.
+check's report.
+
+On the signed-off block (``make signoff`` at cff11cb) the power check annotated 100% of 411,548
+pins from that simulation and gave 95.49 mW at TT over the 21.6 us workload: 19.92 mW in the
+clock network, 5.90 mW in the registers, 11.57 mW in the other logic and 58.10 mW in the nine
+memories. The memories' share includes the 3 mW that the specification's limits set for each
+(27 mW), since their typical Liberty views carry little power, so it is an estimate.
