@@ -30,7 +30,7 @@ block in both modes, then `scripts/own_checks.sh` (Kudus-HRS runs, Closure run).
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off |
 | Size | about 100,000 synthesized, 112,000 placed | 101,998 synthesized, 117,839 placed | sign-off |
-| Outline | die at most 48,541 um2 | 48,541 um2; 52.9% at global placement, 58.4% routed routed | sign-off, goals |
+| Outline | die at most 48,541 um2 | 48,541 um2; 52.9% at global placement, 58.4% routed | sign-off, goals |
 | Routing | M1 to M7 signals, M8 and M9 power | clean (0 opens, shorts or rule violations); LVS and DRC clean | sign-off |
 | Electrical | Liberty's limits | 0 pins over; worst slew 0.3011 ns against 0.32 ns, at SS | sign-off |
 | IR drop | at most 3% per rail | 2.03% on VDD, 1.61% on VSS, both at the register file | sign-off, ir |
@@ -54,15 +54,15 @@ and the own checks.
 
 Open:
 
-- The signed-off block was not built by one `make signoff` from an empty build folder. Synthesis
-  to the base flow's routed block were built by `make` from an empty folder at 665e686 and from
-  the clock tree on at 840bcdd, and the place stamp was renamed by hand twice for flow settings
+- The signed-off block was not built by one `make signoff` from an empty build folder. The stages
+  from synthesis to the base flow's routed block were built by `make` from an empty folder at
+  665e686, and again from the clock tree on at 840bcdd, and the place stamp was renamed by hand twice for flow settings
   that do not change placement. The ECO, views, sign-off and own checks then ran by
   `make eco` and `make signoff` at cff11cb, with every stamp matching the committed files. A whole
   run takes about five hours on eight threads and did not fit the time left.
 - Setup at SS is met by 1.7 ps. The ECO repaired to a 10 ps aim and lost 12.6 ps between its
   estimate and the extraction.
-- Detailed routing peaks at 43 GB of the build machine's 47 (base flow and ECO alike); what the
+- Detailed routing peaks at 43 to 44 GB of the build machine's 47 (ECO and base flow); what the
   router holds in its first pass is not found. A CI run beside it was once killed for memory.
 - Routed incrementally, the ECO's router stopped on pins without access points, so it routes the
   whole block again (about an hour).
