@@ -232,6 +232,16 @@ name the RTL and flow the run used.
      - 0
      - 117,839 placed
      - 17,727
+   * - Release 1.0, ``signoff run --release`` on the signed-off block
+     - 28fe204 (block of cff11cb)
+     - SIGNOFF PASS, 30 checks, record within 2% of ``signoff.csv``
+     - +1.7
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 117,839 placed
+     - 17,727
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,

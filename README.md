@@ -9,8 +9,11 @@ OpenROAD-flow-scripts and the project's own hooks.
 
 ![Signed-off slice, ECO block of cff11cb: macros dark, registers coloured by unit as the legend names them, other cells grey](runs/eco_6_final_route.png)
 
-The block is **signed off**: `make signoff` at cff11cb ended SIGNOFF PASS (29 checks passed,
-five not applicable) and every own check passed. `signoff/pending` is empty.
+**Release 1.0.** The block is **signed off**: `make signoff` at cff11cb ended SIGNOFF PASS (29
+checks passed, five not applicable) and every own check passed, and
+`signoff run signoff/kudus_hrs.toml --release` on the same block then ended SIGNOFF PASS with 30
+checks, the record of figures included (`runs/release_1_0_signoff.txt`). `signoff/pending` is
+empty. The figures below are those of the cff11cb run.
 
 The RTL and macro models are frozen at 443147a; the only later RTL change (665e686) is
 simulation-only code that guards the assertions after a random start. The outline at freeze,
