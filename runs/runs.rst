@@ -233,7 +233,7 @@ name the RTL and flow the run used.
      - 117,839 placed
      - 17,727
    * - Release 1.0, ``signoff run --release`` on the signed-off block
-     - 28fe204 (block of cff11cb)
+     - 28fe204 (block of cff11cb; run from its working tree before the commit)
      - SIGNOFF PASS, 30 checks, record within 2% of ``signoff.csv``
      - +1.7
      - 0
