@@ -284,8 +284,11 @@ three times with DRT-1231, each time at another scan pin of an unmoved flop whos
 ripped up: pin access on the routed block, which counts every wire already there, found no
 access point for pins that the base route had reached (Kudus-HRS runs, Closure run).
 ``ECO_ROUTE_MODE=incremental`` keeps that mode, with up to three attempts, each taking the wire off
-the net of the pin that the router named. Setup, hold or slew violations left on the last
-extraction are written to ``6_0_eco_misses.txt``, and ``make eco`` fails on them. Fill, the final
+the net of the pin that the router named. Each round's routed database is saved and extracted in
+a session of its own (``flow/extract_spef.tcl``), because ``extract_parasitics`` orders the wires
+of the database that it runs on and drops the router's M2 patches, which cost the first routed
+ECO block its DRC and LVS. Setup, hold or slew violations left on the last extraction are written
+to ``6_0_eco_misses.txt``, and ``make eco`` fails on them. Fill, the final
 report and the GDS follow as in the base flow.
 
 Checks
