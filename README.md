@@ -86,9 +86,9 @@ It runs synthesis, floorplan and placement; beside them,
 `signoff run --only lock,design,bench,coverage,mutants`; and then, side by side on the placed
 database, the check stage in both modes, the placement report, the floorplan check,
 `signoff run --early` and `signoff run --only bench,placement,goals -D layout=base/3_place`. A
-run of `.ci/run` on a clean clone of cff11cb passed in 15 min 54 s beside the ECO's final report
-and the views step, and one of 258f01c in 13 min 56 s beside an ECO run (22 min 2 s at 659e4d0,
-when the checks on the placed database ran one after another).
+run of `.ci/run` on a clean clone of f992065 passed in 14 min 41 s with the machine otherwise
+idle, one of cff11cb in 15 min 54 s beside the ECO's final report and the views step (22 min 2 s
+at 659e4d0, when the checks on the placed database ran one after another).
 
 | Target | Does |
 |---|---|
