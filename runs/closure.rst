@@ -216,7 +216,7 @@ after 1,791 and 938 violations in passes 0 and 1). The router kept its data betw
 started the second at 30.7 GB, peaking at 42.9 GB. While the first run's router held 40 GB, a CI
 run beside it lost a placement check to the kernel's out-of-memory killer (exit 137); the CI run
 was repeated alone and passed, and a 24 GB swap file was added to the build machine for the rest
-of the session (it was removed at the session's end; none of the later runs used it).
+of the session (it was removed at the session's end; it read 0 bytes in use at every look during the later routes).
 
 The ECO now takes every signal wire off after the round's edits and routes the whole block again
 on the kept guides (``ECO_ROUTE_MODE``, default ``full``), so that pin access runs as in the base
