@@ -154,7 +154,8 @@ eco: finish
 # the slow clock-to-output, and from constraints without their driving cells (flow/views.tcl).
 # Each mode's SDC is the tool's own writing of the mode's file, with the insertion delay that the
 # corner sessions measured (scripts/views_sdc.tcl). The kit has one RC set, so the SS and FF SPEF
-# are one extraction under two names. Every view is then read back (scripts/check_views.sh).
+# are one extraction under two names. Every view is then read back (scripts/check_views.sh), and
+# each port's slack from the timing models is compared with flat timing (scripts/model_vs_flat.sh).
 VIEWS := $(CURDIR)/build/views
 
 views: eco
@@ -173,6 +174,7 @@ views: eco
 	cp $(ECO_RESULTS)/kudus_hrs.lef $(ECO_RESULTS)/kudus_hrs_slow.lib $(ECO_RESULTS)/kudus_hrs_fast.lib \
 	    $(ECO_RESULTS)/kudus_hrs_func.sdc $(ECO_RESULTS)/kudus_hrs_scan_shift.sdc $(VIEWS)
 	scripts/check_views.sh $(VIEWS)
+	scripts/model_vs_flat.sh $(VIEWS)
 
 # SIGN-OFF
 # The whole sign-off of the routed block, then the project's own checks. Figures are recorded in

@@ -47,12 +47,23 @@ the block's clock tree. The models have no supply pins and list ``VDD`` and ``VS
 inputs without arcs. A top netlist read against them must leave those two pins unconnected or
 tie them to its supply nets.
 
+**The timing models carry no timing derate.** ``write_timing_model`` leaves the constraints'
+5% and 10% derates out of every arc, so the models are optimistic against flat timing of the
+block on every port: by up to 26.9 ps of setup and 30.7 ps of hold at SS, and 19.1 ps and
+19.0 ps at FF (``scripts/model_vs_flat.sh`` on the views of the cff11cb block, Kudus-HRS runs,
+Views read-back). A top that times hold with the models must keep that margin at the block's
+ports, or time the block flat from ``kudus_hrs.v`` and its SPEF, as sign-off does. The worst
+flat hold slack at FF, +5.5 ps, is the figure to trust.
+
 The SDC files stand alone. The tool writes each from the mode's constraint file with the clock
 ideal, which gives every port delay as a plain number, and nothing is sourced. The drivers, loads,
 uncertainties and derates are those of sign-off. The files do not propagate the clock. Above the
 clock they state the clock insertion delay at SS and FF, measured on the routed block by the views
-step. With a propagated clock, that corner's mean must be added to each port delay to get the
-budgets that sign-off timed (see Port budgets).
+step. With a propagated clock, that corner's mean must be added to each input delay and
+subtracted from each output delay, since the registers beyond the ports see the edge the mean
+after ``clk``; that gives the budgets that sign-off timed (see Port budgets). Sign-off counts them
+from one reference register's derated arrival, so on six sampled ports its setup slack differed
+by up to 42.3 ps from the plain numbers moved by the mean, and its hold slack by up to 3.7 ps.
 
 Pins
 ----
@@ -120,8 +131,9 @@ constraints put on ``clk``. The memories are clocked ahead of the registers, by 
 [ECO-2].
 
 The top must balance its own tree against the block's insertion delay, because the port budgets
-count from it. The timing models carry that delay in their arcs. Timing the top with them gives
-the right answer, and timing it with the SDC files alone does not.
+count from it. The timing models carry that delay in their arcs, so timing the top with them
+places the block's registers right, and timing it with the SDC files alone does not; the models
+lack the derates, though (see Hand-off views).
 
 Port budgets
 ------------
@@ -239,6 +251,10 @@ session and fails on any read warning or error or on any mismatch:
   database's, and every pin shape matches the database's (OpenROAD);
 * the GDS has one top cell, ``kudus_hrs``, inside the die (KLayout).
 
+It then runs ``scripts/model_vs_flat.sh``, which times each port at SS and FF once with the
+timing model and once flat, with the same SDC, and fails where a port is timed in one view only
+or the two differ by more than 10% of the corner's latest register clock arrival.
+
 ``scripts/check_views_faults.sh`` breaks one view at a time in a copy of the folder and requires
 the check to fail on it. Its record is in Kudus-HRS runs, Views read-back.
 
@@ -251,6 +267,7 @@ top these remain:
 * The memory views are typical only (see Memory views).
 * Sign-off compares the committed LEF, Liberty and SDC files with those that the run built, and
   the read-back check passed on the signed-off block (Kudus-HRS runs, Views read-back). The
-  timing models have not been compared with flat timing of the block.
+  timing models carry no derate and are optimistic against flat timing by up to 30.7 ps of hold
+  at SS and 19.0 ps at FF; they were compared port by port in mode ``func`` only.
 * The abstract blocks every layer over the block. No top-level routing over it has been
   planned or checked.

@@ -40,7 +40,10 @@ write_timing_model -scene $corner $lib_file
 set file [open $lib_file]
 set text [read $file]
 close $file
-if { ![regsub {comment\s*:\s*"";} $text "comment : \"$note, [dict get {slow SS fast FF} $corner] corner\";" text] } {
+# write_timing_model leaves the constraints' timing derates out of every arc (a model written
+# with them and one without were the same file at SS), so the comment says so.
+set label [dict get {slow SS fast FF} $corner]
+if { ![regsub {comment\s*:\s*"";} $text "comment : \"$note, $label corner, without timing derates\";" text] } {
   error "$lib_file has no empty comment attribute"
 }
 set file [open $lib_file w]

@@ -112,4 +112,58 @@ Not checked
 
 * The check reports the drivers that the SPEF leaves unannotated but does not fail on them, and
   the routed block's count was not printed.
-* The timing models have not been compared with flat timing of the block.
+* Each port's slack from the timing models is compared with flat timing (next section), but
+  only in mode ``func`` and only at the ports' worst paths; the models' tables away from the
+  constraints' slews and loads are not compared.
+
+Timing models against flat timing
+---------------------------------
+
+``scripts/model_vs_flat.sh``, which ``make views`` now runs after the read-back, times the block
+twice at each corner in OpenSTA with the same hand-off SDC of mode ``func`` and a propagated
+clock: once flat (``kudus_hrs.v`` with its SPEF) and once as its Liberty model, one instance in a
+wrapper. The port delays are moved to count from the corner's mean clock arrival, as the SDC's
+header says. Each port's worst setup and hold slack is compared. The run fails on a session that
+fails or warns, on a port that one view times and the other does not, and on any difference
+beyond 10% of the corner's latest register arrival (33.5 ps at SS, 22.0 ps at FF). That is the
+most the sign-off's 5% early and late derates can move a port check whose clock path is the
+insertion delay. The bound was written after one port had been compared by hand (m_axi_rdata[211],
+about 20 ps).
+
+On the signed-off block (views of ``make -o eco views`` on the cff11cb block, working tree of the
+commit that added the script; 2 min 4 s)::
+
+    model vs flat: slow bound 33.5 ps (10% of the latest arrival, 334.7 ps)
+    model vs flat: slow setup on 525 ports, model minus flat +6.4 ps (m_axis_tdata[29]) to +26.9 ps (m_axi_rdata[200])
+    model vs flat: slow hold on 525 ports, model minus flat +8.0 ps (scan_out[1]) to +30.7 ps (m_axi_rdata[177])
+    model vs flat: fast bound 22.0 ps (10% of the latest arrival, 219.8 ps)
+    model vs flat: fast setup on 525 ports, model minus flat +1.7 ps (m_axis_tdata[29]) to +19.1 ps (m_axi_rvalid)
+    model vs flat: fast hold on 525 ports, model minus flat +4.5 ps (scan_out[1]) to +19.0 ps (m_axi_rdata[177])
+    MODEL VS FLAT PASS
+
+The 25 ports not compared have no timed path in either view (constant outputs). **The models are
+optimistic on every port**, by up to 30.7 ps of hold at SS and 19.0 ps at FF. The cause is in the
+tool: ``write_timing_model`` leaves the constraints' timing derates out of every arc. A model
+written from the flat block at SS with the derates and one written after ``unset_timing_derate``
+were the same file, and ``m_axi_rdata[211]``'s hold arc (222.9 ps) matches the flat path without
+its 5% late clock and early data. The hand-off states this (Liberty comment, integration notes);
+the models were not corrected, since a single arc cannot hold the early and the late delays of
+its clock and data parts.
+
+With the SS model passed as the FF model and the other way round, the comparison failed, as it
+should::
+
+    model vs flat: slow setup on 525 ports, model minus flat -46.1 ps (scan_in[15]) to +278.9 ps (m_axis_tdata[5])
+    model vs flat: slow hold on 525 ports, model minus flat -233.3 ps (m_axis_tdata[5]) to +112.8 ps (scan_in[15])
+    model vs flat: slow 664 port checks beyond the bound
+    ...
+    model vs flat: fast 1036 port checks beyond the bound
+    MODEL VS FLAT FAIL
+
+The same work corrected the hand-off SDC files' header. It said to add the mean arrival to every
+port delay; for an output, the external register captures the mean after the edge at ``clk``, so
+the mean is subtracted. With the mean added to inputs and subtracted from outputs, flat slack on
+six sampled ports came within 3.7 ps in hold and 42.3 ps in setup of that under the sign-off's
+own constraints. Those count from one reference register's derated arrival with a driver on
+``clk``, which a plain number does not express. With the mean added to outputs, setup was about
+600 ps off.

@@ -40,7 +40,8 @@ foreach line [split [string trimright [read $body]] "\n"] {
     foreach figure $quoted {
       puts $sdc $figure
     }
-    puts $sdc "# With a propagated clock, add the corner's mean to every port delay."
+    puts $sdc "# With a propagated clock, add the corner's mean to every input delay and subtract it"
+    puts $sdc "# from every output delay: the registers beyond the ports see the edge the mean after clk."
     incr placed
   }
   puts $sdc $line

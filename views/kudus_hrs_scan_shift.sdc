@@ -11,7 +11,8 @@ current_design kudus_hrs
 # with an ideal edge, on the routed block and its extraction:
 #   SS (slow)  mean 298.6 ps, registers 266.3 to 334.7 ps
 #   FF (fast)  mean 189.7 ps, registers 167.8 to 219.8 ps
-# With a propagated clock, add the corner's mean to every port delay.
+# With a propagated clock, add the corner's mean to every input delay and subtract it
+# from every output delay: the registers beyond the ports see the edge the mean after clk.
 create_clock -name clk -period 10000.0000 [get_ports {clk}]
 set_clock_uncertainty -setup 30.0000 clk
 set_clock_uncertainty -hold 10.0000 clk

@@ -73,8 +73,11 @@ Open:
   candidates a cycle for 2, 4 and 8); it does not limit the dense rate.
 - The final ABC pass maps with the platform's speed script and no delay target, so adders and
   compares become ripple chains wherever they are not the slice's longest path.
-- The memories' views are typical only, so their timing, power and drop are estimates, and the
-  block's timing models have not been compared with flat timing.
+- The memories' views are typical only, so their timing, power and drop are estimates.
+- The block's timing models carry no timing derate (`write_timing_model` leaves it out), so
+  against flat timing they are optimistic on every port, by up to 30.7 ps of hold at SS and
+  19.0 ps at FF (`scripts/model_vs_flat.sh`, run on the cff11cb block's views). A top should time
+  the block's ports flat or keep that margin.
 
 ## Commands
 
@@ -94,7 +97,7 @@ at 659e4d0, when the checks on the placed database ran one after another).
 |---|---|
 | `cts`, `route`, `finish` | clock tree, routing (fails on any violation left), fill, final report and GDS of the base flow |
 | `eco` | `flow/eco.tcl` on the routed block (repair, full detailed route on the kept guides, extraction in a session of its own), then its final report and GDS, the flow's `eco` variant; fails on any setup, hold or slew violation left |
-| `views` | hand-off views of the ECO's block in `build/views`, each read back by `scripts/check_views.sh`; the LEF, Liberty and SDC files are also committed under `views/` and compared by sign-off |
+| `views` | hand-off views of the ECO's block in `build/views`, each read back by `scripts/check_views.sh`, and the timing models compared port by port with flat timing by `scripts/model_vs_flat.sh`; the LEF, Liberty and SDC files are also committed under `views/` and compared by sign-off |
 | `signoff` | every stage from a clean checkout to the ECO's GDS, the views, the whole `signoff run` with `--record`, `scripts/own_checks.sh`, and `runs/clock_gating.txt` from the final block |
 | `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift, four-state reset and reset from random start |
 | `routed-picture`, `picture`, `congestion` | layout pictures with a legend, and the global route's congestion picture |
