@@ -188,13 +188,31 @@ So the arenas are not the cause: the growth is the router's own data in its firs
 violation is stored. What it holds was not found; the six-pass stop and its reason stand, and the
 setting was taken out again. That session ended with this router in pass 0.
 
+The test was repeated on the base flow's global-route database that the signed-off block came
+from (built from the clock tree on at 840bcdd) with eight threads,
+the same ``detailed_route`` and ``MALLOC_ARENA_MAX=2``, under a 16 GB address-space limit, beside
+the clean checkout's own global route and detailed route, and stopped at 10% of pass 0. Against
+the route log of that database, without the setting:
+
+=====================================  ===================  ===================
+Point                                  two arenas           default
+=====================================  ===================  ===================
+pin access, elapsed                    41 min 48 s          6 min 24 s
+start of pass 0                        2,362 MB             3,778 MB
+10% of pass 0                          14,229 MB (6:15)     15,203 MB (1:33)
+=====================================  ===================  ===================
+
+The arenas hold 1.4 GB before routing and about 1 GB at 10% of pass 0, so the second finding
+stands: the growth is live data of the router. The limit slows pin access six times over; that,
+and not the thread count, made the ECO's pin access above take 45 minutes.
+
 ECO, incremental route in attempts
 ----------------------------------
 
 The next ECO runs (7c7c2f8, 258f01c) repaired setup to a 10 ps aim (+14.3 ps before routing, 9
 cells resized, pins swapped on 5) with the same 161 hold buffers and the same net split, 176 cells
 in all, and routed the 335 touched nets with eight router threads. Pin access took 6 min 53 s
-(53 min of CPU), so the 45 minutes above came from the four threads and the runs beside it.
+(53 min of CPU). The 45 minutes above came from the arena limit (see the repeat above).
 
 The first of them (7c7c2f8) stopped in pass 0 of the detailed route::
 
