@@ -322,5 +322,75 @@ FF is ``m_axi_rdata[211]`` into its port register, through one of the ECO's hold
 ECO kept the base flow's global routes, whose congestion picture is
 ``runs/closure_congestion.png``.
 
-Not checked: this block was not built by one ``make signoff`` from an empty build folder (see
-the introduction), and the timing models have not been compared with flat timing.
+Not checked here: this block was not built by one ``make signoff`` from an empty build folder
+(see the introduction, and the next section for the attempt). Its timing models were compared with
+flat timing later, at 3192390 (``runs/views_check.rst``).
+
+Whole run from an empty build folder
+------------------------------------
+
+``make signoff`` at 7890d78 in a fresh clone, with no ``build/`` folder, an empty HOME and
+``TMPDIR=/tmp``, eight threads, under ``/usr/bin/time -v``; started 10:59:53 UTC, with
+``.ci/run`` of the same commit beside its global route (passed, 629.6 s).
+
+===============  ============  ==============================================================
+Stage            Ended (UTC)   Figures (this run; the run above in brackets)
+===============  ============  ==============================================================
+synthesis        11:01:55      102,007 cells with the macros
+placement        11:08:53      104,482 instances
+clock tree       11:20:31      tree as built 356.3 to 428.7 ps (336.0 to 407.3), 4 nets split,
+                               69 leaf nets delayed (4), 10,934 hold buffers at 15 ps (11,036)
+global route     11:41:47      729 setup endpoints (1,052), 1,144 hold buffers (1,140),
+                               1,104,271 um of guides (1,103,719)
+detailed route   12:47:21      passes 0 to 6: 24,687, 3,212, 2,066, 45, 10, 10, 0 violations,
+                               58 min 31 s, peak 42.6 GB (five passes, 65 min, 44.2 GB)
+ECO on entry     12:53         setup -0.2 ps SS (-9.0), hold -7.6 ps SS (+14.1) and -6.1 ps FF
+                               (-4.2), 79 slew violations (3)
+===============  ============  ==============================================================
+
+The base flow did not build the block of the run above: every figure recorded for that run, from
+the clock tree on, differs. The ECO met a block whose registers were clocked 314.3 to 414.5 ps at
+SS (late), a spread of 100 ps, so its clock edits delayed 453 leaf nets where the run above needed
+none. The ECO then took three repair rounds, each with a full detailed route::
+
+   [INFO FLW-0950] 453 leaf nets delayed, 0 kept for setup
+   [INFO FLW-0940] ECO after round 0, extracted, slow: worst setup 0.8 ps, worst hold -6.5 ps
+   [INFO FLW-0940] ECO after round 0, extracted, fast: worst setup 254.5 ps, worst hold -5.1 ps
+   [INFO FLW-0941] ECO after round 0, extracted: 54 max-slew violations
+   [INFO RSZ-0032] Inserted 374 hold buffers.
+   [INFO FLW-0940] ECO after round 1, extracted, slow: worst setup 4.2 ps, worst hold 13.4 ps
+   [INFO FLW-0940] ECO after round 1, extracted, fast: worst setup 255.6 ps, worst hold 8.7 ps
+   [INFO FLW-0941] ECO after round 1, extracted: 3 max-slew violations
+   [INFO RSZ-0032] Inserted 29 hold buffers.
+   [INFO FLW-0940] ECO round 2, after setup repair, slow: worst setup 12.0 ps, worst hold 13.4 ps
+   [INFO FLW-0940] ECO after round 2, extracted, slow: worst setup 4.1 ps, worst hold 15.9 ps
+   [INFO FLW-0940] ECO after round 2, extracted, fast: worst setup 252.9 ps, worst hold 5.3 ps
+   [INFO FLW-0941] ECO after round 2, extracted: 10 max-slew violations
+   [WARNING FLW-0967] ECO left: 10 max-slew violations
+
+Setup and hold closed at SS and FF by the ECO's own timing; the ten slew misses, 0.24 to 2.85 ps over Liberty's
+320 ps, are all loads of one net, ``net13019``, 110 loads of a ``BUFx10`` that placement repair
+inserted. Two nets with neighbouring numbers (``net13023``, ``net13025``) were over the limit after
+earlier rounds and were split; ``net13019`` was not among the violators after round 1, and the ECO
+splits only nets already over the limit and stops after its last round. The ECO's three full
+routes took about an hour each (the stage ran from 12:53 to about 16:10), and its router's own
+peak line read 47.7 GB, above the machine's 47 GB of memory; a 24 GB swap file was on for this run. ``make eco``
+therefore failed, as the stage is written to, and the views, ``signoff run`` and the own checks did
+not run: this whole run did not end SIGNOFF PASS, and the block it built is not signed off. To try
+next, beside repeatable synthesis: split nets within a margin of the slew limit, not only over it,
+or bound the fanout of placement repair's buffers, so that the last route cannot push a net over.
+
+Why the block differs: synthesis does not repeat. The canonical RTLIL that the first Yosys step
+writes was the same in every run, but each of eight syntheses of 7890d78 (the whole run, a
+placement run and six synthesis-only runs in scratch folders) wrote a different netlist. Each
+has the same 102,007 cells; in every pair compared (five pairs) they differ only in which of 150 to 170
+pass-through buffers, the ``BUFx2`` cells that Yosys's ``insbuf`` puts on alias nets of the top-k
+list's compare trees (``u_back.u_top_k.g_compare[*].u_compare``), gets which number, so that the buffers are written in a different order. Two of the runs had address-space
+randomisation off (``setarch -R``) and two ran Yosys with ``YOSYS_MAX_THREADS=1``; neither
+repeated. Placement itself repeats: the flow's floorplan and placement run twice on the whole
+run's netlist gave the same location for all 104,482 instances, while the placement of another
+synthesis moved 99,395 of them. So every build from an empty folder makes another block, and the
+Makefile's stamps, which follow the inputs' content, cannot tell them apart. The cause inside
+Yosys is not found; to try next are a netlist whose pass-through buffers are put in an order that
+follows their net names, or no ``insbuf`` and the aliases read by OpenROAD, each shown to repeat in
+several syntheses before a whole run.

@@ -242,6 +242,16 @@ name the RTL and flow the run used.
      - 0
      - 117,839 placed
      - 17,727
+   * - whole run from an empty build folder (``make signoff``)
+     - 7890d78
+     - ECO failed on 10 max-slew violations, one net; views, ``signoff run`` and own checks not run; another block than cff11cb's, since synthesis does not repeat
+     - +4.1 (ECO's extraction)
+     - 0
+     - +5.3 (+15.9 at SS)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,

@@ -57,15 +57,19 @@ and the own checks.
 
 Open:
 
-- The signed-off block was not built by one `make signoff` from an empty build folder. The stages
-  from synthesis to the base flow's routed block were built by `make` from an empty folder at
-  665e686, and again from the clock tree on at 840bcdd, and the place stamp was renamed by hand twice for flow settings
-  that do not change placement. The ECO, views, sign-off and own checks then ran by
-  `make eco` and `make signoff` at cff11cb, with every stamp matching the committed files. A whole
-  run takes about five hours on eight threads and did not fit the time left.
+- The signed-off block cannot be rebuilt from the repository, and no whole `make signoff` from an
+  empty build folder has ended SIGNOFF PASS. Synthesis does not repeat: each run numbers 150 to
+  170 pass-through buffers of the top-k compare trees in another order (same 102,007 cells), and
+  placement, which repeats on one netlist, then places another block. The cff11cb block was built
+  by `make` from an empty folder at 665e686, again from the clock tree on at 840bcdd (the place
+  stamp renamed by hand twice for settings that do not change placement), and by `make eco` and
+  `make signoff` at cff11cb. One `make signoff` from an empty folder at 7890d78 built another
+  block: its ECO closed setup (+4.1 ps SS) and hold (+5.3 ps FF) but left 10 max-slew violations
+  on one net, up to 2.85 ps over 320 ps, so the stage failed and sign-off did not run
+  (runs/closure.rst, Whole run from an empty build folder). The cause inside Yosys is not found.
 - Setup at SS is met by 1.7 ps. The ECO repaired to a 10 ps aim and lost 12.6 ps between its
   estimate and the extraction.
-- Detailed routing peaks at 43 to 44 GB of the build machine's 47 (ECO and base flow); what the
+- Detailed routing peaks at 42.6 to 47.7 GB of the build machine's 47 (base flow and ECO); what the
   router holds in its first pass is not found. A CI run beside it was once killed for memory.
 - Routed incrementally, the ECO's router stopped on pins without access points, so it routes the
   whole block again (about an hour).
@@ -90,8 +94,9 @@ It runs synthesis, floorplan and placement; beside them,
 database, the check stage in both modes, the placement report, the floorplan check,
 `signoff run --early` and `signoff run --only bench,placement,goals -D layout=base/3_place`. A
 run of `.ci/run` on a clean clone of f992065 passed in 14 min 41 s with the machine otherwise
-idle, one of cff11cb in 15 min 54 s beside the ECO's final report and the views step (22 min 2 s
-at 659e4d0, when the checks on the placed database ran one after another).
+idle, one of cff11cb in 15 min 54 s beside the ECO's final report and the views step, and one of
+7890d78 in 10 min 30 s beside a global route (22 min 2 s at 659e4d0, when the checks on the
+placed database ran one after another).
 
 | Target | Does |
 |---|---|
@@ -103,9 +108,10 @@ at 659e4d0, when the checks on the placed database ran one after another).
 | `routed-picture`, `picture`, `congestion` | layout pictures with a legend, and the global route's congestion picture |
 
 Each part of the flow carries a stamp of its inputs' content, so a changed input clears the
-results that depend on it. From an empty build folder the flow takes about five hours on eight
-threads, of which detailed routing (base flow and ECO) takes about two, and the router peaks at
-43 GB. `python3 model/make_cases.py` rewrites the cases and `python3 model/test_model.py`
+results that depend on it. From an empty build folder the flow to the base flow's GDS took 1 h 53 min
+on eight threads at 7890d78, and its ECO another 3 h 15 min in three rounds of about an hour each,
+a full detailed route apiece; the router peaked at 42.6 GB in the base flow and, by its own line,
+47.7 GB in the ECO, with a swap file on. `python3 model/make_cases.py` rewrites the cases and `python3 model/test_model.py`
 checks the model.
 
 ## Tools
