@@ -9,7 +9,7 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/kudus_hrs/eco
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* ICG*
 
 # A fixed thread count keeps placement the same from run to run for the same netlist. Synthesis
-# itself does not repeat: see runs/closure.rst, Whole run from an empty build folder.
+# itself does not repeat (Kudus-HRS runs, Closure run, Whole run from an empty build folder).
 ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 

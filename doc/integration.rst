@@ -271,3 +271,7 @@ top these remain:
   at SS and 19.0 ps at FF; they were compared port by port in mode ``func`` only.
 * The abstract blocks every layer over the block. No top-level routing over it has been
   planned or checked.
+* The hand-off is the cff11cb block and its views as committed. A rebuild of the block from the
+  repository gives another block, because synthesis does not repeat (Kudus-HRS runs, Closure run,
+  Whole run from an empty build folder); the one whole rebuild so far, at 7890d78, was not signed
+  off. Views rebuilt from another block need not equal the committed ones.

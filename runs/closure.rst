@@ -324,7 +324,7 @@ ECO kept the base flow's global routes, whose congestion picture is
 
 Not checked here: this block was not built by one ``make signoff`` from an empty build folder
 (see the introduction, and the next section for the attempt). Its timing models were compared with
-flat timing later, at 3192390 (``runs/views_check.rst``).
+flat timing later, at 3192390 (Kudus-HRS runs, Views read-back).
 
 Whole run from an empty build folder
 ------------------------------------
@@ -368,29 +368,38 @@ none. The ECO then took three repair rounds, each with a full detailed route::
    [INFO FLW-0941] ECO after round 2, extracted: 10 max-slew violations
    [WARNING FLW-0967] ECO left: 10 max-slew violations
 
-Setup and hold closed at SS and FF by the ECO's own timing; the ten slew misses, 0.24 to 2.85 ps over Liberty's
-320 ps, are all loads of one net, ``net13019``, 110 loads of a ``BUFx10`` that placement repair
-inserted. Two nets with neighbouring numbers (``net13023``, ``net13025``) were over the limit after
-earlier rounds and were split; ``net13019`` was not among the violators after round 1, and the ECO
-splits only nets already over the limit and stops after its last round. The ECO's three full
-routes took about an hour each (the stage ran from 12:53 to about 16:10), and its router's own
-peak line read 47.7 GB, above the machine's 47 GB of memory; a 24 GB swap file was on for this run. ``make eco``
-therefore failed, as the stage is written to, and the views, ``signoff run`` and the own checks did
-not run: this whole run did not end SIGNOFF PASS, and the block it built is not signed off. To try
-next, beside repeatable synthesis: split nets within a margin of the slew limit, not only over it,
-or bound the fanout of placement repair's buffers, so that the last route cannot push a net over.
+Setup and hold closed at SS and FF by the ECO's own timing; the ten slew misses, 0.24 to 2.85 ps
+over Liberty's 320 ps, are all loads of one net, ``net13019``, 110 loads of a ``BUFx10`` that
+placement repair inserted. Two nets with neighbouring numbers (``net13023``, ``net13025``) were
+over the limit after earlier rounds and were split; ``net13019`` was not among the violators after
+round 1, and the ECO splits only nets already over the limit and stops after its last round. The
+ECO's three full routes took about an hour each (the stage ran from 12:53 to about 16:10), and its
+router's own peak line read 47.7 GB, above the machine's 47 GB of memory; a 24 GB swap file was on
+for this run. ``make eco`` therefore failed, as the stage is written to, and the views, the sign-off
+run and the own checks did not run: this whole run did not end SIGNOFF PASS, and the block it
+built is not signed off. The whole run ended after 5 h 22 min 7 s with ``make`` stopped on the
+ECO stage (exit status 2), a largest resident set of 48,819,932 KB by ``/usr/bin/time -v``::
+
+   ECO left violations:
+   10 max-slew violations
+   make: *** [Makefile:139: eco] Error 1
+
+To try next, beside repeatable synthesis: split nets within a margin of
+the slew limit, not only over it, or bound the fanout of placement repair's buffers, so that the
+last route cannot push a net over.
 
 Why the block differs: synthesis does not repeat. The canonical RTLIL that the first Yosys step
 writes was the same in every run, but each of eight syntheses of 7890d78 (the whole run, a
-placement run and six synthesis-only runs in scratch folders) wrote a different netlist. Each
-has the same 102,007 cells; in every pair compared (five pairs) they differ only in which of 150 to 170
+placement run and six synthesis-only runs in scratch folders) wrote a different netlist. Each has
+the same 102,007 cells; in every pair compared (five pairs) they differ only in which of 150 to 170
 pass-through buffers, the ``BUFx2`` cells that Yosys's ``insbuf`` puts on alias nets of the top-k
-list's compare trees (``u_back.u_top_k.g_compare[*].u_compare``), gets which number, so that the buffers are written in a different order. Two of the runs had address-space
-randomisation off (``setarch -R``) and two ran Yosys with ``YOSYS_MAX_THREADS=1``; neither
-repeated. Placement itself repeats: the flow's floorplan and placement run twice on the whole
-run's netlist gave the same location for all 104,482 instances, while the placement of another
-synthesis moved 99,395 of them. So every build from an empty folder makes another block, and the
-Makefile's stamps, which follow the inputs' content, cannot tell them apart. The cause inside
-Yosys is not found; to try next are a netlist whose pass-through buffers are put in an order that
-follows their net names, or no ``insbuf`` and the aliases read by OpenROAD, each shown to repeat in
-several syntheses before a whole run.
+list's compare trees (``u_back.u_top_k.g_compare[*].u_compare``), gets which number, so that the
+buffers are written in a different order. Two of the runs had address-space randomisation off
+(``setarch -R``) and two ran Yosys with ``YOSYS_MAX_THREADS=1``; neither repeated. Placement itself
+repeats: floorplan and placement run again on the whole run's netlist gave the whole run's
+location for all 104,482 instances, while the placement of another synthesis moved 99,395 of them.
+So every build from an empty folder makes another block, and the Makefile's stamps, which follow
+the inputs' content, cannot tell them apart. The cause inside Yosys is not found; to try next are a
+netlist whose pass-through buffers are put in an order that follows their net names, or no
+``insbuf`` and the aliases read by OpenROAD, each shown to repeat in several syntheses before a
+whole run.

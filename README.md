@@ -58,15 +58,15 @@ and the own checks.
 Open:
 
 - The signed-off block cannot be rebuilt from the repository, and no whole `make signoff` from an
-  empty build folder has ended SIGNOFF PASS. Synthesis does not repeat: each run numbers 150 to
-  170 pass-through buffers of the top-k compare trees in another order (same 102,007 cells), and
+  empty build folder has ended SIGNOFF PASS. Synthesis does not repeat: each run numbers 150 to 170
+  pass-through buffers of the top-k compare trees in another order (same 102,007 cells), and
   placement, which repeats on one netlist, then places another block. The cff11cb block was built
   by `make` from an empty folder at 665e686, again from the clock tree on at 840bcdd (the place
   stamp renamed by hand twice for settings that do not change placement), and by `make eco` and
   `make signoff` at cff11cb. One `make signoff` from an empty folder at 7890d78 built another
-  block: its ECO closed setup (+4.1 ps SS) and hold (+5.3 ps FF) but left 10 max-slew violations
-  on one net, up to 2.85 ps over 320 ps, so the stage failed and sign-off did not run
-  (runs/closure.rst, Whole run from an empty build folder). The cause inside Yosys is not found.
+  block: its ECO closed setup (+4.1 ps SS) and hold (+5.3 ps FF) but left 10 max-slew violations on
+  one net, up to 2.85 ps over 320 ps, so the stage failed and sign-off did not run (Kudus-HRS runs,
+  Closure run, Whole run from an empty build folder). The cause inside Yosys is not found.
 - Setup at SS is met by 1.7 ps. The ECO repaired to a 10 ps aim and lost 12.6 ps between its
   estimate and the extraction.
 - Detailed routing peaks at 42.6 to 47.7 GB of the build machine's 47 (base flow and ECO); what the
@@ -107,12 +107,12 @@ placed database ran one after another).
 | `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift, four-state reset and reset from random start |
 | `routed-picture`, `picture`, `congestion` | layout pictures with a legend, and the global route's congestion picture |
 
-Each part of the flow carries a stamp of its inputs' content, so a changed input clears the
-results that depend on it. From an empty build folder the flow to the base flow's GDS took 1 h 53 min
-on eight threads at 7890d78, and its ECO another 3 h 15 min in three rounds of about an hour each,
-a full detailed route apiece; the router peaked at 42.6 GB in the base flow and, by its own line,
-47.7 GB in the ECO, with a swap file on. `python3 model/make_cases.py` rewrites the cases and `python3 model/test_model.py`
-checks the model.
+Each part of the flow carries a stamp of its inputs' content, so a changed input clears the results
+that depend on it. From an empty build folder the flow to the base flow's GDS took 1 h 53 min on
+eight threads at 7890d78, and its ECO another 3 h 15 min in three rounds of about an hour each, a
+full detailed route apiece; the router peaked at 42.6 GB in the base flow and, by its own line,
+47.7 GB in the ECO, with a swap file on. `python3 model/make_cases.py` rewrites the cases and
+`python3 model/test_model.py` checks the model.
 
 ## Tools
 
