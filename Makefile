@@ -9,7 +9,7 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/kudus_hrs/eco
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* ICG*
 
 # A fixed thread count keeps placement the same from run to run for the same netlist. Synthesis
-# itself does not repeat (Kudus-HRS runs, Closure run, Whole run from an empty build folder).
+# repeats once the flow's pass-through buffers are named after their nets (flow/synth.tcl).
 ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 # that depend on it: the RTL, models, constraints, settings and placement hooks clear everything,
 # the clock-tree hook the results from the clock tree on, the routing hook those from routing on.
 PLACE_INPUTS := $(wildcard rtl/*.sv models/*.v constraints/*.sdc) flow/config.mk flow/macro_place.tcl \
-                flow/pins.tcl flow/pdn.tcl flow/macro_straps.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
+                flow/synth.tcl flow/pins.tcl flow/pdn.tcl flow/macro_straps.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/supply_connect.tcl
 PLACE_STAMP  := $(WORK_HOME)/place.$(shell cat $(PLACE_INPUTS) | sha1sum | cut -c1-12)
 CTS_STAMP    := $(WORK_HOME)/cts.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/clock_edits.tcl | sha1sum | cut -c1-12)
 ROUTE_STAMP  := $(WORK_HOME)/route.$(shell cat $(PLACE_INPUTS) flow/cts.tcl flow/clock_edits.tcl flow/supply_rc.tcl | sha1sum | cut -c1-12)

@@ -32,6 +32,7 @@ export CORNER             = WC
 export ASAP7_USE_VT       = LVT SLVT
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
+export SYNTH_SCRIPT       = $(FLOW_DIR)/synth.tcl
 export ABC_AREA           = 0
 
 # FLOORPLAN

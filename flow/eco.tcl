@@ -3,12 +3,13 @@
 # extraction that sign-off reads, at both corners. The script mends what the flow left:
 #   1. supply straps and clock edits that the base flow's own stages should have made already
 #      (flow/macro_straps.tcl, flow/clock_edits.tcl), judged on the routed clock;
-#   2. rounds of data slew, hold and setup repair, each on a fresh extraction of the block as the
-#      round before left it, so that no repair is judged on a net without its wire.
+#   2. rounds of data slew, hold and setup repair: round 0 in the same pass as the straps and
+#      clock edits, judged on the base route's extraction and estimates for the new nets, and
+#      each later round on a fresh extraction of the block as the round before left it.
 # Only new and changed cells move in legalisation, the block is routed again in full on its kept
-# global-route guides (see place_and_route), and the result is the eco variant's 6_1_fill, from which the flow writes 6_final and the GDS. Whatever the ECO set
-# out to fix and still finds on the last extraction is written to 6_0_eco_misses.txt, and the make
-# target fails on it.
+# global-route guides (see place_and_route), and the result is the eco variant's 6_1_fill, from
+# which the flow writes 6_final and the GDS. Whatever the ECO set out to fix and still finds on
+# the last extraction is written to 6_0_eco_misses.txt, and the make target fails on it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 
@@ -33,6 +34,10 @@ set skew_setup_room  [setting ECO_SKEW_SETUP_ROOM 30]
 set hold_margin      [setting ECO_HOLD_MARGIN 10]
 set setup_margin     [setting ECO_SETUP_MARGIN 10]
 set repair_rounds    [setting ECO_REPAIR_ROUNDS 2]
+# A data net is split when a load's slew comes within this many ps of Liberty's limit, not only
+# over it: in the whole run of 7890d78 the last round's route moved a net of 110 loads from under
+# the 320 ps limit to 2.85 ps over it, and the stage failed on that alone.
+set slew_room        [setting ECO_SLEW_ROOM 12]
 
 # PARASITICS AND CONSTRAINTS
 # The extraction serves both corners. The constraints are read again on the built tree, as in the
@@ -268,46 +273,44 @@ clock_delay_early_leaves $skew_target $skew_setup_room BUFx2_ASAP7_75t_L eco
 clock_split_slow_nets $clock_slew_limit 1e9 $group_span 30 25 BUFx12_ASAP7_75t_L eco
 state "after the clock edits"
 
-if {[info exists ::env(ECO_DRY_RUN)]} {
-    utl::info FLW 951 "dry run: nothing is placed, routed or written"
-    exit
-}
-
-set round 0
-if {$added_straps > 0 || [changed $before]} {
-    place_and_route $before $round
-    extract $round
-    set before [snapshot]
-    lassign [state "after round $round, extracted"] worst_setup worst_hold over
-} else {
-    global_route -end_incremental
-    lassign [state "unchanged"] worst_setup worst_hold over
-}
-
 # 2. DATA SLEW, HOLD AND SETUP
 # Slew. repair_design judges a net that it changes without its wire: in the first ECO run it put a
 # BUFx5 in place of an INVx11 that drives 26 pins over 80 um, and the slew there rose from 0.327
 # to 0.365 ns after routing. It also judges one corner. So every net with a pin over Liberty's
 # limit at either corner is split by location: its loads are grouped by squares of group_span,
 # each group behind a BUFx4 at its centre.
+proc slew_worst_pins {count} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count $count -no_line_splits
+    return [sta::redirect_string_end]
+}
+
 proc split_slow_data_nets {span_um round} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set slow_nets [dict create]
-    foreach line [split [slew_violators] "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    set near 0
+    foreach line [split [slew_worst_pins 5000] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> name slack]} {
+            if {$slack >= $::slew_room} {
+                continue
+            }
+            incr near
             set pin [get_pins -quiet $name]
             if {$pin ne "" && [get_property $pin direction] eq "input"} {
                 set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-                dict set slow_nets [$net getName] $net
+                set over [expr {$slack < 0 || ([dict exists $slow_nets [$net getName]] &&
+                                               [lindex [dict get $slow_nets [$net getName]] 1])}]
+                dict set slow_nets [$net getName] [list $net $over]
             }
         }
     }
     set split 0
-    dict for {name net} $slow_nets {
+    dict for {name entry} $slow_nets {
+        lassign $entry net over
         set driver [clock_driver $net]
         if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
-            utl::warn FLW 956 "$name: slew over the limit, and its driver is no buffer or inverter; left as it is"
+            utl::warn FLW 956 "$name: slew near or over the limit, and its driver is no buffer or inverter; left as it is"
             continue
         }
         set groups [dict create]
@@ -319,6 +322,12 @@ proc split_slow_data_nets {span_um round} {
             lassign [$iterm getAvgXY] found x y
             dict lappend groups "[expr {$x / $span}] [expr {$y / $span}]" [list $iterm $x $y]
         }
+        # A net that is only near the limit is split where its loads fall into several squares;
+        # one buffer in front of them all would add a stage and lose drive.
+        if {!$over && [dict size $groups] < 2} {
+            utl::info FLW 978 "$name: near the slew limit, loads in one square; left as it is"
+            continue
+        }
         set index 0
         dict for {key group} $groups {
             set x [expr {[::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
@@ -327,10 +336,10 @@ proc split_slow_data_nets {span_um round} {
                 -location [list $x $y] -buffer_name "eco${round}_${name}_$index" -net_name "eco${round}_${name}_$index"
             incr index
         }
-        utl::info FLW 957 "$name: loads over the slew limit, split into $index groups"
+        utl::info FLW 957 "$name: loads [expr {$over ? {over} : {near}}] the slew limit, split into $index groups"
         incr split
     }
-    utl::info FLW 958 "round $round: $split data nets split"
+    utl::info FLW 958 "round $round: $near pins within $::slew_room ps of the slew limit or over it, $split data nets split"
 }
 
 # Hold. repair_timing can leave endpoints in a round (RSZ-0064); at the clock-tree stage of
@@ -375,21 +384,44 @@ proc mend_hold {margin round} {
     utl::info FLW 970 "round $round: $mended hold endpoints mended with delay chains, $left left"
 }
 
-# Each round repairs on the extraction that the round before left, and the block is routed and
-# extracted again after it.
-while {$round < $repair_rounds && ($worst_setup < 0 || $worst_hold < 0 || $over > 0)} {
-    incr round
-    global_route -start_incremental
-    split_slow_data_nets $group_span $round
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-    if {[catch {mend_hold $hold_margin $round} message]} {
+proc repair_data {round} {
+    split_slow_data_nets $::group_span $round
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -verbose
+    if {[catch {mend_hold $::hold_margin $round} message]} {
         utl::warn FLW 971 "round $round: delay chains not inserted: $message"
     }
     lassign [state "round $round, after hold repair"] worst_setup worst_hold over
-    if {$worst_setup < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+    if {$worst_setup < $::setup_margin} {
+        repair_timing -setup -setup_margin $::setup_margin -skip_gate_cloning -verbose
         state "round $round, after setup repair"
     }
+}
+
+# Round 0 repairs data slew, hold and setup in the same pass as the straps and clock edits, so
+# that each full detailed route (about an hour) serves both: in the whole run of 7890d78 the
+# clock edits had a route of their own, and the ECO took three. The round's hold and setup on
+# the new clock buffers' nets are estimates; each later round repairs on the extraction that the
+# round before left, and the block is routed and extracted again after it.
+set round 0
+repair_data $round
+if {[info exists ::env(ECO_DRY_RUN)]} {
+    utl::info FLW 951 "dry run: round 0's repairs made, nothing placed, routed or written"
+    exit
+}
+if {$added_straps > 0 || [changed $before]} {
+    place_and_route $before $round
+    extract $round
+    set before [snapshot]
+    lassign [state "after round $round, extracted"] worst_setup worst_hold over
+} else {
+    global_route -end_incremental
+    lassign [state "unchanged"] worst_setup worst_hold over
+}
+
+while {$round < $repair_rounds && ($worst_setup < 0 || $worst_hold < 0 || $over > 0)} {
+    incr round
+    global_route -start_incremental
+    repair_data $round
     if {![changed $before]} {
         global_route -end_incremental
         utl::warn FLW 966 "round $round changed nothing"
