@@ -80,7 +80,8 @@ goals: place-db
 ci:
 	mkdir -p build; $(MAKE) --no-print-directory bench > build/bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory -j6 place place-report check-floorplan early goals; status=$$?; \
-	wait $$bench || status=1; cat build/bench.log; exit $$status
+	wait $$bench || status=1; cat build/bench.log; \
+	scripts/synth_passthru_faults.sh || status=1; exit $$status
 
 clean:
 	rm -rf $(WORK_HOME)
