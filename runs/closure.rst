@@ -403,3 +403,90 @@ the inputs' content, cannot tell them apart. The cause inside Yosys is not found
 netlist whose pass-through buffers are put in an order that follows their net names, or no
 ``insbuf`` and the aliases read by OpenROAD, each shown to repeat in several syntheses before a
 whole run.
+
+Repeatable synthesis
+--------------------
+
+At 97d6385 the project's synthesis script (``flow/synth.tcl``, the flow's ``SYNTH_SCRIPT``) runs
+the flow's own script, then renames each pass-through buffer that ``insbuf`` inserted after the net
+it drives (``rename -wire -suffix _passthru``) and writes the netlist again. Yosys's Verilog writer
+sorts cells by name, so the buffers, whose numbers came in another order in each run, now sort the
+same way. The report ``synth_passthru.txt`` counts them before and after: 400 before, 0 left. A
+buffer that drives a net without a name of its own would keep its number, and the stage fails on
+it (``select -assert-none``); ``scripts/synth_passthru_faults.sh``, run by ``make ci``, shows the
+check pass on two named buffers and fail on one that drives a private net.
+
+Runs of 97d6385, each from an empty build folder:
+
+==============================================  ==================================================
+Run                                             ``1_2_yosys.v`` (md5) and placement
+==============================================  ==================================================
+three synthesis-only runs side by side          ``bfe16b359acb426655a07e6f59d12f5f`` in all three;
+                                                ``1_synth.odb`` the same file in all three
+``.ci/run`` on a clean clone (passed, 778 s)    ``bfe16b...``; ``3_5_place_dp`` odb sha1
+                                                ``f486c66cd6e4...``
+whole ``make signoff`` (next section)           ``bfe16b...``; ``3_5_place_dp`` odb sha1
+                                                ``f486c66cd6e4...``
+two synthesis-only runs of the commit before    two different netlists (226 lines differ), as in
+                                                the eight runs of 7890d78 above
+==============================================  ==================================================
+
+Five syntheses of one commit gave one netlist, and the two placements from empty folders gave one
+database, where before each synthesis gave another. The netlist has 101,998 standard cells and the
+nine macros, the same count as before.
+
+Second whole run from an empty build folder
+-------------------------------------------
+
+``make signoff`` at 97d6385 in a fresh clone, with no ``build/`` folder, an empty HOME and
+``TMPDIR=/tmp``, eight threads, under ``/usr/bin/time -v``, a 24 GB swap file on; started
+17:05:24 UTC, with ``.ci/run`` of the same commit beside its synthesis and placement (passed,
+778 s). Besides repeatable synthesis, 97d6385 changed the ECO in two ways (``flow/eco.tcl``):
+a data net is split when a load comes within 12 ps of Liberty's 320 ps slew limit, not only over
+it, and round 0 repairs slew, hold and setup together with the clock edits, so that the ECO's
+first full route serves both.
+
+===============  ============  ==============================================================
+Stage            Ended (UTC)   Figures (this run; the run at 7890d78 in brackets)
+===============  ============  ==============================================================
+synthesis        17:07:38      102,007 cells with the macros, netlist ``bfe16b...``
+placement        17:16:30      ``3_5_place_dp`` the same database as ``.ci/run``'s
+clock tree       17:31:02      tree as built 362.0 to 444.5 ps (356.3 to 428.7), 6 nets split
+                               (4), 63 leaf nets delayed (69), 10,923 hold buffers (10,934)
+global route     17:58:42      1,120 setup endpoints repaired to +10.1 ps (729), 1,613 hold
+                               buffers (1,144), 1,116,897 um of guides (1,104,271)
+detailed route   19:07:11      passes 0 to 6: 37,735, 4,811, 3,057, 79, 6, 6, 0 violations,
+                               68 min 28 s, router's peak line 44.9 GB (58 min 31 s, 42.6 GB)
+ECO on entry     19:12         setup +2.8 ps SS (-0.2), hold +0.9 ps SS (-7.6) and -8.5 ps
+                               FF (-6.1), 98 slew violations (79)
+ECO              20:18:42      one round: 17 leaf nets delayed (453), 3 nets split, 95 hold
+                               buffers, 131 cells changed; full route 0 violations after 7
+                               passes; router's peak line 46.6 GB
+views, check     20:24:50      every view read back, model against flat timing passed
+sign-off         20:41:07      SIGNOFF FAIL, 27 passed, failed: ``rebuilt`` alone
+own checks       20:44:44      all passed
+===============  ============  ==============================================================
+
+The ECO met its aims in one round, judged on its own extraction::
+
+   [INFO FLW-0950] 17 leaf nets delayed, 0 kept for setup
+   [INFO FLW-0958] round 0: 109 pins within 12 ps of the slew limit or over it, 3 data nets split
+   [INFO RSZ-0032] Inserted 95 hold buffers.
+   [INFO FLW-0940] ECO round 0, after setup repair, slow: worst setup 10.1 ps, worst hold 15.8 ps
+   [INFO FLW-0940] ECO after round 0, extracted, slow: worst setup 6.3 ps, worst hold 15.8 ps
+   [INFO FLW-0940] ECO after round 0, extracted, fast: worst setup 249.8 ps, worst hold 8.4 ps
+   [INFO FLW-0941] ECO after round 0, extracted: 0 max-slew violations
+   [INFO FLW-0968] ECO left no setup, hold or slew violation
+
+The whole run took 3 h 39 min 20 s (5 h 22 min at 7890d78), a largest resident set of
+47,686,500 KB by ``/usr/bin/time -v``. Sign-off failed on one check only::
+
+   FAIL  rebuilt      0 of 5 items passed, 0 s
+           fail views/kudus_hrs.lef: differs from build/views/kudus_hrs.lef
+   SIGNOFF FAIL kudus_hrs (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+The committed views were those of the cff11cb block, and this run built another block, so each of
+the five differs; every other check passed, and so did every own check (utilization 52.9%, skew
+79.1 ps at SS and 54.3 ps at FF, gated flops 99.7%, SLVT 6.8%, scan 16 of 16, reset 5 of 5 and
+30 of 30). The views that this run wrote were then committed (next section), and ``signoff run``
+was run again on the same block.
