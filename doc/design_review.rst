@@ -96,8 +96,12 @@ specification, and the test or run that covers it. Bench runs are named by their
        global route, at the 53% outline with the R channel at one mouth, has no overflow. The
        closure run's global route, with 11,036 hold buffers from the clock-tree stage, has none
        either, though 0.58% of its GCells carry more guides than tracks on some layer, mostly
-       M2; its detailed route ended clean after five passes, and so did the ECO's full route of
-       the signed-off block on the same guides (Kudus-HRS runs, Closure run).
+       M2; its detailed route ended clean after five passes, and so did the ECO's full route on
+       the same guides. In the signed-off block, which ``make signoff`` at 97d6385 built from an
+       empty folder, 0.63% of the global route's GCells carry more guides than tracks on some
+       layer (``runs/closure_congestion.png``), and both the base flow's and the ECO's detailed
+       routes ended clean after seven passes (Kudus-HRS runs, Closure run, Second whole run
+       from an empty build folder).
    * - R9
      - Straps reaching the macros' M4 supply stripes would sit on M5 to M7, which carry the
        signal buses across the macros.
@@ -112,8 +116,9 @@ specification, and the test or run that covers it. Bench runs are named by their
        one VDD strap crossed it at its edge; the ECO's second strap there brought VDD to 2.0% and
        VSS to 2.8% (Kudus-HRS runs, ECO runs). The grid now adds such straps itself, six at the
        floorplan, and the base flow's routed block dropped 2.03% on VDD and 1.61% on VSS, both
-       at the register file, with routing clean. The signed-off block, after the ECO, drops the
-       same (Kudus-HRS runs, Closure run).
+       at the register file, with routing clean. The signed-off block, which ``make signoff`` at
+       97d6385 built, drops the same after its ECO: 2.03% on VDD and 1.61% on VSS, at the register
+       file and its read-clock buffer (Kudus-HRS runs, Closure run).
    * - S1
      - A block with a wide range and a small maximum is skipped because the summed bounds are
        low, while another cursor's block ends earlier and its next block has a large maximum. A

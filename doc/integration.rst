@@ -9,8 +9,9 @@ power, clock and time the block at the top. The ports and their protocols are in
 note (Kudus-HRS interface), and the floorplan is in the physical design note (Kudus-HRS physical
 design).
 
-Measured figures name the run that gave them. Those of the signed-off block (``make signoff``
-at commit cff11cb, the ECO variant's ``6_final``) carry the tag [SIGNOFF]. A few older figures,
+Measured figures name the run that gave them. Those of the signed-off block (the ECO variant's
+``6_final`` that ``make signoff`` at commit 97d6385 built from an empty build folder, signed off
+by ``signoff run`` with the views committed at 1974c2d) carry the tag [SIGNOFF]. A few older figures,
 from the second ECO run (``make signoff`` at commit b96d01b), carry the tag [ECO-2]. Positions,
 pitches and budgets come from the flow settings and constraints and carry no tag.
 
@@ -49,11 +50,11 @@ tie them to its supply nets.
 
 **The timing models carry no timing derate.** ``write_timing_model`` leaves the constraints'
 5% and 10% derates out of every arc, so the models are optimistic against flat timing of the
-block on every port: by up to 26.9 ps of setup and 30.7 ps of hold at SS, and 19.1 ps and
-19.0 ps at FF (``scripts/model_vs_flat.sh`` on the views of the cff11cb block, Kudus-HRS runs,
-Views read-back). A top that times hold with the models must keep that margin at the block's
+block on every port: by up to 28.7 ps of setup and 33.0 ps of hold at SS, and 19.4 ps and
+17.8 ps at FF (``scripts/model_vs_flat.sh`` in the views step of the 97d6385 run; the method is in
+Kudus-HRS runs, Views read-back). A top that times hold with the models must keep that margin at the block's
 ports, or time the block flat from ``kudus_hrs.v`` and its SPEF, as sign-off does. The worst
-flat hold slack at FF, +5.5 ps, is the figure to trust.
+flat hold slack at FF, +8.6 ps [SIGNOFF], is the figure to trust.
 
 The SDC files stand alone. The tool writes each from the mode's constraint file with the clock
 ideal, which gives every port delay as a plain number, and nothing is sourced. The drivers, loads,
@@ -62,8 +63,9 @@ clock they state the clock insertion delay at SS and FF, measured on the routed 
 step. With a propagated clock, that corner's mean must be added to each input delay and
 subtracted from each output delay, since the registers beyond the ports see the edge the mean
 after ``clk``; that gives the budgets that sign-off timed (see Port budgets). Sign-off counts them
-from one reference register's derated arrival, so on six sampled ports its setup slack differed
-by up to 42.3 ps from the plain numbers moved by the mean, and its hold slack by up to 3.7 ps.
+from one reference register's derated arrival, so on six sampled ports of the cff11cb block its
+setup slack differed by up to 42.3 ps from the plain numbers moved by the mean, and its hold
+slack by up to 3.7 ps; this block's ports were not sampled so.
 
 Pins
 ----
@@ -119,13 +121,13 @@ taken midway between early and late.
 =======  ================  ==================  ===================================
 Corner   From the pin (ps)  With driver (ps)    Run
 =======  ================  ==================  ===================================
-SS       298.6              317.2               [SIGNOFF], views step and sign-off
-TT                          240.5               [SIGNOFF], sign-off
-FF       189.7              197.5               [SIGNOFF], views step and sign-off
+SS       333.6              354.4               [SIGNOFF], views step and sign-off
+TT                          265.8               [SIGNOFF], sign-off
+FF       206.8              215.2               [SIGNOFF], views step and sign-off
 =======  ================  ==================  ===================================
 
 The views step measures from an ideal edge at the pin, and its figures, which the hand-off SDC
-files quote with the registers' range (266.3 to 334.7 ps at SS, 167.8 to 219.8 ps at FF), are
+files quote with the registers' range (311.5 to 390.6 ps at SS, 192.9 to 247.3 ps at FF), are
 the ones that match the timing models. Sign-off's figures include the BUFx4 driver that the
 constraints put on ``clk``. The memories are clocked ahead of the registers, by 4 to 71 ps at SS
 [ECO-2].
@@ -154,8 +156,8 @@ all ports                                         scan_shift   10,000       3,00
 ================================================  ===========  ===========  ============  ==========
 
 The registers on port paths stay within 45.45 ps (5% of the period) of the mean arrival, and
-measured 29.8 ps at SS [SIGNOFF]. The block's worst hold slack at FF is +5.5 ps, on
-``m_axi_rdata[211]`` into its port register [SIGNOFF], which leaves the top little hold margin to
+measured 30.5 ps at SS [SIGNOFF]. The block's worst hold slack at FF is +8.6 ps, on
+``m_axi_rdata[113]`` into its port register [SIGNOFF], which leaves the top little hold margin to
 spend at the ports.
 
 Every output comes from a register except the constants ``m_axi_arlen``, ``m_axi_arsize``,
@@ -211,7 +213,7 @@ Power and IR drop
 =================================  ==============================================  ===========
 Figure                             Value                                           Run
 =================================  ==============================================  ===========
-Power on the workload              95.49 mW at TT, bench workload, 909 ps          [SIGNOFF]
+Power on the workload              95.74 mW at TT, bench workload, 909 ps          [SIGNOFF]
 IR drop, VDD                       2.03% of the supply, 68% of the 3% budget       [SIGNOFF]
 IR drop, VSS                       1.61% of the supply, 54% of the 3% budget       [SIGNOFF]
 =================================  ==============================================  ===========
@@ -261,17 +263,16 @@ the check to fail on it. Its record is in Kudus-HRS runs, Views read-back.
 Open items
 ----------
 
-The whole sign-off of the block (``make signoff`` at cff11cb) ended SIGNOFF PASS [SIGNOFF]. At the
-top these remain:
+The sign-off of the block ended SIGNOFF PASS [SIGNOFF]. At the top these remain:
 
 * The memory views are typical only (see Memory views).
 * Sign-off compares the committed LEF, Liberty and SDC files with those that the run built, and
-  the read-back check passed on the signed-off block (Kudus-HRS runs, Views read-back). The
-  timing models carry no derate and are optimistic against flat timing by up to 30.7 ps of hold
-  at SS and 19.0 ps at FF; they were compared port by port in mode ``func`` only.
+  the read-back check passed on the signed-off block (``make views`` in the 97d6385 run). The
+  timing models carry no derate and are optimistic against flat timing by up to 33.0 ps of hold
+  at SS and 17.8 ps at FF; they were compared port by port in mode ``func`` only.
 * The abstract blocks every layer over the block. No top-level routing over it has been
   planned or checked.
-* The hand-off is the cff11cb block and its views as committed. A rebuild of the block from the
-  repository gives another block, because synthesis does not repeat (Kudus-HRS runs, Closure run,
-  Whole run from an empty build folder); the one whole rebuild so far, at 7890d78, was not signed
-  off. Views rebuilt from another block need not equal the committed ones.
+* The hand-off is the block that ``make signoff`` at 97d6385 built from an empty build folder,
+  and its views as committed at 1974c2d. Synthesis and placement now repeat from an empty folder
+  (Kudus-HRS runs, Closure run, Repeatable synthesis); that the later stages repeat, so that a new
+  ``make signoff`` rebuilds views equal to the committed ones, has not been run.

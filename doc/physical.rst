@@ -227,6 +227,12 @@ what was seen with ASAP7 designs of this size:
 * DFFHQx4 and every other flop without a scan twin are barred, so synthesis maps all flops to
   DFFHQN. After the floorplan each is rebuilt as the SDFH of the same drive with the same name,
   SE on ``scan_en``. SDFH has only QN, like DFFHQN, so the function is unchanged.
+* The flow's last step puts a BUFx2 on each of 400 alias nets (``insbuf``) and numbers them in an
+  order that differed from run to run, so that each synthesis wrote another netlist and
+  placement built another block. ``flow/synth.tcl`` runs the flow's script and then names each
+  such buffer after the net it drives (``<net>_passthru``); the stage fails if one is left with
+  its number. Five syntheses of 97d6385 wrote one netlist (Kudus-HRS runs, Closure run,
+  Repeatable synthesis).
 
 After global placement without pins, the scan flops are cut into 16 bands of equal count from
 south to north. Chain *c* runs east through the lower half of band *c* and back west through its
@@ -265,11 +271,14 @@ does not, so its repair uses no HB or other barred cell.
 * Straps and clock. The grid and clock-tree stages make these edits; the ECO repeats them only
   where the routed block still shows a need: a macro under one strap of a net, a leaf net of
   flops more than 77 ps (midway) ahead of the latest, or register pins that see more than 70 ps.
-  If any acts, the block is routed and extracted before the repair rounds.
-* Repair rounds, at most two. Each round repairs on a fresh extraction of the block as the round
-  before left it: nets with a pin over Liberty's slew limit at either corner are split by 20 um
-  squares behind BUFx4s, hold is repaired at a 10 ps margin, and setup if it is under 10 ps. The
-  changed cells are legalised, their nets routed again and the block extracted once more. The
+* Repair rounds. Round 0 repairs in the same pass as the straps and clock edits, on the routed
+  block's extraction with the new clock nets estimated, so that one full route serves both; up
+  to two more rounds follow while a violation is left, each on a fresh extraction of the block
+  as the round before left it. A round splits, by 20 um squares behind BUFx4s, each net with a
+  pin over Liberty's slew limit at either corner, and each net with a pin within 12 ps of it
+  whose loads fall into more than one square; it repairs hold at a 10 ps margin, and setup if
+  it is under 10 ps. The changed cells are legalised, their nets routed again and the block
+  extracted once more. In the 97d6385 run round 0 was enough (Kudus-HRS runs, Closure run). The
   second ECO run repaired hold on the old extraction with the new nets timed without wire (no
   placement estimate can be mixed in, EST-0104), and its own hold buffers then cost 5.3 ps of
   setup on one path and put one pin over the slew limit (Kudus-HRS runs, ECO runs).

@@ -490,3 +490,51 @@ the five differs; every other check passed, and so did every own check (utilizat
 79.1 ps at SS and 54.3 ps at FF, gated flops 99.7%, SLVT 6.8%, scan 16 of 16, reset 5 of 5 and
 30 of 30). The views that this run wrote were then committed (next section), and ``signoff run``
 was run again on the same block.
+
+Sign-off of the rebuilt block with its own views
+------------------------------------------------
+
+The five views that the 97d6385 run wrote were committed at 1974c2d, together with the gated-flop
+report and the record of figures that the run wrote. In the same clone, on the same block, with
+those views in place, ``signoff run signoff/kudus_hrs.toml --out build/signoff-full2 --record``
+then ended::
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   SIGNOFF PASS kudus_hrs: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+and ``signoff run signoff/kudus_hrs.toml --release`` on a clean checkout of 1974c2d in that clone
+ended ``SIGNOFF PASS kudus_hrs: 29 passed`` (``runs/release_1_0_signoff.txt``). The clone has no
+lock folder beside it, so ``lock`` was not applicable there; ``signoff lock`` in the project's
+checkout ended LOCK PASS.
+
+===============================  ===========================  ===============================
+Check                            Block of cff11cb             Block of 97d6385
+===============================  ===========================  ===============================
+setup, SS                        +1.7 ps                      +6.3 ps
+setup, TT                        +174.6 ps                    +196.2 ps
+hold, SS / TT / FF               +17.8 / +15.3 / +5.5 ps      +16.7 / +14.9 / +8.6 ps
+worst data slew, SS              0.3011 ns                    0.2942 ns
+clock slew, TT                   49.3 ps                      27.2 ps
+port skew, SS                    29.8 ps                      30.5 ps
+skew, SS / FF (own check)        68.5 / 51.9 ps               79.1 / 54.3 ps
+insertion delay, SS / FF         298.6 / 189.7 ps             333.6 / 206.8 ps
+IR drop, VDD / VSS               2.03% / 1.61%                2.03% / 1.61%
+power, TT, workload              95.49 mW                     95.74 mW
+placed cells                     117,839                      118,244
+cell area                        17,727 um2                   17,741 um2
+wire                             902,130 um                   915,274 um
+ECO                              161 hold buffers             95 hold buffers, one round
+===============================  ===========================  ===============================
+
+The worst setup path at SS runs from a walker cursor's ``pending`` register through the block-skip
+logic to the enable of that cursor's block clock gate (``runs/closure_final_setup_ss.txt``); the
+worst hold path at FF is ``m_axi_rdata[113]`` into its port register
+(``runs/closure_final_hold_ff.txt``). The layout picture is ``runs/eco_6_final_route.png``, and
+the congestion picture of this run's global route ``runs/closure_congestion.png`` (0 overflow;
+0.63% of GCells carry more guides than tracks on some layer, 0.55% on M2).
+
+Skew at SS, 79.1 ps against the 80 ps bar, is the smallest margin of the block. The tree as built
+clocked the flops from 362.0 to 444.5 ps at SS; the clock-tree stage then delayed 63 leaf nets and
+the ECO 17 more. Not done: a second ``make signoff`` from an empty folder at 1974c2d, which would
+show that the clock tree, routing and ECO repeat as synthesis and placement do, and so end SIGNOFF
+PASS in one run.

@@ -252,6 +252,36 @@ name the RTL and flow the run used.
      - 0 (router)
      - not read
      - not read
+   * - repeatable synthesis, five syntheses from empty folders
+     - 97d6385
+     - synthesis (three), placement (``.ci/run`` and the whole run)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - one netlist in five runs; one placed database in two
+     - n/a
+   * - second whole run from an empty build folder (``make signoff``)
+     - 97d6385
+     - every stage, views, ``signoff run`` and own checks; SIGNOFF FAIL on ``rebuilt`` alone (views committed from another block), 27 passed, own checks all passed
+     - +6.3
+     - 0
+     - +8.6 (+16.7 at SS)
+     - 0
+     - 0
+     - 118,244 placed
+     - 17,741
+   * - sign-off of that block with its own views committed
+     - 1974c2d (block of 97d6385)
+     - ``signoff run --record``: SIGNOFF PASS, 28 passed
+     - +6.3
+     - 0
+     - +8.6 (+16.7 at SS)
+     - 0
+     - 0
+     - 118,244 placed
+     - 17,741
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,

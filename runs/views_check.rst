@@ -167,3 +167,25 @@ six sampled ports came within 3.7 ps in hold and 42.3 ps in setup of that under 
 own constraints. Those count from one reference register's derated arrival with a driver on
 ``clk``, which a plain number does not express. With the mean added to outputs, setup was about
 600 ps off.
+
+Views of the block built by ``make signoff`` at 97d6385
+-------------------------------------------------------
+
+The views step of that whole run, from an empty build folder, read every view back and compared
+the models with flat timing (both passed)::
+
+    views check: netlist has 551 port bits and 118253 cells
+    views check: slow clock to output 146.9 to 227.1 ps
+    views check: fast clock to output 84.2 to 107.0 ps
+    VIEWS PASS /var/cache/kudus_whole/build/views
+    model vs flat: slow bound 39.1 ps (10% of the latest arrival, 390.6 ps)
+    model vs flat: slow setup on 525 ports, model minus flat +8.3 ps (m_axis_tdata[14]) to +28.7 ps (m_axi_rvalid)
+    model vs flat: slow hold on 525 ports, model minus flat +7.1 ps (scan_out[1]) to +33.0 ps (m_axi_rdata[92])
+    model vs flat: fast bound 24.7 ps (10% of the latest arrival, 247.3 ps)
+    model vs flat: fast setup on 525 ports, model minus flat +2.0 ps (m_axis_tdata[14]) to +19.4 ps (m_axi_rvalid)
+    model vs flat: fast hold on 525 ports, model minus flat +4.8 ps (scan_out[1]) to +17.8 ps (m_axi_rdata[158])
+    MODEL VS FLAT PASS
+
+The models stay optimistic on every port, by up to 33.0 ps of hold at SS and 17.8 ps at FF. These
+views are the ones committed at 1974c2d; the fault run of ``scripts/check_views_faults.sh`` above
+was not repeated on them.

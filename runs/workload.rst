@@ -76,8 +76,9 @@ activity of that simulation, at the signed-off 909 ps period. The configuration 
 match (``test=workload`` and ``test=workload,seed=2``), and which one it read is in the power
 check's report.
 
-On the signed-off block (``make signoff`` at cff11cb) the power check annotated 100% of 411,548
-pins from that simulation and gave 95.49 mW at TT over the 21.6 us workload: 19.92 mW in the
-clock network, 5.90 mW in the registers, 11.57 mW in the other logic and 58.10 mW in the nine
-memories. The memories' share includes the 3 mW that the specification's limits set for each
+On the signed-off block (built by ``make signoff`` at 97d6385, signed off with the views of
+1974c2d) the power check annotated 100% of 412,398 pins from that simulation and gave 95.74 mW at
+TT over the 21.6 us workload: 20.11 mW in the clock network, 5.93 mW in the registers, 11.60 mW
+in the other logic and 58.11 mW in the nine memories. The cff11cb block had given 95.49 mW
+(100% of 411,548 pins). The memories' share includes the 3 mW that the specification's limits set for each
 (27 mW), since their typical Liberty views carry little power, so it is an estimate.
