@@ -187,5 +187,19 @@ the models with flat timing (both passed)::
     MODEL VS FLAT PASS
 
 The models stay optimistic on every port, by up to 33.0 ps of hold at SS and 17.8 ps at FF. These
-views are the ones committed at 1974c2d; the fault run of ``scripts/check_views_faults.sh`` above
-was not repeated on them.
+views are the ones committed at 1974c2d. ``scripts/check_views_faults.sh build/views`` on them
+then applied its 12 faults, one broken view at a time, and the check failed on every one with the
+named part (``rc=0``, 447 s)::
+
+    PASS fault lef_port: FAIL views lef
+    PASS fault lef_moved_pin: FAIL views lef
+    PASS fault lef_strap: FAIL views lef
+    PASS fault sdc_port: FAIL views func_sdc
+    PASS fault sdc_source: FAIL views scan_shift_sdc
+    PASS fault sdc_mode: FAIL views func_sdc
+    PASS fault sdc_insertion: FAIL views func_sdc
+    PASS fault lib_port: FAIL views slow_lib
+    PASS fault lib_corner: FAIL views fast_lib
+    PASS fault netlist_cell: FAIL views netlist
+    PASS fault spef_corner: FAIL views spef: the SS and FF SPEF files differ, though the kit has one extraction
+    PASS fault gds_name: FAIL views gds

@@ -97,7 +97,8 @@ It runs synthesis, floorplan and placement; beside them,
 database, the check stage in both modes, the placement report, the floorplan check,
 `signoff run --early` and `signoff run --only bench,placement,goals -D layout=base/3_place`. A
 run of `.ci/run` on a clean clone of f992065 passed in 14 min 41 s with the machine otherwise
-idle, one of 97d6385 in 12 min 58 s beside the synthesis and placement of a whole run, and one of
+idle, one of 97d6385 in 12 min 58 s beside the synthesis and placement of a whole run, one of
+32e030b in 12 min 34 s beside a views fault run, and one of
 7890d78 in 10 min 30 s beside a global route (22 min 2 s at 659e4d0, when the checks on the
 placed database ran one after another).
 
