@@ -71,6 +71,9 @@ Open:
   3 h 40 min).
 - Skew at SS is 79.1 ps against the 80 ps bar, and setup at SS is met by 6.3 ps: the margins of
   this block are small.
+- The base flow's detailed route is limited to passes 0 to 6 (`DETAILED_ROUTE_END_ITERATION=6`,
+  for the router's memory), and in the 97d6385 run it reached 0 violations only in pass 6
+  (37,735, 4,811, 3,057, 79, 6, 6, 0); the stage fails on any violation left.
 - Detailed routing peaks at 44.9 GB (base flow) and 46.6 GB (ECO) by the router's own line, on a
   build machine of 47 GB; the runs had a 24 GB swap file on. What the router holds in its first
   pass is not found.
