@@ -536,5 +536,14 @@ the congestion picture of this run's global route ``runs/closure_congestion.png`
 Skew at SS, 79.1 ps against the 80 ps bar, is the smallest margin of the block. The tree as built
 clocked the flops from 362.0 to 444.5 ps at SS; the clock-tree stage then delayed 63 leaf nets and
 the ECO 17 more. Not done: a second ``make signoff`` from an empty folder at 1974c2d, which would
-show that the clock tree, routing and ECO repeat as synthesis and placement do, and so end SIGNOFF
-PASS in one run.
+show whether the whole flow repeats, and so end SIGNOFF PASS in one run.
+
+A partial repeat at ed121ae (same flow inputs), from an empty build folder in another clone, ran
+to the global route. Synthesis (``1_synth`` odb sha1 ``d4a75d3bda57...``), placement
+(``3_5_place_dp``, ``f486c66cd6e4...``) and the clock tree (``4_1_cts``, ``732e94a32976...``) gave
+the whole run's databases. The global route's database did not: ``5_1_grt`` was
+``6dfdc7dd237c...`` against ``4365981d6348...``, 123,593,713 bytes against 123,593,753, the first
+difference at byte 60,440,860, while its log, with the repair's every line (1,120 setup endpoints
+to +10.1 ps, 1,613 hold buffers, 1,116,897 um of guides), was the same line for line apart from
+times and memory. What differs in the database is not found, so a rebuild is not shown to give
+the signed-off block from the global route on.

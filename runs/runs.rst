@@ -282,6 +282,16 @@ name the RTL and flow the run used.
      - 0
      - 118,244 placed
      - 17,741
+   * - partial repeat from an empty build folder
+     - ed121ae (flow inputs of 97d6385)
+     - global route; synthesis, placement and clock tree the whole run's databases, global route's database 40 bytes different with the same log figures
+     - +10.1 (global route repair)
+     - n/a
+     - +10.0 (global route repair)
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,

@@ -65,10 +65,11 @@ Open:
 
 - No single `make signoff` has yet ended SIGNOFF PASS by itself. The one at 97d6385 failed only
   `rebuilt`, since the committed views came from another block; the same block passed once its
-  own views were committed. Synthesis and placement are shown to repeat; that the clock tree,
-  routing and ECO repeat too, so that a `make signoff` at 1974c2d or later ends SIGNOFF PASS with
-  the committed views, is expected from the pinned thread count but has not been run (about
-  3 h 40 min).
+  own views were committed. Synthesis, placement and the clock tree are shown to repeat from an
+  empty folder; the global route's database of a repeat differed by 40 bytes of 123.6 MB, with
+  every figure in its log the same, and the cause is not found (Kudus-HRS runs, Closure run). So
+  a new `make signoff` (about 3 h 40 min) is not shown to rebuild the committed views, and none
+  has been run since they were committed.
 - Skew at SS is 79.1 ps against the 80 ps bar, and setup at SS is met by 6.3 ps: the margins of
   this block are small.
 - The base flow's detailed route is limited to passes 0 to 6 (`DETAILED_ROUTE_END_ITERATION=6`,
