@@ -1,19 +1,10 @@
-set root [file dirname [file dirname [file normalize [info script]]]]
-# The final block is the ECO variant of the flow (flow/eco.tcl).
-set results $root/build/flow/results/asap7/kudus_hrs/eco
-
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source [file join [file dirname [file normalize [info script]]] check_settings.tcl]
 
 set corner [setting SKEW_CORNER slow]
-set odb [setting SKEW_ODB $results/6_final.odb]
-set spef $results/6_final_$corner.spef
+set odb [setting SKEW_ODB $results/eco/6_final.odb]
+set spef $results/eco/6_final_$corner.spef
 if {![file exists $spef]} {
-    set spef $results/6_final.spef
+    set spef $results/eco/6_final.spef
 }
 set spef [setting SKEW_SPEF $spef]
 set sdc [setting SKEW_SDC $root/constraints/kudus_hrs_func.sdc]

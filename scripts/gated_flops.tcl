@@ -1,15 +1,6 @@
-set root [file dirname [file dirname [file normalize [info script]]]]
-# The final block is the ECO variant of the flow (flow/eco.tcl).
-set results $root/build/flow/results/asap7/kudus_hrs/eco
+source [file join [file dirname [file normalize [info script]]] check_settings.tcl]
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-set odb [setting GATED_ODB $results/6_final.odb]
+set odb [setting GATED_ODB $results/eco/6_final.odb]
 set bar [setting GATED_MIN 80]
 set report_dir [setting REPORT_DIR $root/build/reports]
 

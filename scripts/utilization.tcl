@@ -1,14 +1,6 @@
-set root [file dirname [file dirname [file normalize [info script]]]]
-set results $root/build/flow/results/asap7/kudus_hrs/base
+source [file join [file dirname [file normalize [info script]]] check_settings.tcl]
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-set odb [setting UTILIZATION_ODB $results/3_3_place_gp.odb]
+set odb [setting UTILIZATION_ODB $results/base/3_3_place_gp.odb]
 set target [setting UTILIZATION_TARGET 53]
 set tolerance [setting UTILIZATION_TOLERANCE 1]
 set report_dir [setting REPORT_DIR $root/build/reports]
