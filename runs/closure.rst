@@ -206,6 +206,26 @@ The arenas hold 1.4 GB before routing and about 1 GB at 10% of pass 0, so the se
 stands: the growth is live data of the router. The limit slows pin access six times over; that,
 and not the thread count, made the ECO's pin access above take 45 minutes.
 
+A third test, on the global-route database of the block that ``make signoff`` at 97d6385 built
+(``/var/cache`` build of that run, eight threads), ran the same ``detailed_route`` without the
+flow's ``-output_maze`` and with the jemalloc allocator preloaded in place of glibc's, and was
+stopped at 20% of pass 0. Against that database's route log (glibc, with ``-output_maze``):
+
+=====================================  ===================  ===================
+Point                                  jemalloc, no maze    flow's route log
+=====================================  ===================  ===================
+end of pin access                      791 MB               1,743 MB
+start of pass 0                        1,986 MB             3,556 MB
+10% of pass 0                          13,658 MB (1:11)     15,223 MB (1:49)
+20% of pass 0                          23,233 MB (2:33)     25,323 MB (3:46)
+=====================================  ===================  ===================
+
+Another allocator takes 1.5 to 2 GB off, and the maze output none of the growth: some 21 GB in
+the first fifth of pass 0 is data that the router keeps. A heap profile (heaptrack) of the same
+run was started to name the allocating calls, but under the profiler pin access alone ran past
+20 minutes, and it was stopped before routing began to leave the machine's memory to a whole
+run; what the router keeps is still not named.
+
 ECO, incremental route in attempts
 ----------------------------------
 
@@ -545,5 +565,17 @@ the whole run's databases. The global route's database did not: ``5_1_grt`` was
 ``6dfdc7dd237c...`` against ``4365981d6348...``, 123,593,713 bytes against 123,593,753, the first
 difference at byte 60,440,860, while its log, with the repair's every line (1,120 setup endpoints
 to +10.1 ps, 1,613 hold buffers, 1,116,897 um of guides), was the same line for line apart from
-times and memory. What differs in the database is not found, so a rebuild is not shown to give
-the signed-off block from the global route on.
+times and memory.
+
+The two ``5_1_grt`` databases were then read back in OpenROAD and compared object by object:
+the DEF written from each (placement, pins, special and signal nets, 41,599,450 bytes) and the
+Verilog are equal byte for byte; so are ``route.guide`` (md5 ``5d3ac4c5...``), each net's
+guides as stored in the database with their layers and boxes, each pin's preferred access
+points (point, layer, master pin), the block's 18,090 access points, the block's properties,
+and the GCell grid's capacity and usage on every routing layer. The bytes that differ lie in one
+region, from byte 60,440,859 to 62,537,116 of the smaller file (the rest of the files are equal
+once aligned); it holds 4-byte object ids (values near 652,000, the range of the block's
+instance-pin ids), in another order and 40 bytes longer in the repeat. So what the router reads
+(netlist, placement, guides, access points, grid) was the same in both; the order of some
+internal id list was not. What that list is, and whether the router's result depends on it, is
+not shown by this comparison; a second whole run (below) answers the second question.
