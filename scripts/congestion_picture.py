@@ -2,7 +2,8 @@ import math
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture import save_picture
 
 map_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
@@ -119,25 +120,7 @@ for index, (label, _) in enumerate(BINS):
 view_box = db.DBox(die.left - 2.0, die.bottom - 9.0, die.right + 2.0, die.top + 2.0)
 
 # VIEW
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-color", "#000000")
-index = view.create_layout(True)
-view.cellview(index).layout().assign(layout)
-view.cellview(index).cell = view.cellview(index).layout().top_cell()
-view.max_hier()
-styles = [(index + 1, colour, 0, 1) for index, (_, colour) in enumerate(BINS)]
+styles = [(f"{index + 1}/0", colour, 0, 1) for index, (_, colour) in enumerate(BINS)]
 # The label layer has a white frame to hide the origin mark of each text.
-styles += [(100, 0x000000, 1, 1), (101, 0x202020, 1, 2), (102, 0xffffff, 1, 1)]
-for number, colour, dither, frame in styles:
-    node = lay.LayerProperties()
-    node.source = f"{number}/0"
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = dither
-    node.width = frame
-    view.insert_layer(view.end_layers(), node)
-view.zoom_box(view_box)
-view.save_image(png_path, width, int(width * view_box.height() / view_box.width()))
+styles += [("100/0", 0x000000, 1, 1), ("101/0", 0x202020, 1, 2), ("102/0", 0xffffff, 1, 1)]
+save_picture(layout, styles, view_box, png_path, width)

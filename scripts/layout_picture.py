@@ -3,7 +3,8 @@
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture import save_picture
 
 boxes_path, png_path, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
@@ -53,16 +54,8 @@ for index, name in enumerate(names):
 view_box = db.DBox(die.left - 2.0, die.bottom - 16.0, die.right + 2.0, die.top + 2.0)
 
 # VIEW
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-color", "#000000")
-index = view.create_layout(True)
-view.cellview(index).layout().assign(layout)
-view.cellview(index).cell = view.cellview(index).layout().top_cell()
-view.max_hier()
 order = ["other"] + [name for name in COLOURS if name not in ("other", "macro")] + ["macro"]
+styles = []
 for name in order + ["die", "labels"]:
     if name == "die":
         info, colour, dither = db.LayerInfo(100, 0, "die"), 0x000000, 1
@@ -72,11 +65,5 @@ for name in order + ["die", "labels"]:
         info, colour, dither = layout.get_info(layers[name]), COLOURS[name], 0
     else:
         continue
-    node = lay.LayerProperties()
-    node.source = f"{info.layer}/{info.datatype}"
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = dither
-    view.insert_layer(view.end_layers(), node)
-view.zoom_box(view_box)
-view.save_image(png_path, width, int(width * view_box.height() / view_box.width()))
+    styles.append((f"{info.layer}/{info.datatype}", colour, dither, None))
+save_picture(layout, styles, view_box, png_path, width)
