@@ -273,7 +273,6 @@ The sign-off of the block ended SIGNOFF PASS [SIGNOFF]. At the top these remain:
 * The abstract blocks every layer over the block. No top-level routing over it has been
   planned or checked.
 * The hand-off is the block that ``make signoff`` at 97d6385 built from an empty build folder,
-  and its views as committed at 1974c2d. Synthesis, placement and the clock tree now repeat from
-  an empty folder; a repeated global route wrote a database 40 bytes different, with the same
-  figures, so a new ``make signoff`` is not shown to rebuild views equal to the committed ones
-  (Kudus-HRS runs, Closure run).
+  and its views as committed at 1974c2d. ``make signoff`` at a0e9037, again from an empty folder,
+  rebuilt the same routed database byte for byte and views equal to the committed ones, and
+  ended SIGNOFF PASS (Kudus-HRS runs, Closure run).

@@ -232,7 +232,10 @@ what was seen with ASAP7 designs of this size:
   placement built another block. ``flow/synth.tcl`` runs the flow's script and then names each
   such buffer after the net it drives (``<net>_passthru``); the stage fails if one is left with
   its number. Five syntheses of 97d6385 wrote one netlist (Kudus-HRS runs, Closure run,
-  Repeatable synthesis).
+  Repeatable synthesis). Two whole runs of ``make signoff`` from empty folders (97d6385 and
+  a0e9037) built the same routed and final databases, byte for byte. Only the global route's
+  database differs from run to run, in the order of one internal id list, and the router
+  gave the same result from each (Closure run, Whole run at a0e9037).
 
 After global placement without pins, the scan flops are cut into 16 bands of equal count from
 south to north. Chain *c* runs east through the lower half of band *c* and back west through its

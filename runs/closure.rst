@@ -578,4 +578,48 @@ once aligned); it holds 4-byte object ids (values near 652,000, the range of the
 instance-pin ids), in another order and 40 bytes longer in the repeat. So what the router reads
 (netlist, placement, guides, access points, grid) was the same in both; the order of some
 internal id list was not. What that list is, and whether the router's result depends on it, is
-not shown by this comparison; a second whole run (below) answers the second question.
+not shown by this comparison. The whole run at a0e9037 (below) answers the second question: its
+router wrote the same ``5_2_route`` database byte for byte from a third, again different,
+``5_1_grt`` file.
+
+Whole run at a0e9037: one ``make signoff`` to SIGNOFF PASS
+-----------------------------------------------------------
+
+``make signoff`` at a0e9037 (the flow's inputs of 97d6385, with the views of the signed-off block
+committed) in a fresh clone with no ``build/`` folder, eight threads, under ``/usr/bin/time -v``,
+a 24 GB swap file on; started 22:50:52 UTC. The machine ran slower than in the 97d6385 run (the
+base route took 9 h 44 min of CPU in 1 h 24 min, against 7 h 3 min in 1 h 1 min for the same
+passes), so the stages took longer, with the same results.
+
+===============  ============  ==============================================================
+Stage            Ended (UTC)   Result against the 97d6385 run
+===============  ============  ==============================================================
+synthesis        22:52:58      ``1_synth`` the same
+placement        23:01:06      ``3_5_place_dp`` the same (sha1 ``f486c66cd6e4...``)
+clock tree       23:14:21      ``4_1_cts`` the same (sha1 ``732e94a32976...``)
+global route     23:41:05      same log figures; ``5_1_grt`` a third different file (sha1
+                               ``840af3bd21a1...``)
+detailed route   01:13:46      passes 0 to 6: 37,735, 4,811, 3,057, 79, 6, 6, 0 violations, the
+                               same; ``5_2_route.odb`` the same file (md5 ``5ac24f0478b6...``);
+                               1 h 32 min 47 s, router's peak line 47.2 GB (44.9)
+ECO              03:07:51      every ECO line the same (17 leaf nets delayed, 3 nets split,
+                               95 hold buffers, setup +6.3 ps SS, hold +8.4 ps FF after
+                               extraction); ``6_final.odb`` the same file (md5
+                               ``560cdd10975a...``); router's peak line 46.9 GB (46.6)
+views, check     03:10:48      the five committed views equal byte for byte; every view read
+                               back
+sign-off         03:33         **SIGNOFF PASS**, 28 checks passed, ``rebuilt`` 5 of 5
+own checks       03:37         all passed
+===============  ============  ==============================================================
+
+The run ended with exit status 0 after 4 h 48 min 59 s, with a maximum resident set of 48.3 GB
+(``runs/whole_signoff_a0e9037.txt``). ``runs/signoff.csv`` and ``runs/clock_gating.txt`` came out
+equal to the committed files, and ``git status`` of the clone was clean after the run. The SPEF
+and GDS files of the base flow differ from the 97d6385 run only in their date stamps.
+
+This is the closing item of the sign-off: one ``make signoff`` from a clean checkout rebuilt every
+stage and the views and ended SIGNOFF PASS, with every own script passing and ``signoff/pending``
+empty. The global route's database still differs from run to run in the order of one id list,
+and the router's result does not depend on it in this run. The router's memory stays the block's
+main build risk: its peak line rose to 47.2 GB on the 47 GB machine (the same passes, another
+thread interleaving), and the run leaned on the swap file (128,049 major page faults).

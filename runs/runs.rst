@@ -292,6 +292,16 @@ name the RTL and flow the run used.
      - n/a
      - n/a
      - n/a
+   * - whole ``make signoff`` from an empty build folder
+     - a0e9037 (flow inputs of 97d6385)
+     - ``signoff run --record``: SIGNOFF PASS, 28 passed, ``rebuilt`` 5 of 5; own checks all passed; routed block the same database as the 97d6385 run's
+     - +6.3
+     - 0
+     - +8.6 (+16.7 at SS)
+     - 0
+     - 0
+     - 118,244 placed
+     - 17,741
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,

@@ -7,17 +7,17 @@ a sorted top-32 list whose results equal exhaustive scoring, bit for bit. It is 
 block of 440.64 x 110.16 um at 1.1 GHz with nine SRAM macros, built with
 OpenROAD-flow-scripts and the project's own hooks.
 
-![Signed-off slice, the block that make signoff at 97d6385 built: macros dark, registers coloured by unit as the legend names them, other cells grey](runs/eco_6_final_route.png)
+![Signed-off slice, the block that make signoff at 97d6385 and again at a0e9037 built: macros dark, registers coloured by unit as the legend names them, other cells grey](runs/eco_6_final_route.png)
 
-**Release 1.0.** The block is **signed off**. `make signoff` at 97d6385, run in a fresh clone from
-an empty build folder, rebuilt every stage to the ECO's GDS and the views, and its
-`signoff run signoff/kudus_hrs.toml --record` passed 27 checks and failed one, `rebuilt`: the
-committed views were still those of an earlier block. Every own check passed. Those views were
-replaced by the ones this run wrote (1974c2d), and `signoff run signoff/kudus_hrs.toml --record`
-on the same block then ended SIGNOFF PASS with 28 checks passed and six not applicable.
-`signoff run signoff/kudus_hrs.toml --release` at 1974c2d on the same block then ended SIGNOFF
-PASS with 29 checks, the record of figures included (`runs/release_1_0_signoff.txt`), and
-`signoff lock` passes. `signoff/pending` is empty. The figures below are those of that block.
+**Release 1.0.** The block is **signed off**. `make signoff` at a0e9037, run in a fresh clone
+from an empty build folder, rebuilt every stage to the ECO's GDS and the views, and ended
+**SIGNOFF PASS** by itself: 28 checks passed and six were not applicable, `rebuilt` found the five
+committed views equal to the rebuilt ones, and every own check passed (4 h 49 min, exit status 0,
+`runs/whole_signoff_a0e9037.txt`). Its routed block is the same database, byte for byte, as the
+one that `make signoff` at 97d6385 built, on which `signoff run signoff/kudus_hrs.toml --release`
+at 1974c2d ended SIGNOFF PASS with 29 checks (`runs/release_1_0_signoff.txt`). `signoff lock`
+passes and `signoff/pending` is empty. Later commits change only records and the sharing of code
+in the own checks and picture scripts, which give the same reports and pictures.
 
 The RTL and macro models are frozen at 443147a; the only later RTL change (665e686) is
 simulation-only code that guards the assertions after a random start. The outline at freeze,
@@ -25,9 +25,9 @@ the 4:1 die of 440.64 x 110.16 um (48,541 um2), is a goal of the locked limits a
 
 ## Targets and results
 
-`signoff run signoff/kudus_hrs.toml --record` in both modes on the ECO's routed block that
-`make signoff` at 97d6385 built, with the views of 1974c2d, and `scripts/own_checks.sh` in that
-`make signoff` (Kudus-HRS runs, Closure run, Second whole run from an empty build folder).
+`signoff run signoff/kudus_hrs.toml --record` in both modes and `scripts/own_checks.sh`, in
+`make signoff` at a0e9037 from an empty build folder (Kudus-HRS runs, Closure run, Whole run at
+a0e9037); the figures equal those of the 97d6385 run, whose block is the same.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -56,28 +56,26 @@ the 4:1 die of 440.64 x 110.16 um (48,541 um2), is a goal of the locked limits a
 Closed: the specification, interface, review table and integration notes; the reference model,
 cases, testbench and mutants; the RTL at full size, frozen; the constraints; the flow to GDS with
 its checks; the grid, clock tree and hold repair at their own stages (Kudus-HRS runs, Closure
-run); repeatable synthesis (five syntheses of 97d6385 gave one netlist, and two placements from
-empty folders one database); the ECO, which closed in one round with 95 hold buffers, three nets
-split for slew and 17 leaf nets delayed; the hand-off views, read back and compared by sign-off;
-the sign-off and the own checks.
+run); a repeatable build (five syntheses of 97d6385 gave one netlist, and two whole runs from
+empty folders the same routed and final databases); the ECO, which closed in one round with 95
+hold buffers, three nets split for slew and 17 leaf nets delayed; the hand-off views, read back
+and compared by sign-off; the sign-off, with one `make signoff` from an empty folder ending
+SIGNOFF PASS, and the own checks.
 
 Open:
 
-- No single `make signoff` has yet ended SIGNOFF PASS by itself. The one at 97d6385 failed only
-  `rebuilt`, since the committed views came from another block; the same block passed once its
-  own views were committed. Synthesis, placement and the clock tree are shown to repeat from an
-  empty folder; the global route's database of a repeat differed by 40 bytes of 123.6 MB, with
-  every figure in its log the same, and the cause is not found (Kudus-HRS runs, Closure run). So
-  a new `make signoff` (about 3 h 40 min) is not shown to rebuild the committed views, and none
-  has been run since they were committed.
 - Skew at SS is 79.1 ps against the 80 ps bar, and setup at SS is met by 6.3 ps: the margins of
   this block are small.
 - The base flow's detailed route is limited to passes 0 to 6 (`DETAILED_ROUTE_END_ITERATION=6`,
   for the router's memory), and in the 97d6385 run it reached 0 violations only in pass 6
   (37,735, 4,811, 3,057, 79, 6, 6, 0); the stage fails on any violation left.
-- Detailed routing peaks at 44.9 GB (base flow) and 46.6 GB (ECO) by the router's own line, on a
-  build machine of 47 GB; the runs had a 24 GB swap file on. What the router holds in its first
-  pass is not found.
+- Detailed routing peaks at 47.2 GB (base flow) and 46.9 GB (ECO) by the router's own line in
+  the a0e9037 run (44.9 and 46.6 GB in the 97d6385 run), on a build machine of 47 GB; the runs
+  had a 24 GB swap file on. Some 21 GB of it comes in the first fifth of pass 0, with glibc's
+  allocator or jemalloc alike and without the maze output; what the router keeps is not named.
+- The global route's database differs from run to run in the order of one internal id list,
+  while its netlist, placement, guides, access points and GCell usage are the same; the router
+  gave the same database from it in both whole runs.
 - Routed incrementally, the ECO's router stopped on pins without access points, so it routes the
   whole block again (about an hour a round).
 - The walker's rate is below its target when several cursors advance (0.889, 0.727 and 0.421
@@ -119,7 +117,8 @@ Each part of the flow carries a stamp of its inputs' content, so a changed input
 that depend on it. From an empty build folder, `make signoff` at 97d6385 took 3 h 39 min on eight
 threads: 2 h 6 min to the base flow's GDS, 1 h 11 min for the ECO (one round with a full
 detailed route, then its final report and GDS) and 22 min for the views, the sign-off run and
-the own checks. `python3 model/make_cases.py` rewrites the cases and
+the own checks. The same run at a0e9037 took 4 h 49 min on a slower machine, with the same
+results. `python3 model/make_cases.py` rewrites the cases and
 `python3 model/test_model.py` checks the model.
 
 ## Tools
