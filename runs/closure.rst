@@ -224,7 +224,10 @@ Another allocator takes 1.5 to 2 GB off, and the maze output none of the growth:
 the first fifth of pass 0 is data that the router keeps. A heap profile (heaptrack) of the same
 run was started to name the allocating calls, but under the profiler pin access alone ran past
 20 minutes, and it was stopped before routing began to leave the machine's memory to a whole
-run; what the router keeps is still not named.
+run. A second attempt, after the whole run at a0e9037, started the router without the profiler
+and attached heaptrack at the start of pass 0; the injection crashed the router (signal 11 in
+the profiler's unwinder set-up, ``Trace::setup``), so no profile was taken. What the router keeps
+is still not named.
 
 ECO, incremental route in attempts
 ----------------------------------
