@@ -620,6 +620,10 @@ The run ended with exit status 0 after 4 h 48 min 59 s, with a maximum resident 
 equal to the committed files, and ``git status`` of the clone was clean after the run. The SPEF
 and GDS files of the base flow differ from the 97d6385 run only in their date stamps.
 
+``signoff run signoff/kudus_hrs.toml --release`` in the same clone on this block then ended
+SIGNOFF PASS with 29 checks, the record of figures 22 of 22 within 2%
+(``runs/whole_release_a0e9037.txt``).
+
 This is the closing item of the sign-off: one ``make signoff`` from a clean checkout rebuilt every
 stage and the views and ended SIGNOFF PASS, with every own script passing and ``signoff/pending``
 empty. The global route's database still differs from run to run in the order of one id list,

@@ -294,7 +294,7 @@ name the RTL and flow the run used.
      - n/a
    * - whole ``make signoff`` from an empty build folder
      - a0e9037 (flow inputs of 97d6385)
-     - ``signoff run --record``: SIGNOFF PASS, 28 passed, ``rebuilt`` 5 of 5; own checks all passed; routed block the same database as the 97d6385 run's
+     - ``signoff run --record``: SIGNOFF PASS, 28 passed, ``rebuilt`` 5 of 5; own checks all passed; routed block the same database as the 97d6385 run's; then ``--release``: SIGNOFF PASS, 29 passed
      - +6.3
      - 0
      - +8.6 (+16.7 at SS)

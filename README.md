@@ -13,10 +13,11 @@ OpenROAD-flow-scripts and the project's own hooks.
 from an empty build folder, rebuilt every stage to the ECO's GDS and the views, and ended
 **SIGNOFF PASS** by itself: 28 checks passed and six were not applicable, `rebuilt` found the five
 committed views equal to the rebuilt ones, and every own check passed (4 h 49 min, exit status 0,
-`runs/whole_signoff_a0e9037.txt`). Its routed block is the same database, byte for byte, as the
-one that `make signoff` at 97d6385 built, on which `signoff run signoff/kudus_hrs.toml --release`
-at 1974c2d ended SIGNOFF PASS with 29 checks (`runs/release_1_0_signoff.txt`). `signoff lock`
-passes and `signoff/pending` is empty. Later commits change only records and the sharing of code
+`runs/whole_signoff_a0e9037.txt`). `signoff run signoff/kudus_hrs.toml --release` on that block
+then ended SIGNOFF PASS with 29 checks, the record of figures included
+(`runs/whole_release_a0e9037.txt`). The block is the same database, byte for byte, as the one
+that `make signoff` at 97d6385 built, on which the release run at 1974c2d had passed too
+(`runs/release_1_0_signoff.txt`). `signoff lock` passes and `signoff/pending` is empty. Later commits change only records and the sharing of code
 in the own checks and picture scripts, which give the same reports and pictures.
 
 The RTL and macro models are frozen at 443147a; the only later RTL change (665e686) is
