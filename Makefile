@@ -111,13 +111,20 @@ congestion:
 cts: place $(CTS_STAMP)
 	$(ORFS) cts
 
-# Detailed routing with eight workers was killed at 49 GB, in its first stubborn-tiles pass (pass
-# 7), on a 47 GB machine. Its first six passes peaked at 40.5 GB and took 15 to 20 minutes each
-# where six workers took 21 to 27. The router therefore stops after its sixth pass, and what it
-# leaves is in its report (5_route_drc.rpt), and the stage fails on any violation left. A second
-# router session on the routed database reworked every tile again (Kudus-HRS runs, Release run).
+# Detailed routing. The router keeps every worker of a batch, a quarter of the block's tiles in
+# pass 0, with its grid graph and its rule-check data until the whole batch has ended, and then
+# frees them: a heap profile read 25.4 GB live just before the first batch ended, 3.1 GB after.
+# With glibc's allocator the freed heap is not given back and later passes grew it to a 47.2 GB
+# peak on a 47 GB machine; jemalloc (Debian package libjemalloc2) gives it back, and the router
+# then routed the same database, byte for byte, at a 35.0 GB peak (Kudus-HRS runs, Closure run,
+# Router memory). The router ends on a pass with no violation, by itself; the stage fails on any
+# violation left (5_route_drc.rpt).
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 route: cts $(ROUTE_STAMP)
-	$(ORFS) DETAILED_ROUTE_END_ITERATION=6 route
+	@test -e $(JEMALLOC) || { echo "route: $(JEMALLOC) is missing (package libjemalloc2)"; exit 1; }
+	$(ORFS) grt
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) route
 	@violations=$$(grep -c "violation type" $(WORK_HOME)/reports/asap7/kudus_hrs/base/5_route_drc.rpt); \
 	if [ "$$violations" != 0 ]; then echo "detailed route left $$violations violations"; exit 1; fi
 

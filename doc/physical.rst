@@ -262,6 +262,18 @@ setup from ``scan_en`` is a false path: the port holds in functional mode and ch
 shift mode, whose period is 11 times longer, so no functional-period setup path starts there.
 Without it repair chased 20,000 clock-gate and SE endpoints. Hold from ``scan_en`` stays timed.
 
+Detailed routing
+----------------
+
+The detailed router runs with eight threads and ends by itself on the first pass with no
+violation; the route stage fails on any violation left. The router routes a pass in four batches
+of tiles, and each tile's worker keeps its rule-check data and grid graph until its whole batch
+has ended: 25.4 GB live at the end of the first batch of pass 0. With glibc's allocator that heap
+is not given back between batches, and the a0e9037 run's router peaked at 47.2 GB on a 47 GB
+machine; the route stage therefore preloads jemalloc for the router, which gives it back, and the
+same global route then gave the same routed database at a 35.0 GB peak (Kudus-HRS runs, Closure
+run, Router memory).
+
 ECO on the routed block
 -----------------------
 

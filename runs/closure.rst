@@ -227,7 +227,7 @@ run was started to name the allocating calls, but under the profiler pin access 
 run. A second attempt, after the whole run at a0e9037, started the router without the profiler
 and attached heaptrack at the start of pass 0; the injection crashed the router (signal 11 in
 the profiler's unwinder set-up, ``Trace::setup``), so no profile was taken. What the router keeps
-is still not named.
+was named later by jemalloc's own heap profile (Router memory, below).
 
 ECO, incremental route in attempts
 ----------------------------------
@@ -321,22 +321,22 @@ in both modes and the own checks::
    PASS clock_skew_fast 51.9ps
    PASS scan_shift 16/16
 
-==================  ==========================  ==========================
-Check               Base flow, this run         Signed-off block (ECO)
-==================  ==========================  ==========================
-setup at SS         **-9.0 ps**, 17 endpoints   +1.7 ps
-hold                +14.1 ps SS, **-4.2 ps FF**  +17.8 ps SS, +5.5 ps FF
-clock slew (TT)     49.9 ps                     49.3 ps
-data slew           **3 pins**, 0.3289 ns FF    0 pins, worst 0.3011 ns SS
-port skew           29.8 ps                     29.8 ps
-IR drop             2.03% VDD, 1.61% VSS        2.03% VDD, 1.61% VSS
-routing, LVS, DRC   clean                       clean
-skew (own)          71.4 ps SS, 49.0 ps FF      68.5 ps SS, 51.9 ps FF
-power               95.47 mW                    95.49 mW
-cells               117,670                     117,839
-cell area           17,715 um2                  17,727 um2
-wire                901,638 um                  902,130 um
-==================  ==========================  ==========================
+==================  ============================  ==========================
+Check               Base flow, this run           Signed-off block (ECO)
+==================  ============================  ==========================
+setup at SS         **-9.0 ps**, 17 endpoints     +1.7 ps
+hold                +14.1 ps SS, **-4.2 ps FF**   +17.8 ps SS, +5.5 ps FF
+clock slew (TT)     49.9 ps                       49.3 ps
+data slew           **3 pins**, 0.3289 ns FF      0 pins, worst 0.3011 ns SS
+port skew           29.8 ps                       29.8 ps
+IR drop             2.03% VDD, 1.61% VSS          2.03% VDD, 1.61% VSS
+routing, LVS, DRC   clean                         clean
+skew (own)          71.4 ps SS, 49.0 ps FF        68.5 ps SS, 51.9 ps FF
+power               95.47 mW                      95.49 mW
+cells               117,670                       117,839
+cell area           17,715 um2                    17,727 um2
+wire                901,638 um                    902,130 um
+==================  ============================  ==========================
 
 The worst setup path at SS runs from ``u_stall.stall_held[3]`` through the stall broadcast to the
 enable of a return-path clock gate (``runs/closure_final_setup_ss.txt``). The worst hold path at
@@ -630,3 +630,76 @@ empty. The global route's database still differs from run to run in the order of
 and the router's result does not depend on it in this run. The router's memory stays the block's
 main build risk: its peak line rose to 47.2 GB on the 47 GB machine (the same passes, another
 thread interleaving), and the run leaned on the swap file (128,049 major page faults).
+
+Router memory: what the router keeps, and the allocator
+--------------------------------------------------------
+
+A heap profile of the router, taken with ``scripts/router_heap_profile.sh`` on the global-route
+database of the a0e9037 run: the flow's ``detailed_route`` with eight threads under jemalloc's
+sampled heap profile (one sample per MB allocated on average, a dump after every 8 GB
+allocated), the router's resident memory sampled every 10 s, stopped at 40% of pass 0. Each dump
+was read with ``scripts/heap_profile.py``, which names frames from the binary's dynamic symbol
+table (``runs/router_heap_profile.txt``). The profile's estimate of the live heap stayed within
+a few per cent of the resident memory at every sample:
+
+=====================================  ===============  ===============
+Point (seconds from router start)      live heap        resident
+=====================================  ===============  ===============
+pin access ended (284 s)               710 MB           798 MB
+first tiles routed (341 s)             4,739 MB         4,710 MB
+(436 s)                                14,939 MB        14,514 MB
+last dump before the drop (547 s)      25,363 MB        24,493 MB
+first dump after it (557 s)            3,106 MB         4,607 MB
+(652 s)                                15,057 MB        15,191 MB
+(701 s, 40% of the tiles)              19,622 MB        19,924 MB
+=====================================  ===============  ===============
+
+The live heap rises steadily through the first quarter of the pass's tiles and falls from 25.4
+to 3.1 GB within ten seconds, at the point where the router first counts violations (0 at 10%
+and 20%, 7,258 at 30%); then it rises again through the next quarter. The flow's route logs show
+the count changing four times a pass (near 30, 60, 80 and 100%). So the router routes its tiles
+in four batches a pass, and every worker of a batch keeps its data until the whole batch has
+ended. Just before the drop, 16.2 GB (64%) of the live heap was the workers' rule-check data
+(``FlexGCWorker``: each tile's pin polygons, their edges and corners, maximal rectangles and
+region query) and 4.0 GB (16%) their grid graphs; the design, guides and access points held
+under 1.5 GB. The profile names frames from exported symbols only, so a frame can carry the name
+of an exported neighbour (``endAddMarkers`` shows the same bytes as ``FlexDRWorker::main``); the
+two leading shares come from the innermost named frames and do not depend on it.
+
+With glibc's allocator the freed heap is not given back to the system, and the batches that
+follow, in other tiles and passes, grow it further: the router's line stood at 36.6 GB at the end
+of pass 0 and peaked at 47.2 GB in pass 4 of the a0e9037 run. The earlier tests (two arenas,
+jemalloc to 20% of pass 0) stopped inside the first batch, before anything was freed, which is
+why both saw the same growth as the flow.
+
+The route stage now runs the router under jemalloc (``LD_PRELOAD``, Debian package
+``libjemalloc2``), which gives freed pages back within seconds, and the six-pass stop is taken
+out: the router ends by itself on the first pass with no violation, and the stage still fails on
+any violation left. ``make route`` with that rule ran in a copy of the a0e9037 run's build folder,
+from its global-route database, eight threads, with an ECO run beside it for its first hour:
+
+==========  ==========  =====================  =====================  ====================
+Pass        Violations  elapsed, glibc / jem.  end of pass, glibc     end of pass, jemalloc
+==========  ==========  =====================  =====================  ====================
+pin access  n/a         6:56 / 4:52            1,743 MB               1,577 MB
+0           37,735      25:38 / 23:17          36,639 MB              3,050 MB
+1           4,811       25:52 / 29:32          39,344 MB              3,829 MB
+2           3,057       17:21 / 15:37          37,684 MB              3,477 MB
+3           79          6:06 / 6:27            37,293 MB              5,873 MB
+4           6           7:30 / 6:35            37,269 MB              2,688 MB
+5           6           0:00 / 0:00            37,271 MB              2,690 MB
+6           0           1:12 / 1:00            37,211 MB              5,751 MB
+==========  ==========  =====================  =====================  ====================
+
+The violation counts of every pass are the a0e9037 run's, the router ended by itself after pass
+6, and ``5_2_route.odb``, ``5_3_fillcell.odb`` and ``5_route.sdc`` are the same files byte for
+byte (md5 ``5ac24f0478b6...``, ``35c39b1af843...``, ``ba5502ca4d11...``). The router's peak line
+fell from 47.2 to 35.0 GB (pass 1) and the stage's maximum resident set was 35.9 GB (``time
+-v``); the router took 1 h 22 min 32 s against 1 h 31 min 20 s. A route stage that leaves
+violations after many passes now runs on (the flow's default limit is 64 passes); memory no longer
+sets a pass limit. With ``JEMALLOC`` pointed at a missing file the stage stopped before routing
+(``route: ... is missing (package libjemalloc2)``, exit 2).
+
+The ECO run beside it, under jemalloc as well, was stopped by the kernel's out-of-memory killer
+in pass 1 of its router (23.9 GB resident) while the route's router was near its 35 GB peak; two
+routers of this block do not fit side by side on the 47 GB machine with 24 GB of swap.

@@ -302,7 +302,37 @@ name the RTL and flow the run used.
      - 0
      - 118,244 placed
      - 17,741
+   * - router heap profile (``scripts/router_heap_profile.sh``)
+     - global-route database of the a0e9037 run
+     - detailed route to 40% of pass 0 under jemalloc's sampled heap profile; 25.4 GB live before the first batch ended, 3.1 GB after
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - route stage under jemalloc, no pass limit
+     - global-route database of the a0e9037 run, route rule of this record
+     - detailed route, ended by itself after pass 6; ``5_2_route.odb`` the a0e9037 run's, byte for byte; router's peak 35.0 GB (47.2)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - ECO under jemalloc beside that route
+     - base block of the a0e9037 run
+     - ECO, killed by the kernel's out-of-memory killer in pass 1 of its router
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
-``closure.rst`` (with ``closure_final_setup_ss.txt`` and ``closure_final_hold_ff.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``.
+``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``.

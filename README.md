@@ -17,8 +17,10 @@ committed views equal to the rebuilt ones, and every own check passed (4 h 49 mi
 then ended SIGNOFF PASS with 29 checks, the record of figures included
 (`runs/whole_release_a0e9037.txt`). The block is the same database, byte for byte, as the one
 that `make signoff` at 97d6385 built, on which the release run at 1974c2d had passed too
-(`runs/release_1_0_signoff.txt`). `signoff lock` passes and `signoff/pending` is empty. Later commits change only records and the sharing of code
-in the own checks and picture scripts, which give the same reports and pictures.
+(`runs/release_1_0_signoff.txt`). `signoff lock` passes and `signoff/pending` is empty. Later commits change records, the sharing of code
+in the own checks and picture scripts, which give the same reports and pictures, and the route
+stage's allocator (jemalloc), with which the route stage rebuilt the same routed database byte for
+byte from the a0e9037 run's global route.
 
 The RTL and macro models are frozen at 443147a; the only later RTL change (665e686) is
 simulation-only code that guards the assertions after a random start. The outline at freeze,
@@ -67,13 +69,14 @@ Open:
 
 - Skew at SS is 79.1 ps against the 80 ps bar, and setup at SS is met by 6.3 ps: the margins of
   this block are small.
-- The base flow's detailed route is limited to passes 0 to 6 (`DETAILED_ROUTE_END_ITERATION=6`,
-  for the router's memory), and in the 97d6385 run it reached 0 violations only in pass 6
-  (37,735, 4,811, 3,057, 79, 6, 6, 0); the stage fails on any violation left.
-- Detailed routing peaks at 47.2 GB (base flow) and 46.9 GB (ECO) by the router's own line in
-  the a0e9037 run (44.9 and 46.6 GB in the 97d6385 run), on a build machine of 47 GB; the runs
-  had a 24 GB swap file on. Some 21 GB of it comes in the first fifth of pass 0, with glibc's
-  allocator or jemalloc alike and without the maze output; what the router keeps is not named.
+- Detailed routing peaked at 47.2 GB (base flow) and 46.9 GB (ECO) by the router's own line in
+  the a0e9037 run, on a build machine of 47 GB with a 24 GB swap file. A heap profile named the
+  cause: the router keeps every worker of a batch, a quarter of the tiles, with its rule-check
+  data and grid graph until the batch ends (25.4 GB live), and glibc's allocator does not give
+  the freed heap back. The route stage now runs the router under jemalloc with no pass limit; from
+  the a0e9037 run's global route it built the same routed database byte for byte at a 35.0 GB
+  peak (Kudus-HRS runs, Closure run, Router memory). No whole `make signoff` has run with this
+  rule; the ECO's router still runs under glibc.
 - The global route's database differs from run to run in the order of one internal id list,
   while its netlist, placement, guides, access points and GCell usage are the same; the router
   gave the same database from it in both whole runs.
@@ -111,7 +114,7 @@ same bench and mutants, passed.
 
 | Target | Does |
 |---|---|
-| `cts`, `route`, `finish` | clock tree, routing (fails on any violation left), fill, final report and GDS of the base flow |
+| `cts`, `route`, `finish` | clock tree, routing (the router under jemalloc; fails on any violation left), fill, final report and GDS of the base flow |
 | `eco` | `flow/eco.tcl` on the routed block (repair, full detailed route on the kept guides, extraction in a session of its own), then its final report and GDS, the flow's `eco` variant; fails on any setup, hold or slew violation left |
 | `views` | hand-off views of the ECO's block in `build/views`, each read back by `scripts/check_views.sh`, and the timing models compared port by port with flat timing by `scripts/model_vs_flat.sh`; the LEF, Liberty and SDC files are also committed under `views/` and compared by sign-off |
 | `signoff` | every stage from a clean checkout to the ECO's GDS, the views, the whole `signoff run` with `--record`, `scripts/own_checks.sh`, and `runs/clock_gating.txt` from the final block |
@@ -132,7 +135,8 @@ The project needs the `signoff` command installed on the build machine: it is th
 sign-off, and only its SIGNOFF PASS counts. The own checks stand where it does not judge a
 target, and are not sign-off. The project also needs OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout's Python module
-(`$PYTHON_EXE`) and Python 3.11.
+(`$PYTHON_EXE`), Python 3.11 and the jemalloc allocator (Debian package `libjemalloc2`, which the
+route stage preloads for the router and fails without).
 
 ## Layout of the repository
 
@@ -146,7 +150,7 @@ Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayou
 | `tb/` | self-checking testbenches and the AXI4 memory model |
 | `constraints/` | SDC for `func` and `scan_shift` |
 | `flow/` | ORFS settings and Tcl hooks |
-| `scripts/` | floorplan check, pictures, views check and the own checks (`own_checks.sh`) |
+| `scripts/` | floorplan check, pictures, views check, the own checks (`own_checks.sh`) and the router's heap-profile probe |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `views/` | hand-off LEF, Liberty at SS and FF and an SDC per mode, generated by `make views` |
 | `runs/` | run table, records, layout pictures and report excerpts |
