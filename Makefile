@@ -138,9 +138,10 @@ finish: route
 # of the script's and the earlier stages' inputs skips a finished ECO.
 ECO := $(ORFS) FLOW_VARIANT=eco
 
-# The detailed router's memory grows in the first pass, 3.8 to 25 GB in its first fifth on the
-# base flow and the same with two allocator arenas (MALLOC_ARENA_MAX=2) in the ECO, so it is the
-# router's own and not the allocator's (Kudus-HRS runs, Closure run).
+# The ECO's session runs under jemalloc too, for its router: from the a0e9037 run's base block it
+# built the same 6_final.odb, byte for byte, at a 39.3 GB peak against 46.9 GB (Kudus-HRS runs,
+# Closure run, Router memory). The route rule, which make eco always runs first, fails when the
+# library is missing.
 
 eco: finish
 	if [ ! -e $(ECO_STAMP) ]; then \
@@ -148,7 +149,7 @@ eco: finish
 	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb && \
 	    cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc && \
 	    cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_eco_in.spef && \
-	    $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    LD_PRELOAD=$(JEMALLOC) $(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    $(ECO) do-6_report do-gds && \
 	    touch $(ECO_STAMP); \

@@ -271,8 +271,9 @@ of tiles, and each tile's worker keeps its rule-check data and grid graph until 
 has ended: 25.4 GB live at the end of the first batch of pass 0. With glibc's allocator that heap
 is not given back between batches, and the a0e9037 run's router peaked at 47.2 GB on a 47 GB
 machine; the route stage therefore preloads jemalloc for the router, which gives it back, and the
-same global route then gave the same routed database at a 35.0 GB peak (Kudus-HRS runs, Closure
-run, Router memory).
+same global route then gave the same routed database at a 35.0 GB peak. The ECO's session
+preloads it too, and gave the same final database at 39.3 GB against 46.9 GB (Kudus-HRS runs,
+Closure run, Router memory).
 
 ECO on the routed block
 -----------------------

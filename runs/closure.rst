@@ -703,3 +703,35 @@ sets a pass limit. With ``JEMALLOC`` pointed at a missing file the stage stopped
 The ECO run beside it, under jemalloc as well, was stopped by the kernel's out-of-memory killer
 in pass 1 of its router (23.9 GB resident) while the route's router was near its 35 GB peak; two
 routers of this block do not fit side by side on the 47 GB machine with 24 GB of swap.
+
+The ECO was then run alone under jemalloc (``make eco`` with the ECO session preloaded, in a copy
+of the a0e9037 run's build folder, from its base block), eight threads:
+
+==========  ==========  =====================  =====================  ====================
+Pass        Violations  elapsed, glibc / jem.  end of pass, glibc     end of pass, jemalloc
+==========  ==========  =====================  =====================  ====================
+0           37,930      26:26 / 19:36          38,327 MB              8,136 MB
+1           4,784       27:32 / 21:10          40,710 MB              8,392 MB
+2           2,919       16:46 / 11:50          39,934 MB              8,333 MB
+3           66          5:20 / 5:03            39,729 MB              11,332 MB
+4           2           7:01 / 5:34            37,053 MB              6,673 MB
+5           2           0:48 / 0:49            37,054 MB              6,430 MB
+6           0           1:06 / 0:47            37,055 MB              10,564 MB
+==========  ==========  =====================  =====================  ====================
+
+Every repair and flow line of the ECO's log (``FLW-``, ``RSZ-``) is the a0e9037 run's, ending
+with setup +6.3 ps at SS and hold +8.4 ps at FF after extraction and no violation left. The
+round's database, ``6_1_fill.odb``, ``6_final.odb`` (md5 ``560cdd10975a...``), the final netlist
+and DEF are the same files byte for byte; the SPEF differs only in its date line and the GDS
+only in its library and structure dates (every other GDS record equal). ``6_final.sdc`` holds the
+same lines, but the four timing-derate lines of ``fakeram_256x64`` stand in another order: the
+ECO session writes them in the order of its own objects in memory. Sign-off does not read that
+file (it reads ``constraints/``), and ``make views`` on this block wrote the five committed views
+byte for byte and passed its read-back and its model-against-flat comparison. The router's peak
+line fell from 46.9 to 39.3 GB (the ECO session holds 4.5 to 6 GB of its own), the stage's
+maximum resident set was 40.3 GB (``time -v``), and the router took 1 h 4 min 53 s against
+1 h 25 min 6 s.
+
+With the same routed and final databases from the a0e9037 run's inputs, the whole run at
+a0e9037 stands for this flow's results; no new whole ``make signoff`` has run with the allocator
+change.

@@ -332,6 +332,16 @@ name the RTL and flow the run used.
      - n/a
      - n/a
      - n/a
+   * - ECO under jemalloc, alone
+     - base block of the a0e9037 run
+     - ECO to GDS, then views; ``6_final.odb`` and the five views the a0e9037 run's, byte for byte; router's peak 39.3 GB (46.9)
+     - +6.3
+     - 0
+     - +8.4 (+15.8 at SS)
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,

@@ -18,9 +18,9 @@ then ended SIGNOFF PASS with 29 checks, the record of figures included
 (`runs/whole_release_a0e9037.txt`). The block is the same database, byte for byte, as the one
 that `make signoff` at 97d6385 built, on which the release run at 1974c2d had passed too
 (`runs/release_1_0_signoff.txt`). `signoff lock` passes and `signoff/pending` is empty. Later commits change records, the sharing of code
-in the own checks and picture scripts, which give the same reports and pictures, and the route
-stage's allocator (jemalloc), with which the route stage rebuilt the same routed database byte for
-byte from the a0e9037 run's global route.
+in the own checks and picture scripts, which give the same reports and pictures, and the
+allocator of the route and ECO stages (jemalloc), with which both stages rebuilt the a0e9037
+run's routed and final databases byte for byte from its inputs.
 
 The RTL and macro models are frozen at 443147a; the only later RTL change (665e686) is
 simulation-only code that guards the assertions after a random start. The outline at freeze,
@@ -63,20 +63,22 @@ run); a repeatable build (five syntheses of 97d6385 gave one netlist, and two wh
 empty folders the same routed and final databases); the ECO, which closed in one round with 95
 hold buffers, three nets split for slew and 17 leaf nets delayed; the hand-off views, read back
 and compared by sign-off; the sign-off, with one `make signoff` from an empty folder ending
-SIGNOFF PASS, and the own checks.
+SIGNOFF PASS, and the own checks; and the router's memory. A heap profile showed that the router
+keeps every worker of a batch, a quarter of the tiles, with its rule-check data and grid graph
+until the batch ends (25.4 GB live), and that glibc's allocator does not give the freed heap back,
+which took the a0e9037 run's routers to 47.2 and 46.9 GB on the 47 GB machine. The route and ECO
+stages now preload jemalloc for the router, and the route stage has no pass limit: from the
+a0e9037 run's inputs they built its routed and final databases again, byte for byte, at peaks of
+35.0 and 39.3 GB (Kudus-HRS runs, Closure run, Router memory).
 
 Open:
 
 - Skew at SS is 79.1 ps against the 80 ps bar, and setup at SS is met by 6.3 ps: the margins of
   this block are small.
-- Detailed routing peaked at 47.2 GB (base flow) and 46.9 GB (ECO) by the router's own line in
-  the a0e9037 run, on a build machine of 47 GB with a 24 GB swap file. A heap profile named the
-  cause: the router keeps every worker of a batch, a quarter of the tiles, with its rule-check
-  data and grid graph until the batch ends (25.4 GB live), and glibc's allocator does not give
-  the freed heap back. The route stage now runs the router under jemalloc with no pass limit; from
-  the a0e9037 run's global route it built the same routed database byte for byte at a 35.0 GB
-  peak (Kudus-HRS runs, Closure run, Router memory). No whole `make signoff` has run with this
-  rule; the ECO's router still runs under glibc.
+- No whole `make signoff` has run since the route and ECO stages began to preload jemalloc for
+  the router; both stages, run again from the a0e9037 run's inputs, gave its databases byte for
+  byte, so that run stands for the flow as it is. The ECO's router still peaks at 39.3 GB on the
+  47 GB build machine.
 - The global route's database differs from run to run in the order of one internal id list,
   while its netlist, placement, guides, access points and GCell usage are the same; the router
   gave the same database from it in both whole runs.
@@ -105,7 +107,7 @@ database, the check stage in both modes, the placement report, the floorplan che
 run of `.ci/run` on a clean clone of f992065 passed in 14 min 41 s with the machine otherwise
 idle, one of 97d6385 in 12 min 58 s beside the synthesis and placement of a whole run, one of
 32e030b in 12 min 34 s beside a views fault run, one of 50fac07 in 13 min 55 s with the machine
-otherwise idle, and one of
+otherwise idle, one of 4a9bcbc in 19 min 3 s beside an ECO run, and one of
 7890d78 in 10 min 30 s beside a global route (22 min 2 s at 659e4d0, when the checks on the
 placed database ran one after another). One run at 82864b0, beside a release run and a router
 run, failed its mutants check when the sign-off command could not start its own bench script
