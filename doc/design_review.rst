@@ -97,11 +97,11 @@ specification, and the test or run that covers it. Bench runs are named by their
        closure run's global route, with 11,036 hold buffers from the clock-tree stage, has none
        either, though 0.58% of its GCells carry more guides than tracks on some layer, mostly
        M2; its detailed route ended clean after five passes, and so did the ECO's full route on
-       the same guides. In the signed-off block, which ``make signoff`` at 97d6385 and again at
-       a0e9037 built from empty folders, 0.63% of the global route's GCells carry more guides than tracks on some
+       the same guides. In the signed-off block, which ``make signoff`` at 97d6385, a0e9037 and
+       f42fea2 built from empty folders, 0.63% of the global route's GCells carry more guides than tracks on some
        layer (``runs/closure_congestion.png``), and both the base flow's and the ECO's detailed
        routes ended clean after seven passes (Kudus-HRS runs, Closure run, Second whole run
-       from an empty build folder, Whole run at a0e9037).
+       from an empty build folder, Whole run at a0e9037, Whole run at f42fea2).
    * - R9
      - Straps reaching the macros' M4 supply stripes would sit on M5 to M7, which carry the
        signal buses across the macros.
@@ -117,7 +117,7 @@ specification, and the test or run that covers it. Bench runs are named by their
        VSS to 2.8% (Kudus-HRS runs, ECO runs). The grid now adds such straps itself, six at the
        floorplan, and the base flow's routed block dropped 2.03% on VDD and 1.61% on VSS, both
        at the register file, with routing clean. The signed-off block, which ``make signoff`` at
-       97d6385 and a0e9037 built, drops the same after its ECO: 2.03% on VDD and 1.61% on VSS, at the register
+       97d6385, a0e9037 and f42fea2 built, drops the same after its ECO: 2.03% on VDD and 1.61% on VSS, at the register
        file and its read-clock buffer (Kudus-HRS runs, Closure run).
    * - S1
      - A block with a wide range and a small maximum is skipped because the summed bounds are

@@ -273,6 +273,7 @@ The sign-off of the block ended SIGNOFF PASS [SIGNOFF]. At the top these remain:
 * The abstract blocks every layer over the block. No top-level routing over it has been
   planned or checked.
 * The hand-off is the block that ``make signoff`` at 97d6385 built from an empty build folder,
-  and its views as committed at 1974c2d. ``make signoff`` at a0e9037, again from an empty folder,
-  rebuilt the same routed database byte for byte and views equal to the committed ones, and
-  ended SIGNOFF PASS (Kudus-HRS runs, Closure run).
+  and its views as committed at 1974c2d. ``make signoff`` at a0e9037, and at f42fea2 with the
+  router under jemalloc, each again from an empty folder, rebuilt the same routed and final
+  databases byte for byte and views equal to the committed ones, and ended SIGNOFF PASS
+  (Kudus-HRS runs, Closure run).

@@ -232,10 +232,11 @@ what was seen with ASAP7 designs of this size:
   placement built another block. ``flow/synth.tcl`` runs the flow's script and then names each
   such buffer after the net it drives (``<net>_passthru``); the stage fails if one is left with
   its number. Five syntheses of 97d6385 wrote one netlist (Kudus-HRS runs, Closure run,
-  Repeatable synthesis). Two whole runs of ``make signoff`` from empty folders (97d6385 and
-  a0e9037) built the same routed and final databases, byte for byte. Only the global route's
+  Repeatable synthesis). Three whole runs of ``make signoff`` from empty folders (97d6385,
+  a0e9037 and f42fea2, the last with the router under jemalloc) built the same routed and final
+  databases, byte for byte. Only the global route's
   database differs from run to run, in the order of one internal id list, and the router
-  gave the same result from each (Closure run, Whole run at a0e9037).
+  gave the same result from each (Closure run, Whole runs at a0e9037 and f42fea2).
 
 After global placement without pins, the scan flops are cut into 16 bands of equal count from
 south to north. Chain *c* runs east through the lower half of band *c* and back west through its
@@ -272,8 +273,9 @@ has ended: 25.4 GB live at the end of the first batch of pass 0. With glibc's al
 is not given back between batches, and the a0e9037 run's router peaked at 47.2 GB on a 47 GB
 machine; the route stage therefore preloads jemalloc for the router, which gives it back, and the
 same global route then gave the same routed database at a 35.0 GB peak. The ECO's session
-preloads it too, and gave the same final database at 39.3 GB against 46.9 GB (Kudus-HRS runs,
-Closure run, Router memory).
+preloads it too, and gave the same final database at 39.3 GB against 46.9 GB. The whole run at
+f42fea2, from an empty build folder, built both again with router peaks of 35.6 and 38.5 GB
+(Kudus-HRS runs, Closure run, Router memory and Whole run at f42fea2).
 
 ECO on the routed block
 -----------------------

@@ -342,6 +342,16 @@ name the RTL and flow the run used.
      - 0
      - n/a
      - n/a
+   * - whole ``make signoff`` from an empty build folder, router under jemalloc
+     - f42fea2
+     - ``signoff run --record``: SIGNOFF PASS, 28 passed, ``rebuilt`` 5 of 5; own checks all passed; routed and final databases the a0e9037 run's, byte for byte; 3 h 46 min, maximum resident set 40.2 GB (48.3); then ``--release``: SIGNOFF PASS, 29 passed
+     - +6.3
+     - 0
+     - +8.6 (+16.7 at SS)
+     - 0
+     - 0
+     - 118,244 placed
+     - 17,741
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,

@@ -7,20 +7,18 @@ a sorted top-32 list whose results equal exhaustive scoring, bit for bit. It is 
 block of 440.64 x 110.16 um at 1.1 GHz with nine SRAM macros, built with
 OpenROAD-flow-scripts and the project's own hooks.
 
-![Signed-off slice, the block that make signoff at 97d6385 and again at a0e9037 built: macros dark, registers coloured by unit as the legend names them, other cells grey](runs/eco_6_final_route.png)
+![Signed-off slice, the block that make signoff at 97d6385, a0e9037 and f42fea2 built: macros dark, registers coloured by unit as the legend names them, other cells grey](runs/eco_6_final_route.png)
 
-**Release 1.0.** The block is **signed off**. `make signoff` at a0e9037, run in a fresh clone
+**Release 1.0.** The block is **signed off**. `make signoff` at f42fea2, run in a fresh clone
 from an empty build folder, rebuilt every stage to the ECO's GDS and the views, and ended
 **SIGNOFF PASS** by itself: 28 checks passed and six were not applicable, `rebuilt` found the five
-committed views equal to the rebuilt ones, and every own check passed (4 h 49 min, exit status 0,
-`runs/whole_signoff_a0e9037.txt`). `signoff run signoff/kudus_hrs.toml --release` on that block
+committed views equal to the rebuilt ones, and every own check passed (3 h 46 min, exit status 0,
+`runs/whole_signoff_f42fea2.txt`). `signoff run signoff/kudus_hrs.toml --release` on that block
 then ended SIGNOFF PASS with 29 checks, the record of figures included
-(`runs/whole_release_a0e9037.txt`). The block is the same database, byte for byte, as the one
-that `make signoff` at 97d6385 built, on which the release run at 1974c2d had passed too
-(`runs/release_1_0_signoff.txt`). `signoff lock` passes and `signoff/pending` is empty. Later commits change records, the sharing of code
-in the own checks and picture scripts, which give the same reports and pictures, and the
-allocator of the route and ECO stages (jemalloc), with which both stages rebuilt the a0e9037
-run's routed and final databases byte for byte from its inputs.
+(`runs/whole_release_f42fea2.txt`). The run's routed and final databases are byte for byte those of the earlier whole runs at a0e9037 and 97d6385, which ended
+SIGNOFF PASS too (`runs/whole_signoff_a0e9037.txt`, `runs/whole_release_a0e9037.txt`,
+`runs/release_1_0_signoff.txt`). `signoff lock` passes and `signoff/pending` is empty. Later
+commits change records only.
 
 The RTL and macro models are frozen at 443147a; the only later RTL change (665e686) is
 simulation-only code that guards the assertions after a random start. The outline at freeze,
@@ -29,8 +27,8 @@ the 4:1 die of 440.64 x 110.16 um (48,541 um2), is a goal of the locked limits a
 ## Targets and results
 
 `signoff run signoff/kudus_hrs.toml --record` in both modes and `scripts/own_checks.sh`, in
-`make signoff` at a0e9037 from an empty build folder (Kudus-HRS runs, Closure run, Whole run at
-a0e9037); the figures equal those of the 97d6385 run, whose block is the same.
+`make signoff` at f42fea2 from an empty build folder (Kudus-HRS runs, Closure run, Whole run at
+f42fea2); the figures equal those of the a0e9037 and 97d6385 runs, whose block is the same.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -67,21 +65,20 @@ SIGNOFF PASS, and the own checks; and the router's memory. A heap profile showed
 keeps every worker of a batch, a quarter of the tiles, with its rule-check data and grid graph
 until the batch ends (25.4 GB live), and that glibc's allocator does not give the freed heap back,
 which took the a0e9037 run's routers to 47.2 and 46.9 GB on the 47 GB machine. The route and ECO
-stages now preload jemalloc for the router, and the route stage has no pass limit: from the
-a0e9037 run's inputs they built its routed and final databases again, byte for byte, at peaks of
-35.0 and 39.3 GB (Kudus-HRS runs, Closure run, Router memory).
+stages now preload jemalloc for the router, and the route stage has no pass limit: the whole run
+at f42fea2 built the same routed and final databases with router peaks of 35.6 and 38.5 GB and a
+maximum resident set of 40.2 GB, against 48.3 GB (Kudus-HRS runs, Closure run, Router memory and
+Whole run at f42fea2).
 
 Open:
 
 - Skew at SS is 79.1 ps against the 80 ps bar, and setup at SS is met by 6.3 ps: the margins of
   this block are small.
-- No whole `make signoff` has run since the route and ECO stages began to preload jemalloc for
-  the router; both stages, run again from the a0e9037 run's inputs, gave its databases byte for
-  byte, so that run stands for the flow as it is. The ECO's router still peaks at 39.3 GB on the
-  47 GB build machine.
+- The ECO's router still peaks near 40 GB on the 47 GB build machine, so two routers of this
+  block cannot run side by side.
 - The global route's database differs from run to run in the order of one internal id list,
   while its netlist, placement, guides, access points and GCell usage are the same; the router
-  gave the same database from it in both whole runs.
+  gave the same database from it in all three whole runs.
 - Routed incrementally, the ECO's router stopped on pins without access points, so it routes the
   whole block again (about an hour a round).
 - The walker's rate is below its target when several cursors advance (0.889, 0.727 and 0.421
@@ -128,8 +125,9 @@ Each part of the flow carries a stamp of its inputs' content, so a changed input
 that depend on it. From an empty build folder, `make signoff` at 97d6385 took 3 h 39 min on eight
 threads: 2 h 6 min to the base flow's GDS, 1 h 11 min for the ECO (one round with a full
 detailed route, then its final report and GDS) and 22 min for the views, the sign-off run and
-the own checks. The same run at a0e9037 took 4 h 49 min on a slower machine, with the same
-results. `python3 model/make_cases.py` rewrites the cases and
+the own checks. The same run at a0e9037 took 4 h 49 min on a slower machine, and at f42fea2,
+with the router under jemalloc, 3 h 46 min (base flow's GDS at 1 h 54 min, ECO's GDS at
+3 h 14 min), with the same results. `python3 model/make_cases.py` rewrites the cases and
 `python3 model/test_model.py` checks the model.
 
 ## Tools
