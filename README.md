@@ -105,7 +105,8 @@ run of `.ci/run` on a clean clone of f992065 passed in 14 min 41 s with the mach
 idle, one of 97d6385 in 12 min 58 s beside the synthesis and placement of a whole run, one of
 32e030b in 12 min 34 s beside a views fault run, one of 50fac07 in 13 min 55 s with the machine
 otherwise idle, one of 4a9bcbc in 19 min 3 s beside an ECO run, one of 7285163 in 12 min 24 s
-with the machine otherwise idle, and one of
+with the machine otherwise idle, one of 0c77302 in 18 min 45 s with the machine otherwise idle,
+and one of
 7890d78 in 10 min 30 s beside a global route (22 min 2 s at 659e4d0, when the checks on the
 placed database ran one after another). One run at 82864b0, beside a release run and a router
 run, failed its mutants check when the sign-off command could not start its own bench script
