@@ -1,5 +1,5 @@
 #!/bin/sh
-# Targets that the sign-off command does not judge. A miss whose key stands in signoff/pending is
+# Targets that the sign-off command does not judge. A miss whose key stands in tb/pending is
 # open, any other miss fails the run.
 cd "$(dirname "$0")/.." || exit 2
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
@@ -11,8 +11,8 @@ check() {
     shift
     if "$@"; then
         echo "own check $name: pass"
-    elif grep -q "^$name " signoff/pending 2>/dev/null; then
-        echo "own check $name: open, listed in signoff/pending"
+    elif grep -q "^$name " tb/pending 2>/dev/null; then
+        echo "own check $name: open, listed in tb/pending"
     else
         echo "own check $name: FAIL"
         status=1
