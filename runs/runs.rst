@@ -356,3 +356,6 @@ name the RTL and flow the run used.
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
 ``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``.
+
+Release history and CI (``history.rst``) gathers the whole runs behind Release 1.0, their build
+times and every CI run.

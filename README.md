@@ -1,34 +1,20 @@
 # Kudus-HRS
 
-Kudus-HRS is one slice of a hybrid sparse-dense retrieval scorer. It walks a query's posting
-lists document-at-a-time, prunes documents that cannot reach the top 32, reads the int8
-embedding of every survivor from its HBM pseudo-channel, and fuses lexical and dense scores into
-a sorted top-32 list whose results equal exhaustive scoring, bit for bit. It is one flat ASAP7
-block of 440.64 x 110.16 um at 1.1 GHz with nine SRAM macros, built with
-OpenROAD-flow-scripts and the project's own hooks.
+Kudus-HRS is one slice of a hybrid sparse-dense retrieval scorer. It walks a query's posting lists
+document-at-a-time, prunes documents that cannot reach the top 32, reads the int8 embedding of
+every survivor from its HBM pseudo-channel, and fuses lexical and dense scores into a sorted
+top-32 list that equals exhaustive scoring bit for bit. It is one flat ASAP7 block of
+440.64 x 110.16 um at 1.1 GHz with nine SRAM macros.
 
 ![Signed-off slice, the block that make signoff at 97d6385, a0e9037 and f42fea2 built: macros dark, registers coloured by unit as the legend names them, other cells grey](runs/eco_6_final_route.png)
 
-**Release 1.0.** The block is **signed off**. `make signoff` at f42fea2, run in a fresh clone
-from an empty build folder, rebuilt every stage to the ECO's GDS and the views, and ended
-**SIGNOFF PASS** by itself: 28 checks passed and six were not applicable, `rebuilt` found the five
-committed views equal to the rebuilt ones, and every own check passed (3 h 46 min, exit status 0,
-`runs/whole_signoff_f42fea2.txt`). `signoff run signoff/kudus_hrs.toml --release` on that block
-then ended SIGNOFF PASS with 29 checks, the record of figures included
-(`runs/whole_release_f42fea2.txt`). The run's routed and final databases are byte for byte those of the earlier whole runs at a0e9037 and 97d6385, which ended
-SIGNOFF PASS too (`runs/whole_signoff_a0e9037.txt`, `runs/whole_release_a0e9037.txt`,
-`runs/release_1_0_signoff.txt`). `signoff lock` passes and `signoff/pending` is empty. Later
-commits change records only.
-
-The RTL and macro models are frozen at 443147a; the only later RTL change (665e686) is
-simulation-only code that guards the assertions after a random start. The outline at freeze,
-the 4:1 die of 440.64 x 110.16 um (48,541 um2), is a goal of the locked limits and passes.
+Releases:
+- Release 1.0: signed off at commit f42fea2 (make signoff from an empty build folder, SIGNOFF PASS; runs/whole_signoff_f42fea2.txt). To rebuild it: git checkout f42fea2 && make signoff.
+- Release 1.1: in progress (term walker at its specified rate)
 
 ## Targets and results
 
-`signoff run signoff/kudus_hrs.toml --record` in both modes and `scripts/own_checks.sh`, in
-`make signoff` at f42fea2 from an empty build folder (Kudus-HRS runs, Closure run, Whole run at
-f42fea2); the figures equal those of the a0e9037 and 97d6385 runs, whose block is the same.
+Figures from `make signoff` at f42fea2 from an empty build folder (Closure run, Whole run at f42fea2).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -54,64 +40,26 @@ f42fea2); the figures equal those of the a0e9037 and 97d6385 runs, whose block i
 
 ## Closed and open
 
-Closed: the specification, interface, review table and integration notes; the reference model,
-cases, testbench and mutants; the RTL at full size, frozen; the constraints; the flow to GDS with
-its checks; the grid, clock tree and hold repair at their own stages (Kudus-HRS runs, Closure
-run); a repeatable build (five syntheses of 97d6385 gave one netlist, and two whole runs from
-empty folders the same routed and final databases); the ECO, which closed in one round with 95
-hold buffers, three nets split for slew and 17 leaf nets delayed; the hand-off views, read back
-and compared by sign-off; the sign-off, with one `make signoff` from an empty folder ending
-SIGNOFF PASS, and the own checks; and the router's memory. A heap profile showed that the router
-keeps every worker of a batch, a quarter of the tiles, with its rule-check data and grid graph
-until the batch ends (25.4 GB live), and that glibc's allocator does not give the freed heap back,
-which took the a0e9037 run's routers to 47.2 and 46.9 GB on the 47 GB machine. The route and ECO
-stages now preload jemalloc for the router, and the route stage has no pass limit: the whole run
-at f42fea2 built the same routed and final databases with router peaks of 35.6 and 38.5 GB and a
-maximum resident set of 40.2 GB, against 48.3 GB (Kudus-HRS runs, Closure run, Router memory and
-Whole run at f42fea2).
+Closed (more in [Release history and CI](runs/history.rst), What is closed):
+- Specification, reference model, testbench, RTL (frozen at 443147a), constraints, and the flow to GDS with a repeatable build.
+- The ECO in one round (95 hold buffers, 3 nets split, 17 leaf nets delayed), the hand-off views and the sign-off.
+- The router's memory, with the f42fea2 run under jemalloc at 40.2 GB resident against 48.3 GB at a0e9037.
 
-Open:
-
-- Skew at SS is 79.1 ps against the 80 ps bar, and setup at SS is met by 6.3 ps: the margins of
-  this block are small.
-- The ECO's router still peaks near 40 GB on the 47 GB build machine, so two routers of this
-  block cannot run side by side.
-- The global route's database differs from run to run in the order of one internal id list,
-  while its netlist, placement, guides, access points and GCell usage are the same; the router
-  gave the same database from it in all three whole runs.
-- Routed incrementally, the ECO's router stopped on pins without access points, so it routes the
-  whole block again (about an hour a round).
-- The walker's rate is below its target when several cursors advance (0.889, 0.727 and 0.421
-  candidates a cycle for 2, 4 and 8); it does not limit the dense rate.
-- The final ABC pass maps with the platform's speed script and no delay target, so adders and
-  compares become ripple chains wherever they are not the slice's longest path.
+Open (figures from the f42fea2 run unless named):
+- Skew at SS is 79.1 ps against 80 ps and setup at SS is met by 6.3 ps, so the margins are small.
+- The ECO's router peaks near 40 GB on the 47 GB machine, so two routers of this block cannot run side by side.
+- The global route's database differs between runs in the order of one id list, though the router gave one routed database in all three whole runs.
+- The ECO routes the whole block again (about an hour a round), because incremental routing stopped on pins without access points.
+- The walker gives 0.889, 0.727 and 0.421 candidates a cycle with 2, 4 and 8 cursors advancing, below its target, though it does not limit the dense rate.
+- The final ABC pass maps with the platform's speed script and no delay target, so adders and compares off the longest path are ripple chains.
 - The memories' views are typical only, so their timing, power and drop are estimates.
-- The block's timing models carry no timing derate (`write_timing_model` leaves it out), so
-  against flat timing they are optimistic on every port, by up to 33.0 ps of hold at SS and
-  17.8 ps at FF (`scripts/model_vs_flat.sh` in the views step of the 97d6385 run). A top should
-  time the block's ports flat or keep that margin.
+- The timing models carry no derate and are optimistic by up to 33.0 ps of hold at SS and 17.8 ps at FF (97d6385 run), so a top should time the ports flat or keep that margin.
 
 ## Commands
 
 The test command, which CI runs from a clean checkout:
 
     make ci
-
-It runs synthesis, floorplan and placement; beside them,
-`signoff run --only lock,design,bench,coverage,mutants`; and then, side by side on the placed
-database, the check stage in both modes, the placement report, the floorplan check,
-`signoff run --early` and `signoff run --only bench,placement,goals -D layout=base/3_place`. A
-run of `.ci/run` on a clean clone of f992065 passed in 14 min 41 s with the machine otherwise
-idle, one of 97d6385 in 12 min 58 s beside the synthesis and placement of a whole run, one of
-32e030b in 12 min 34 s beside a views fault run, one of 50fac07 in 13 min 55 s with the machine
-otherwise idle, one of 4a9bcbc in 19 min 3 s beside an ECO run, one of 7285163 in 12 min 24 s
-with the machine otherwise idle, one of 0c77302 in 18 min 45 s with the machine otherwise idle,
-and one of
-7890d78 in 10 min 30 s beside a global route (22 min 2 s at 659e4d0, when the checks on the
-placed database ran one after another). One run at 82864b0, beside a release run and a router
-run, failed its mutants check when the sign-off command could not start its own bench script
-(`prlimit: failed to execute .../test=phases.sh: Text file busy`); the run at 50fac07, with the
-same bench and mutants, passed.
 
 | Target | Does |
 |---|---|
@@ -122,37 +70,11 @@ same bench and mutants, passed.
 | `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift, four-state reset and reset from random start |
 | `routed-picture`, `picture`, `congestion` | layout pictures with a legend, and the global route's congestion picture |
 
-Each part of the flow carries a stamp of its inputs' content, so a changed input clears the results
-that depend on it. From an empty build folder, `make signoff` at 97d6385 took 3 h 39 min on eight
-threads: 2 h 6 min to the base flow's GDS, 1 h 11 min for the ECO (one round with a full
-detailed route, then its final report and GDS) and 22 min for the views, the sign-off run and
-the own checks. The same run at a0e9037 took 4 h 49 min on a slower machine, and at f42fea2,
-with the router under jemalloc, 3 h 46 min (base flow's GDS at 1 h 54 min, ECO's GDS at
-3 h 14 min), with the same results. `python3 model/make_cases.py` rewrites the cases and
-`python3 model/test_model.py` checks the model.
+`python3 model/make_cases.py` rewrites the cases and `python3 model/test_model.py` checks the model.
 
 ## Tools
 
-The project needs the `signoff` command installed on the build machine: it is the project's
-sign-off, and only its SIGNOFF PASS counts. The own checks stand where it does not judge a
-target, and are not sign-off. The project also needs OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout's Python module
-(`$PYTHON_EXE`), Python 3.11 and the jemalloc allocator (Debian package `libjemalloc2`, which the
-route stage preloads for the router and fails without).
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `doc/` | specification, interface, physical design, integration, design review |
-| `rtl/` | SystemVerilog, one module a file; `kudus_hrs.sv` is the top |
-| `models/` | the project's behavioural models of the four macro types |
-| `model/` | Python reference model and the case generator (`make_cases.py`) |
-| `tests/cases/` | cases written by `model/make_cases.py` |
-| `tb/` | self-checking testbenches and the AXI4 memory model |
-| `constraints/` | SDC for `func` and `scan_shift` |
-| `flow/` | ORFS settings and Tcl hooks |
-| `scripts/` | floorplan check, pictures, views check, the own checks (`own_checks.sh`) and the router's heap-profile probe |
-| `signoff/` | sign-off configuration and the specification's locked limits |
-| `views/` | hand-off LEF, Liberty at SS and FF and an SDC per mode, generated by `make views` |
-| `runs/` | run table, records, layout pictures and report excerpts |
+The project needs the `signoff` command installed on the build machine. It is our sign-off, and
+only its SIGNOFF PASS counts. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout's Python module
+(`$PYTHON_EXE`), Python 3.11 and jemalloc (package `libjemalloc2`), which the route stage preloads.
