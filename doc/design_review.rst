@@ -62,10 +62,9 @@ specification, and the test or run that covers it. Bench runs are named by their
      - ``test=walker`` with eight identical lists checks the results and prints the rate
        (``walker_candidates_per_cycle_k1`` to ``_k8``): 1.000, 0.889, 0.727 and 0.421
        candidates a cycle for 1, 2, 4 and 8 cursors, below the target for two or more cursors.
-       Each cursor has one prefetched block and a refill arrives 3 cycles after its grant, one
-       grant a cycle. The dense rate is not limited by it (``test=workload``, 16.07 cycles a
-       document against 16 for the lanes); the shortfall is open (Kudus-HRS specification, Term
-       walker).
+       Each cursor had one prefetched block and a refill arrives 3 cycles after its grant, one
+       grant a cycle. Release 1.1 gives each cursor a second block and grants a cursor with no
+       block in hand first, and ``test=walker`` gives 1.000, 1.000, 1.000 and 0.500 (row W1).
    * - R6
      - ``m_axi_arready`` seen one cycle late leaves a request on the bus after its handshake, so
        a second read with the same ID is accepted. A freeze while valid and ready are high
@@ -154,3 +153,93 @@ specification, and the test or run that covers it. Bench runs are named by their
      - Each query slot keeps a copy of the base in effect when the query's header arrived, and
        the gather engine forms the address from the candidate's slot.
      - ``test=index``: a base change while an earlier query's candidates are still queued.
+
+Walker refill review
+--------------------
+
+The walker's refill was changed for release 1.1 (two block slots a cursor, Kudus-HRS
+specification, Term walker). The change was reviewed before its RTL in the same way, by working
+k cursors changing block together, skips with two blocks held, the stall in each refill cycle, a
+query start and a reset in mid-refill and an index load behind a running query through a cycle
+model of the written rules. Rows W1 to W7 are the faults that a failing case could show. The
+covering runs are in ``design.json`` and pass at the release 1.1 RTL (Kudus-HRS runs, Walker
+refill).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Eight identical lists of full blocks under the fixed-priority grant. After a shared block
+       change the low cursors win the grants for their second blocks while the walk waits for
+       the high ones, and the memories fall idle once every cursor holds two. The walk gives
+       12 candidates in 28 cycles (0.43 against 0.5), and 0.60, 0.55 and 0.48 for k = 5 to 7.
+     - high
+     - A cursor with no block in hand is granted first, then the lowest-numbered asking cursor.
+       The cycle model (``model/walker_rate.py``) then gives 4/k exactly, and the derivation
+       in the specification covers the grant order.
+     - ``test=walker``: 1.000, 1.000, 1.000 and 0.500 candidates a cycle for 1, 2, 4 and 8
+       cursors, judged as goals.
+   * - W2
+     - The changed text no longer said that the walk waits while an active cursor has no
+       current block. Read as "a cursor is active while it holds a block", the walk emits the
+       first cursor's documents with partial match masks and emits them again later.
+     - medium
+     - The specification defines an active cursor (from the query start to its last posting,
+       never for a term with no blocks) and states that no candidate leaves while an active
+       cursor lacks a current block. The RTL already held the walk (``all_ready``).
+     - ``test=walker +case=refill_cursors``: k = 2, 3, 4, 5 and 8 on full, partial, ragged and
+       offset block partitions, with a term of no blocks, every result checked.
+   * - W3
+     - A skip decided while a cursor waits for its block, counting that cursor as a zero bound,
+       drops a block whose document also lies in the waiting cursor's next block, and the score
+       is wrong.
+     - high
+     - The bounds are summed only in a cycle in which every active cursor has a current block.
+       The RTL already took its snapshot only then; the specification now says so.
+     - ``test=walker +case=refill_skips``: groups in which all cursors, or two or more, drop their
+       blocks together, 510 of 578 skips with two blocks in hand, every result checked.
+   * - W4
+     - "Loads a block" could be read as a refill capture. Counted so, the epoch moves on every
+       cycle at k >= 4 and no skip survives; counted only on captures, a decision is applied to
+       a block that has just replaced the one it was taken on.
+     - medium
+     - The epoch moves when a cursor replaces its current block or a query starts, never on a
+       capture into a slot.
+     - ``test=walker`` (its skip window and S1 case) and ``test=walker +case=refill_skips``.
+   * - W5
+     - The text did not say whether refills go on while the walker waits on its own (a full
+       candidate queue). A capture held by that wait would lose the memory word.
+     - medium
+     - Only the global stall freezes the grant and the capture; the walker's own waits stop only
+       the advance.
+     - ``test=stalls +case=refill_stalls``: 336 queries in which a stall started with a refill in
+       flight 115 times and on a capture 61 times; ``test=workload`` fills the candidate queue.
+   * - W6
+     - "Blocks left" counted as blocks not yet taken lets a 2-block list ask for a third block,
+       which belongs to the next list.
+     - low
+     - The list position counts blocks not yet granted and moves at each grant.
+     - ``test=walker +case=refill_cursors`` (ragged lists of 1 and 2 blocks beside others) and
+       ``test=index +case=refill_index`` (lists reloaded behind a query).
+   * - W7
+     - The derivation said that asking in the change's own cycle fails for k >= 4; it fails for
+       k >= 3.
+     - low
+     - Corrected.
+     - none needed
+
+Weaknesses that no test here shows:
+
+* A prefetched-slot capture or a block load that ignored the stall is not seen at the ports,
+  because during a stall the memories repeat their last read and no index write can reach a
+  block that a query holds. Both faults, made by hand in a scratch copy of the RTL, passed every
+  bench run.
+* ``test=reset +case=refill_reset`` checks results only after its last reset. The five earlier
+  resets, which met a refill in flight in eight cursors, are checked for port behaviour and
+  recovery only.

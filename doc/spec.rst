@@ -103,19 +103,75 @@ Term walker
 ~~~~~~~~~~~
 
 The walker runs one query at a time with 8 cursors, one for each term. Each cursor holds its
-current block (4 postings and its block maximum) and a prefetched next block in flops, read from
-both posting buffers and the block-maxima table at one address in one cycle. Each cycle the
-smallest current document ID over the active cursors is found with a pairwise compare matrix
-(28 comparators and a one-hot select), every cursor on that document advances, and one
+current block (4 postings and its block maximum) and up to two prefetched blocks in flops, each
+read from both posting buffers and the block-maxima table at one address in one cycle. Each
+cycle the smallest current document ID over the active cursors is found with a pairwise compare
+matrix (28 comparators and a one-hot select), every cursor on that document advances, and one
 candidate leaves with its match mask.
 
 Rate. The memories give one block (up to 4 postings) a cycle. The walker's target is one
 candidate a cycle while at most four cursors advance together on full blocks, and ``4/k`` a
 cycle when ``k`` cursors do. It also waits when the candidate queue is full and while the stall
-holds. Each cursor keeps one prefetched block, and its refill arrives three cycles after it is
-granted, one grant a cycle. Cursors that change block together therefore wait for the last of
-their refills, so the present walker stays below the target when two or more cursors advance
-together.
+holds.
+
+Refill. Each cursor has two block slots, used in turn: a refill is written to the slot after
+the one written last, and a block change takes the older prefetched block. A cursor asks for a
+refill while its prefetched blocks and its refills in flight number fewer than two, as held in
+its registers at the start of the cycle, and while its list has blocks not yet granted. The
+refill timing is:
+
+* grant order: one grant a cycle, to the lowest-numbered asking cursor that has no block in
+  hand, and when every asking cursor has one, to the lowest-numbered asking cursor;
+* refill latency: a refill granted in cycle ``g`` puts its address on the memories in ``g + 1``;
+  the block is captured from the memory outputs at the end of ``g + 2`` and can be taken from
+  ``g + 3``;
+* blocks in hand: at most two prefetched blocks and refills in flight together, a cursor.
+
+A refill lands in a slot that is free: with two blocks in hand no refill is in flight, and with
+one the refill's slot is the other one. A block change and a refill capture in the same cycle
+therefore never meet in one slot. The grant, the refill capture, the block change and the advance
+are all frozen by the stall. The walker's own waits (a full candidate queue, or a cursor waiting
+for a block) stop only the advance, so refills go on during them.
+
+A cursor is active from the query start until it has advanced past the last posting of its
+last block, and a term with no blocks is never active. No candidate leaves in a cycle in which
+an active cursor has no current block. Such a cursor takes its older prefetched block as soon as
+there is one.
+
+Derivation. With ``k`` cursors on full blocks at the target, the cursors change block together
+every ``P = max(4, k)`` cycles. After a change in cycle ``T`` the ``k`` cursors ask in ``T + 1``
+and are granted in ``T + 1`` to ``T + k``; as ``k <= P``, the grants keep pace with the changes.
+The last of those blocks can be taken from ``T + k + 3``.
+
+* With one block in hand, as in release 1.0, that block is needed at the next change,
+  ``T + P``, which holds only for ``k = 1``. Asking in the change's own cycle would gain one
+  cycle but put the grant behind the compare matrix, the path that set release 1.0's worst
+  setup slack (a cursor's refill state through the advance to a block clock-gate enable), and
+  still fails for ``k >= 3`` (``T + k + 2 > T + P``).
+* With two blocks in hand, the block granted after the change in ``T`` is needed at the change
+  in ``T + 2P``, the other block in hand serving ``T + P``. ``T + k + 3 <= T + 2P`` holds for
+  every ``k`` up to 8 (``k = 8``: 11 against 16; ``k = 4``: 7 against 8). For ``k >= 4`` the
+  memories are then read every cycle, which is the target.
+
+The grant order matters once ``k > 4``, where the memories have no spare cycle. With the
+lowest-numbered cursor always first, a cursor that has just taken its block asks again for its
+second block and wins over a higher-numbered cursor that the walk is waiting for. The memories
+then fall idle once every cursor has two blocks in hand or in flight, and a cycle model of the
+walk gives 0.60, 0.55, 0.48 and 0.43 candidates a cycle for ``k`` = 5 to 8. Serving the cursors
+with no block in hand first keeps a grant on every cycle, and the same model gives ``4/k``
+exactly (0.80, 0.67, 0.57 and 0.50). Every asking cursor is still granted, because each
+lower-numbered cursor can pass it over at most twice before it has two blocks in hand or in
+flight and stops asking, and the walk cannot move on without the cursor that waits. The cycle
+model is ``model/walker_rate.py``. With one block in hand it gives release 1.0's measured rates
+(1.000, 0.889, 0.727 and 0.421) exactly.
+
+The second slot costs 152 flops a cursor (four 30-bit postings, the 2-bit count, the 8-bit
+maximum and the 22-bit last ID), 1,216 in all, with two pointer bits and two count bits a
+cursor. The block change selects between the two slots in front of the current-block flops,
+from registers only, so the compare path keeps its depth, and the memory outputs still go
+straight into capture flops. A pool of spare blocks shared by the cursors would hold fewer
+flops, but it needs a cursor tag an entry and a select in front of every cursor's capture flops,
+on the memory outputs; it was not built.
 
 The testbench measures the rate at the ports (``test=walker``, ``FIGURE
 walker_candidates_per_cycle_kN``). Two queries read the same lists of full blocks, the second
@@ -125,20 +181,10 @@ the same documents, so each candidate advances all ``k`` cursors, and every cand
 these queries can be skipped. Each walk ends when the index load behind its query is taken, and
 the rate is the extra candidates over the extra cycles, so start-up is not counted.
 
-=========================  =====  =====  =====  =====
-Cursors advancing (k)      1      2      4      8
-Candidates a cycle         1.000  0.889  0.727  0.421
-Target                     1      1      1      0.5
-=========================  =====  =====  =====  =====
-
-These are from ``signoff run signoff/kudus_hrs.toml --only bench,coverage,mutants`` at commit
-e69eae1 with the testbench and case changes of Kudus-HRS runs, Bench and mutants (third run),
-not yet committed. A unit harness of the front half that counted about 5 cycles of start-up over
-64 documents had given 0.93, 0.83, 0.69 and 0.41.
+RATE_TABLE_PLACEHOLDER
 
 The dense array needs one candidate every ``256 / LANES`` cycles (16 at 16 lanes), so the walker
-does not limit the dense rate. It sets the time of queries whose candidates are mostly pruned. A
-second prefetched block a cursor (about 1,200 flops) would reach the target.
+does not limit the dense rate. It sets the time of queries whose candidates are mostly pruned.
 
 Block skip. Each cursor's block bound ``w x block maximum`` is formed when the block is
 loaded. The walker sums the bounds of the active cursors' current blocks (``S``) and finds the
@@ -148,8 +194,10 @@ No document up to ``Lmin`` can win, because each of its postings lies in a curre
 lexical score is at most ``S``. Cursors whose blocks end later keep their postings, and the
 documents among them up to ``Lmin`` are pruned by the scorer, which reads the same or a newer
 threshold. The decision is pipelined and carries the walker's block epoch, a count that moves
-whenever any cursor loads a block or a query starts. A decision whose epoch has moved is
-discarded.
+whenever any cursor replaces its current block (at a block change, a skip or a first block) or
+a query starts. A refill captured into a slot does not move it. A decision whose epoch has moved
+is discarded. The sums are taken only in a cycle in which every active cursor has a current
+block, so a cursor that waits for its block never counts as a zero bound.
 
 Lexical scorer and candidate queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,70 @@
+import sys
+
+POSTINGS = 4
+LATENCY = 2          # grant in g, capture at the end of g + 2
+
+
+# k cursors read lists of full blocks with the same documents, so every candidate advances all
+# of them. Candidates are counted after start-up.
+def rate(cursors, slots, order, postings=POSTINGS, measured=100):
+    held = [0] * cursors
+    in_flight = [0] * cursors
+    has_head = [False] * cursors
+    position = [0] * cursors
+    captures = []
+    candidates = 0
+    first = None
+
+    for cycle in range(100_000):
+        asking = [held[c] + in_flight[c] < slots for c in range(cursors)]
+        if order == "empty first":
+            ranked = sorted(range(cursors), key=lambda c: (held[c] != 0, c))
+        else:
+            ranked = range(cursors)
+        grant = next((c for c in ranked if asking[c]), None)
+
+        arrived = [c for c, at in captures if at == cycle]
+        captures = [(c, at) for c, at in captures if at != cycle]
+
+        # WALK
+        go = all(has_head)
+        load = [False] * cursors
+        next_head = list(has_head)
+        next_position = list(position)
+        for c in range(cursors):
+            if go and position[c] < postings - 1:
+                next_position[c] = position[c] + 1
+            elif go or not has_head[c]:
+                load[c] = held[c] > 0
+                next_head[c] = load[c]
+                next_position[c] = 0
+        if go:
+            candidates += 1
+            if candidates == measured:
+                first = cycle
+            if candidates == 5 * measured:
+                return 4 * measured / (cycle - first)
+
+        # COUNTS
+        for c in range(cursors):
+            held[c] += (c in arrived) - load[c]
+            in_flight[c] += (grant == c) - (c in arrived)
+        if grant is not None:
+            captures.append((grant, cycle + LATENCY))
+        has_head = next_head
+        position = next_position
+
+    raise RuntimeError(f"walk of {cursors} cursors did not reach {5 * measured} candidates")
+
+
+def main():
+    print("cursors  target  one block  two, lowest first  two, empty first")
+    for cursors in range(1, 9):
+        target = min(1.0, POSTINGS / cursors)
+        print(f"{cursors:7d}  {target:6.3f}  {rate(cursors, 1, 'lowest first'):9.3f}"
+              f"  {rate(cursors, 2, 'lowest first'):17.3f}  {rate(cursors, 2, 'empty first'):17.3f}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
