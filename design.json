@@ -66,7 +66,12 @@
       "+test=fusion",
       "+test=protocol",
       "+test=phases",
-      "+test=workload +seed=2"
+      "+test=workload +seed=2",
+      "+test=walker +case=refill_cursors",
+      "+test=walker +case=refill_skips",
+      "+test=stalls +case=refill_stalls",
+      "+test=reset +case=refill_reset",
+      "+test=index +case=refill_index"
     ],
     "timescale": "1ns/1ps"
   },

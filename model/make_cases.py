@@ -5,7 +5,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from kudus_hrs_model import (SCORE_MAX, SCORE_MIN, TOP_K, Beat, Block, Coefficients, ModelError,  # noqa: E402
+from kudus_hrs_model import (SCORE_MAX, SCORE_MIN, TERMS, TOP_K, Beat, Block, Coefficients, ModelError,  # noqa: E402
                              Query, Slice, Term, config_packet, cut_early, document_word,
                              embedding, fuse, fused_bound, index_header_packet, index_packet,
                              query_packet, rank_key, rnd, sat, score, unknown_packet,
@@ -72,10 +72,11 @@ SKIP_CREDIT = 0.5
 
 
 def walk_length(term_blocks, weights, dense_bound, b, threshold=None, lag=SKIP_LAG,
-                valid_after=THRESHOLD_AFTER):
+                valid_after=THRESHOLD_AFTER, skips=None):
     """Candidates that the walker emits. With a threshold, every block skip that the rule of the
     specification allows under it is taken lag candidates after the last block change of any
-    cursor, once valid_after candidates have left."""
+    cursor, once valid_after candidates have left. The number of cursors that drop a block in
+    each skip is appended to skips."""
     cursors = [[blocks, 0, 0, weight] for blocks, weight in zip(term_blocks, weights) if blocks]
     emitted = 0
     age = 0
@@ -90,9 +91,11 @@ def walk_length(term_blocks, weights, dense_bound, b, threshold=None, lag=SKIP_L
                         for blocks, block, _, weight in active)
             smallest_last = min(blocks[block][-1][0] for blocks, block, _, _ in active)
             if fused_bound(dense_bound, b, bound) <= threshold:
-                for cursor in active:
-                    if cursor[0][cursor[1]][-1][0] == smallest_last:
-                        cursor[1], cursor[2] = cursor[1] + 1, 0
+                dropped = [cursor for cursor in active if cursor[0][cursor[1]][-1][0] == smallest_last]
+                for cursor in dropped:
+                    cursor[1], cursor[2] = cursor[1] + 1, 0
+                if skips is not None:
+                    skips.append(len(dropped))
                 age = 0
                 continue
 
@@ -898,7 +901,242 @@ def reset():
     return case
 
 
-BUILDERS = [workload, inorder, stalls, reset, errors, index, walker, fusion, protocol, phases]
+# REFILL CASES
+# Each list below is cut into blocks of chosen sizes, so that cursors on the same documents
+# change block together (full blocks every 4 candidates, partial ones every 1 to 3) or apart.
+LIST_LIMIT = 248        # window marker and single-posting lists above
+
+
+def split_sizes(rng, count, low=1, high=4):
+    sizes = []
+    while sum(sizes) < count:
+        sizes.append(min(rng.randint(low, high), count - sum(sizes)))
+    return sizes
+
+
+def load_split(case, first, lists, splits, limit=LIST_LIMIT):
+    """One index load of the lists cut into blocks of the given sizes, giving their (first, count)."""
+    blocks = []
+    ranges = []
+    for postings, sizes in zip(lists, splits):
+        if sum(sizes) != len(postings):
+            raise ModelError(f"{case.name}: block sizes do not add up to the list")
+        ranges.append((first + len(blocks), len(sizes)))
+        position = 0
+        for size in sizes:
+            chunk = tuple(postings[position:position + size])
+            blocks.append(Block(chunk, tuple(case.noise(30) for _ in range(4 - size)), case.noise()))
+            position += size
+    if first + len(blocks) > limit:
+        raise ModelError(f"{case.name}: a load of {len(blocks)} blocks at {first} passes block {limit}")
+    case.send(index_packet(first, blocks, case.noise()))
+    return ranges
+
+
+def shaped_lists(rng, cursors, shape, low):
+    """Lists over one set of at most 32 documents, each with its own impacts, and their block
+    sizes. The ragged shape leaves one descriptor free for a term without blocks."""
+    if shape == "full":
+        docs = sorted(rng.sample(range(low, low + 400), TOP_K))
+        splits = [[4] * 8] * cursors
+    elif shape == "partial":
+        docs = sorted(rng.sample(range(low, low + 400), 20))
+        splits = [split_sizes(rng, len(docs), 1, 3)] * cursors
+    elif shape == "ragged":
+        docs = sorted(rng.sample(range(low, low + 400), TOP_K))
+        sizes = split_sizes(rng, len(docs))
+        counts = [len(sizes)] + [rng.randint(1, len(sizes)) for _ in range(min(cursors, TERMS - 1) - 1)]
+        rng.shuffle(counts)
+        splits = [sizes[:count] for count in counts]
+    else:
+        docs = sorted(rng.sample(range(low, low + 400), 28))
+        lengths = [len(docs)] + [rng.randint(6, len(docs)) for _ in range(cursors - 1)]
+        rng.shuffle(lengths)
+        splits = [split_sizes(rng, length) for length in lengths]
+    lists = [[(doc, rng.randint(1, 255)) for doc in docs[:sum(sizes)]] for sizes in splits]
+    return lists, splits
+
+
+def shaped_terms(rng, ranges, shape):
+    terms = [(*r, rng.randint(1, 255)) for r in ranges]
+    if shape == "ragged":
+        terms.insert(rng.randrange(len(terms) + 1), (rng.randrange(LIST_LIMIT), 0, rng.randint(1, 255)))
+    return terms
+
+
+def shaped_queries(case, cursors, shapes, low, marker=None):
+    """One index load for the lists of every shape, then a query a shape, each in a measured
+    window when a marker is given. Unions stay at 32 documents or fewer, so that every posting
+    shows in the result."""
+    rng = case.rng
+    made = [shaped_lists(rng, cursors, shape, low + 1000 * index) for index, shape in enumerate(shapes)]
+    ranges = load_split(case, 0, [postings for lists, _ in made for postings in lists],
+                        [sizes for _, splits in made for sizes in splits])
+    for (lists, _), shape in zip(made, shapes):
+        terms = shaped_terms(rng, ranges[:len(lists)], shape)
+        ranges = ranges[len(lists):]
+        query = (terms, random_embedding(rng), typical(rng))
+        documents = case.window(*query, marker)[1] if marker else case.ask(*query)
+        if len(documents) > TOP_K:
+            raise ModelError(f"{case.name}: a {shape} query has more than 32 documents")
+
+
+def refill_cursors():
+    case = Case("refill_cursors", 12, junk=True)
+    marker = index_packet(LIST_LIMIT, [Block(((4_000_000 + block, 1),)) for block in range(8)])
+
+    # Queries back to back
+    for index, cursors in enumerate((2, 3, 4, 5, 8)):
+        shaped_queries(case, cursors, ("full", "partial"), 100_000 * index)
+        shaped_queries(case, cursors, ("ragged", "offset"), 100_000 * index + 50_000)
+
+    # Each query alone on an empty slice
+    # The walker then runs at its own rate from the first candidate to the last.
+    for index, cursors in enumerate((2, 3, 4, 5, 8)):
+        shaped_queries(case, cursors, ("full", "partial"), 1_000_000 + 100_000 * index, marker)
+        shaped_queries(case, cursors, ("ragged", "offset"), 1_050_000 + 100_000 * index, marker)
+    return case
+
+
+def refill_skips():
+    case = Case("refill_skips", 13)
+    rng = case.rng
+    zeros, flat = [0] * 256, lexical_only()
+    weight = 100
+
+    # Winners, then losers in groups of one block a cursor
+    # The winners set T at 200 x weight, and a block of losers has a bound of at most
+    # 20 x weight. In every other group all cursors end their block on the group's last
+    # document and drop it together. In the others a set of at least two ends there and the
+    # rest end 32 IDs later, so the set drops its blocks first. A keeper of impact 230 or
+    # more holds the walker on its group and must show in the result, so a block lost by a
+    # skip shows too. The first term also holds the winners and 100 losers, which cover the
+    # walk until T is valid.
+    for index, cursors in enumerate((4, 5, 6, 8, 7, 4)):
+        base = 100_000 * (index + 1)
+        lists = [[] for _ in range(cursors)]
+        splits = [[] for _ in range(cursors)]
+        keepers = []
+        for group in range(24):
+            start = base + 2000 + 64 * group
+            keeper = rng.randrange(cursors) if group % 4 == 3 else None
+            enders = range(cursors) if group % 2 == 0 else rng.sample(range(cursors), rng.randint(2, cursors - 1))
+            early = iter(rng.sample(range(start, start + 31), 3 * cursors))
+            for term in range(cursors):
+                docs = sorted(next(early) for _ in range(3)) + [start + 31 if term in enders else start + 63]
+                impacts = [rng.randint(1, 20) for _ in docs]
+                if term == keeper:
+                    impacts[1] = rng.randint(230, 255)
+                    keepers.append(docs[1])
+                lists[term] += zip(docs, impacts)
+                splits[term].append(len(docs))
+
+        head = [(base + 2 * i, 200) for i in range(TOP_K)]
+        head += [(doc, rng.randint(1, 20)) for doc in sorted(rng.sample(range(base + 100, base + 1000), 100))]
+        ranges = load_split(case, 0, [head + lists[0]] + lists[1:], [[4] * 33 + splits[0]] + splits[1:],
+                            limit=256)
+        terms = [(*r, weight) for r in ranges]
+        documents = case.ask(terms, zeros, flat, bound=0)
+        ranked = sorted(documents, key=rank_key)
+        skips = []
+        walk_length(case.term_blocks(terms), [weight] * cursors, 0, flat.b, ranked[TOP_K - 1].fusion.s,
+                    skips=skips)
+        if (ranked[TOP_K - 1].fusion.s != 200 * weight or {d.doc for d in ranked[:len(keepers)]} != set(keepers)
+                or sum(count == cursors for count in skips) < 4 or not any(1 < count < cursors for count in skips)):
+            raise ModelError("skip case must keep its keepers and skip blocks of several cursors at once")
+    return case
+
+
+def refill_stalls():
+    case = Case("refill_stalls", 14)
+    rng = case.rng
+    singles = case.load(LIST_LIMIT, [[(doc, rng.randint(1, 255))] for doc in (17, 333, 4095, 70000)])
+
+    def short():
+        if rng.random() < 0.6:
+            case.ask([(*rng.choice(singles), rng.randint(1, 255))], random_embedding(rng), typical(rng))
+        else:
+            case.ask([(LIST_LIMIT + 4, 0, 9)] * rng.randint(0, 2), random_embedding(rng), typical(rng))
+
+    # Full queries, each followed by seven short ones
+    # The short queries take the other seven query slots, so the next full query is accepted
+    # only when the result before them is copied to the result buffer. Its walk then starts
+    # on an almost empty slice while the short queries' end markers reach top K one after
+    # another, and each marker that meets a result still waiting for m_axis_tready stalls the
+    # walk. The lists are reloaded for every full query.
+    shapes = ("full", "partial", "ragged", "offset")
+    pattern = (2, 3, 4, 5, 8, 6, 7)
+    for index in range(42):
+        shape = shapes[index % len(shapes)]
+        lists, splits = shaped_lists(rng, pattern[index % len(pattern)], shape, 100_000 + 10_000 * index)
+        ranges = load_split(case, 0, lists, splits)
+        case.ask(shaped_terms(rng, ranges, shape), random_embedding(rng), typical(rng))
+        for _ in range(7):
+            short()
+    return case
+
+
+def refill_reset():
+    case = Case("refill_reset", 15)
+    rng = case.rng
+
+    def walk(cursors, partial):
+        docs = sorted(rng.sample(range(4000), 60 if partial else 96))
+        sizes = split_sizes(rng, len(docs), 1, 3) if partial else split_sizes(rng, len(docs), 4, 4)
+        ranges = load_split(case, 0, [[(doc, rng.randint(1, 255)) for doc in docs] for _ in range(cursors)],
+                            [sizes] * cursors, limit=200)
+        case.ask([(*r, rng.randint(1, 255)) for r in ranges], random_embedding(rng), typical(rng))
+
+    # First reset, on a held stall
+    # The short queries' results fill the result stream, so the walks behind them are frozen.
+    shorts = case.load(200, [postings(rng, 2, 5000 + 100 * i, 5100 + 100 * i) for i in range(3)])
+    for short in shorts:
+        case.ask([(*short, rng.randint(1, 255))], random_embedding(rng), typical(rng))
+    walk(4, False)
+    walk(3, True)
+    case.reset()
+
+    # Resets in walks
+    # Each reset lands on the first read of the walk before it, while its cursors refill.
+    for cursors, partial in ((2, True), (8, False), (5, True), (3, False), (4, True)):
+        walk(cursors, partial)
+        case.reset()
+
+    # Queries after the last reset
+    for index, cursors in enumerate((2, 3, 4, 5, 8)):
+        shaped_queries(case, cursors, ("full", "partial"), 100_000 * index)
+        shaped_queries(case, cursors, ("ragged", "offset"), 100_000 * index + 50_000)
+    return case
+
+
+def refill_index():
+    case = Case("refill_index", 16, junk=True)
+    rng = case.rng
+    busy, = case.load(200, [postings(rng, 64, 0, 3000)])
+
+    # Reloads behind running queries
+    # Each round reads its lists, reloads them with other documents and block sizes behind
+    # that query, and reads them again, alone and with a list that the load leaves alone.
+    rounds = ((2, "full", "partial"), (3, "partial", "ragged"), (4, "ragged", "full"),
+              (5, "offset", "partial"), (8, "full", "offset"), (3, "full", "full"))
+    for index, (cursors, old_shape, new_shape) in enumerate(rounds):
+        low = 100_000 * (index + 1)
+        lists, splits = shaped_lists(rng, cursors, old_shape, low)
+        ranges = load_split(case, 0, lists, splits, limit=busy[0])
+        case.ask([(*busy, rng.randint(1, 255))] * cursors, random_embedding(rng), typical(rng))
+        old = case.ask(shaped_terms(rng, ranges, old_shape), random_embedding(rng), typical(rng))
+        lists, splits = shaped_lists(rng, cursors, new_shape, low + 50_000)
+        ranges = load_split(case, 0, lists, splits, limit=busy[0])
+        fresh = case.ask(shaped_terms(rng, ranges, new_shape), random_embedding(rng), typical(rng))
+        case.ask([(*ranges[0], rng.randint(1, 255)), (*busy, rng.randint(1, 255))], random_embedding(rng),
+                 typical(rng))
+        if {d.doc for d in old} & {d.doc for d in fresh} or len(old) > TOP_K or len(fresh) > TOP_K:
+            raise ModelError("a reload must change every document of the lists it rewrites")
+    return case
+
+
+BUILDERS = [workload, inorder, stalls, reset, errors, index, walker, fusion, protocol, phases,
+            refill_cursors, refill_skips, refill_stalls, refill_reset, refill_index]
 
 
 def main():
