@@ -1,4 +1,4 @@
-// One term cursor of the walker with its head posting, current block and prefetched block.
+// One term cursor of the walker with its head posting, current block and two prefetched blocks.
 module kudus_hrs_cursor (
   input  logic        clk,
   input  logic        reset,
@@ -27,6 +27,7 @@ module kudus_hrs_cursor (
   output logic [7:0]  weight,
   output logic        active,
   output logic        request,
+  output logic        request_urgent,  // asks with no block in hand
   output logic [7:0]  fetch_block,
   output logic [15:0] block_bound,
   output logic [21:0] block_last,
@@ -38,18 +39,27 @@ module kudus_hrs_cursor (
   logic [1:0]        position;
   logic [2:0][29:0]  block_rest;       // postings 1 to 3 of the current block
   logic [1:0]        block_count;      // posting count - 1
+  logic [1:0][151:0] slot;             // prefetched blocks: count, maximum, last ID, postings
+  logic              write_slot;
+  logic              read_slot;
+  logic              next_valid;       // at least one block in hand
+  logic              next_full;        // two blocks in hand
+  logic              pending;          // at least one refill in flight
+  logic              pending_full;     // two refills in flight
+  logic [7:0]        remaining;
+  logic              more;             // remaining is not zero
+
   logic [3:0][29:0]  next_posting;
   logic [7:0]        next_maximum;
   logic [21:0]       next_last;
   logic [1:0]        next_count;
-  logic              next_valid;
-  logic              pending;
-  logic [7:0]        remaining;
-  logic              more;             // remaining is not zero
+
+  assign {next_count, next_maximum, next_last, next_posting} = slot[read_slot];
 
   assign head_doc    = head[21:0];
   assign head_impact = head[29:22];
-  assign request     = ~next_valid & ~pending & more;
+  assign request     = more & ~next_full & ~pending_full & ~(next_valid & pending);
+  assign request_urgent = request & ~next_valid;
   assign active      = head_valid | next_valid | pending | more;
 
   // ADVANCE AND BLOCK CHANGE
@@ -115,26 +125,30 @@ module kudus_hrs_cursor (
     block_bound <= weight * next_maximum;
   end
 
-  // PREFETCHED BLOCK
-  // Captures the memory outputs directly, so nothing may sit in front of these flops.
-  logic next_clk;
+  // PREFETCHED BLOCKS
+  // Each slot captures the memory outputs directly, so nothing may sit in front of these flops.
+  // A refill goes to a free slot: with two blocks in hand no refill is in flight.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic slot_clk;
 
-  kudus_hrs_clock_gate u_next_gate (
-    .clk     (clk),
-    .enable  (fill & ~stall),
-    .reset   (1'b0),
-    .scan_en (scan_en),
-    .gclk    (next_clk)
-  );
+    kudus_hrs_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (fill & (write_slot == 1'(s)) & ~stall),
+      .reset   (1'b0),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
 
-  always_ff @(posedge next_clk) begin
-    next_posting <= {fill_high, fill_low};
-    next_count   <= fill_maxima[31:30];
-    next_maximum <= fill_maxima[29:22];
-    next_last    <= fill_maxima[21:0];
+    logic [151:0] block;
+
+    always_ff @(posedge slot_clk)
+      block <= {fill_maxima, fill_high, fill_low};
+
+    assign slot[s] = block;
   end
 
   // REFILL CONTROL
+  // Blocks in hand and refills in flight are counted in thermometer code.
   logic control_clk;
 
   kudus_hrs_clock_gate u_control_gate (
@@ -147,11 +161,31 @@ module kudus_hrs_cursor (
 
   always_ff @(posedge control_clk) begin
     if (reset | start) begin
-      next_valid <= 1'b0;
-      pending    <= 1'b0;
+      next_valid   <= 1'b0;
+      next_full    <= 1'b0;
+      pending      <= 1'b0;
+      pending_full <= 1'b0;
+      write_slot   <= 1'b0;
+      read_slot    <= 1'b0;
     end else begin
-      next_valid <= fill | (next_valid & ~block_load);
-      pending    <= grant | (pending & ~fill);
+      if (fill & ~block_load) begin
+        next_valid <= 1'b1;
+        next_full  <= next_valid;
+      end else if (block_load & ~fill) begin
+        next_valid <= next_full;
+        next_full  <= 1'b0;
+      end
+
+      if (grant & ~fill) begin
+        pending      <= 1'b1;
+        pending_full <= pending;
+      end else if (fill & ~grant) begin
+        pending      <= pending_full;
+        pending_full <= 1'b0;
+      end
+
+      write_slot <= write_slot ^ fill;
+      read_slot  <= read_slot ^ block_load;
     end
   end
 

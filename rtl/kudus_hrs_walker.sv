@@ -50,6 +50,7 @@ module kudus_hrs_walker (
   logic [TERMS-1:0][7:0]        head_impact;
   logic [TERMS-1:0]             active;
   logic [TERMS-1:0]             request;
+  logic [TERMS-1:0]             request_urgent;
   logic [TERMS-1:0][7:0]        cursor_block;
   logic [TERMS-1:0][15:0]       block_bound;
   logic [TERMS-1:0][21:0]       block_last;
@@ -133,31 +134,32 @@ module kudus_hrs_walker (
   // CURSORS
   for (genvar c = 0; c < TERMS; c++) begin : g_cursor
     kudus_hrs_cursor u_cursor (
-      .clk          (clk),
-      .reset        (reset),
-      .scan_en      (scan_en),
-      .stall        (stall),
-      .start        (start),
-      .start_block  (query_terms[c][7:0]),
-      .start_count  (query_terms[c][15:8]),
-      .start_weight (query_terms[c][23:16]),
-      .grant        (grant[c]),
-      .fill         (fill[c]),
-      .fill_low     (posting_low_data),
-      .fill_high    (posting_high_data),
-      .fill_maxima  (maxima_data),
-      .advance      (advance[c]),
-      .skip         (skip[c]),
-      .head_valid   (head_valid[c]),
-      .head_doc     (head_doc[c]),
-      .head_impact  (head_impact[c]),
-      .weight       (weight[c]),
-      .active       (active[c]),
-      .request      (request[c]),
-      .fetch_block  (cursor_block[c]),
-      .block_bound  (block_bound[c]),
-      .block_last   (block_last[c]),
-      .block_load   (block_load[c])
+      .clk            (clk),
+      .reset          (reset),
+      .scan_en        (scan_en),
+      .stall          (stall),
+      .start          (start),
+      .start_block    (query_terms[c][7:0]),
+      .start_count    (query_terms[c][15:8]),
+      .start_weight   (query_terms[c][23:16]),
+      .grant          (grant[c]),
+      .fill           (fill[c]),
+      .fill_low       (posting_low_data),
+      .fill_high      (posting_high_data),
+      .fill_maxima    (maxima_data),
+      .advance        (advance[c]),
+      .skip           (skip[c]),
+      .head_valid     (head_valid[c]),
+      .head_doc       (head_doc[c]),
+      .head_impact    (head_impact[c]),
+      .weight         (weight[c]),
+      .active         (active[c]),
+      .request        (request[c]),
+      .request_urgent (request_urgent[c]),
+      .fetch_block    (cursor_block[c]),
+      .block_bound    (block_bound[c]),
+      .block_last     (block_last[c]),
+      .block_load     (block_load[c])
     );
   end
 
@@ -218,14 +220,19 @@ module kudus_hrs_walker (
   );
 
   // REFILL ARBITRATION
-  // Fixed priority is enough because a cursor that waits for a block holds the whole walk,
-  // so the requests drain before any cursor can ask again.
+  // A cursor with no block in hand goes first, because the walk waits for it. Under a plain
+  // fixed priority the low cursors take the grants for their second blocks while the walk
+  // waits for a high one, which holds eight cursors at 0.43 candidates a cycle.
   logic [TERMS-1:0] live_request;
+  logic [TERMS-1:0] live_urgent;
+  logic [TERMS-1:0] chosen;
   logic [2:0]       grant_cursor;
   logic [7:0]       grant_block;
 
   assign live_request = request & {TERMS{running & ~stall}};
-  assign grant        = live_request & (~live_request + TERMS'(1));
+  assign live_urgent  = request_urgent & {TERMS{running & ~stall}};
+  assign chosen       = |live_urgent ? live_urgent : live_request;
+  assign grant        = chosen & (~chosen + TERMS'(1));
 
   always_comb begin
     grant_cursor = '0;

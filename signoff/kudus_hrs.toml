@@ -9,6 +9,25 @@ layout = "eco/6_final"
 # About 120,000 placed cells, flat: every tool gets four times its usual time.
 patience = 4
 
+# TERM WALKER RATE
+# One candidate a cycle while up to four cursors advance together on full blocks, 4/k for k
+# cursors beyond that (Kudus-HRS specification, Term walker).
+[[goal]]
+figure = "bench_walker_candidates_per_cycle_k1"
+min = 1.0
+
+[[goal]]
+figure = "bench_walker_candidates_per_cycle_k2"
+min = 1.0
+
+[[goal]]
+figure = "bench_walker_candidates_per_cycle_k4"
+min = 1.0
+
+[[goal]]
+figure = "bench_walker_candidates_per_cycle_k8"
+min = 0.5
+
 [files]
 synth = "build/flow/results/asap7/kudus_hrs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/kudus_hrs/$layout.odb"
