@@ -67,11 +67,7 @@
       "+test=protocol",
       "+test=phases",
       "+test=workload +seed=2",
-      "+test=walker +case=refill_cursors",
-      "+test=walker +case=refill_skips",
-      "+test=stalls +case=refill_stalls",
-      "+test=reset +case=refill_reset",
-      "+test=index +case=refill_index"
+      "+test=stalls +case=refill"
     ],
     "timescale": "1ns/1ps"
   },

@@ -193,8 +193,8 @@ refill).
      - The specification defines an active cursor (from the query start to its last posting,
        never for a term with no blocks) and states that no candidate leaves while an active
        cursor lacks a current block. The RTL already held the walk (``all_ready``).
-     - ``test=walker +case=refill_cursors``: k = 2, 3, 4, 5 and 8 on full, partial, ragged and
-       offset block partitions, with a term of no blocks, every result checked.
+     - ``test=stalls +case=refill``: k = 2, 3, 4, 5 and 8 on full, partial, ragged and offset
+       block partitions, with a term of no blocks, every result checked.
    * - W3
      - A skip decided while a cursor waits for its block, counting that cursor as a zero bound,
        drops a block whose document also lies in the waiting cursor's next block, and the score
@@ -202,8 +202,8 @@ refill).
      - high
      - The bounds are summed only in a cycle in which every active cursor has a current block.
        The RTL already took its snapshot only then; the specification now says so.
-     - ``test=walker +case=refill_skips``: groups in which all cursors, or two or more, drop their
-       blocks together, 510 of 578 skips with two blocks in hand, every result checked.
+     - ``test=stalls +case=refill``: groups in which all cursors, or two or more, drop their
+       blocks together, most skips with two blocks in hand, every result checked.
    * - W4
      - "Loads a block" could be read as a refill capture. Counted so, the epoch moves on every
        cycle at k >= 4 and no skip survives; counted only on captures, a decision is applied to
@@ -211,22 +211,22 @@ refill).
      - medium
      - The epoch moves when a cursor replaces its current block or a query starts, never on a
        capture into a slot.
-     - ``test=walker`` (its skip window and S1 case) and ``test=walker +case=refill_skips``.
+     - ``test=walker`` (its skip window and S1 case) and ``test=stalls +case=refill``.
    * - W5
      - The text did not say whether refills go on while the walker waits on its own (a full
        candidate queue). A capture held by that wait would lose the memory word.
      - medium
      - Only the global stall freezes the grant and the capture; the walker's own waits stop only
        the advance.
-     - ``test=stalls +case=refill_stalls``: 336 queries in which a stall started with a refill in
-       flight 115 times and on a capture 61 times; ``test=workload`` fills the candidate queue.
+     - ``test=stalls +case=refill``: 336 queries made so that the stall starts with refills in
+       flight and on captures; ``test=workload`` fills the candidate queue.
    * - W6
      - "Blocks left" counted as blocks not yet taken lets a 2-block list ask for a third block,
        which belongs to the next list.
      - low
      - The list position counts blocks not yet granted and moves at each grant.
-     - ``test=walker +case=refill_cursors`` (ragged lists of 1 and 2 blocks beside others) and
-       ``test=index +case=refill_index`` (lists reloaded behind a query).
+     - ``test=stalls +case=refill``: ragged lists of 1 and 2 blocks beside others, and lists
+       reloaded behind a running query.
    * - W7
      - The derivation said that asking in the change's own cycle fails for k >= 4; it fails for
        k >= 3.
@@ -240,6 +240,5 @@ Weaknesses that no test here shows:
   because during a stall the memories repeat their last read and no index write can reach a
   block that a query holds. Both faults, made by hand in a scratch copy of the RTL, passed every
   bench run.
-* ``test=reset +case=refill_reset`` checks results only after its last reset. The five earlier
-  resets, which met a refill in flight in eight cursors, are checked for port behaviour and
-  recovery only.
+* ``test=stalls +case=refill`` checks results only after its last reset, so its six resets in
+  walks are checked for port behaviour and recovery only.

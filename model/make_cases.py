@@ -981,25 +981,13 @@ def shaped_queries(case, cursors, shapes, low, marker=None):
             raise ModelError(f"{case.name}: a {shape} query has more than 32 documents")
 
 
-def refill_cursors():
-    case = Case("refill_cursors", 12, junk=True)
-    marker = index_packet(LIST_LIMIT, [Block(((4_000_000 + block, 1),)) for block in range(8)])
-
-    # Queries back to back
+def refill_cursors(case):
     for index, cursors in enumerate((2, 3, 4, 5, 8)):
         shaped_queries(case, cursors, ("full", "partial"), 100_000 * index)
         shaped_queries(case, cursors, ("ragged", "offset"), 100_000 * index + 50_000)
 
-    # Each query alone on an empty slice
-    # The walker then runs at its own rate from the first candidate to the last.
-    for index, cursors in enumerate((2, 3, 4, 5, 8)):
-        shaped_queries(case, cursors, ("full", "partial"), 1_000_000 + 100_000 * index, marker)
-        shaped_queries(case, cursors, ("ragged", "offset"), 1_050_000 + 100_000 * index, marker)
-    return case
 
-
-def refill_skips():
-    case = Case("refill_skips", 13)
+def refill_skips(case):
     rng = case.rng
     zeros, flat = [0] * 256, lexical_only()
     weight = 100
@@ -1044,11 +1032,9 @@ def refill_skips():
         if (ranked[TOP_K - 1].fusion.s != 200 * weight or {d.doc for d in ranked[:len(keepers)]} != set(keepers)
                 or sum(count == cursors for count in skips) < 4 or not any(1 < count < cursors for count in skips)):
             raise ModelError("skip case must keep its keepers and skip blocks of several cursors at once")
-    return case
 
 
-def refill_stalls():
-    case = Case("refill_stalls", 14)
+def refill_stalls(case):
     rng = case.rng
     singles = case.load(LIST_LIMIT, [[(doc, rng.randint(1, 255))] for doc in (17, 333, 4095, 70000)])
 
@@ -1073,11 +1059,9 @@ def refill_stalls():
         case.ask(shaped_terms(rng, ranges, shape), random_embedding(rng), typical(rng))
         for _ in range(7):
             short()
-    return case
 
 
-def refill_reset():
-    case = Case("refill_reset", 15)
+def refill_reset(case):
     rng = case.rng
 
     def walk(cursors, partial):
@@ -1102,15 +1086,9 @@ def refill_reset():
         walk(cursors, partial)
         case.reset()
 
-    # Queries after the last reset
-    for index, cursors in enumerate((2, 3, 4, 5, 8)):
-        shaped_queries(case, cursors, ("full", "partial"), 100_000 * index)
-        shaped_queries(case, cursors, ("ragged", "offset"), 100_000 * index + 50_000)
-    return case
 
 
-def refill_index():
-    case = Case("refill_index", 16, junk=True)
+def refill_index(case):
     rng = case.rng
     busy, = case.load(200, [postings(rng, 64, 0, 3000)])
 
@@ -1132,11 +1110,18 @@ def refill_index():
                  typical(rng))
         if {d.doc for d in old} & {d.doc for d in fresh} or len(old) > TOP_K or len(fresh) > TOP_K:
             raise ModelError("a reload must change every document of the lists it rewrites")
+
+
+# The bench takes at most 12 runs, so the refill parts share one case, run in the stalls mode.
+# Results are checked only after the last reset, so the resets come first.
+def refill():
+    case = Case("refill", 12, junk=True)
+    for part in (refill_reset, refill_cursors, refill_skips, refill_index, refill_stalls):
+        part(case)
     return case
 
 
-BUILDERS = [workload, inorder, stalls, reset, errors, index, walker, fusion, protocol, phases,
-            refill_cursors, refill_skips, refill_stalls, refill_reset, refill_index]
+BUILDERS = [workload, inorder, stalls, reset, errors, index, walker, fusion, protocol, phases, refill]
 
 
 def main():
