@@ -181,7 +181,15 @@ the same documents, so each candidate advances all ``k`` cursors, and every cand
 these queries can be skipped. Each walk ends when the index load behind its query is taken, and
 the rate is the extra candidates over the extra cycles, so start-up is not counted.
 
-RATE_TABLE_PLACEHOLDER
+=========================  =====  =====  =====  =====
+Cursors advancing (k)      1      2      4      8
+Candidates a cycle         1.000  1.000  1.000  0.500
+Release 1.0                1.000  0.889  0.727  0.421
+Target                     1      1      1      0.5
+=========================  =====  =====  =====  =====
+
+The figures are from ``make bench`` at commit be8d6c2 (Kudus-HRS runs, Walker refill), and
+release 1.0's from ``make signoff`` at f42fea2. The rate goals are judged on the first row.
 
 The dense array needs one candidate every ``256 / LANES`` cycles (16 at 16 lanes), so the walker
 does not limit the dense rate. It sets the time of queries whose candidates are mostly pruned.
