@@ -48,13 +48,49 @@ the block's clock tree. The models have no supply pins and list ``VDD`` and ``VS
 inputs without arcs. A top netlist read against them must leave those two pins unconnected or
 tie them to its supply nets.
 
-**The timing models carry no timing derate.** ``write_timing_model`` leaves the constraints'
-5% and 10% derates out of every arc, so the models are optimistic against flat timing of the
-block on every port: by up to 28.7 ps of setup and 33.0 ps of hold at SS, and 19.4 ps and
-17.8 ps at FF (``scripts/model_vs_flat.sh`` in the views step of the 97d6385 run; the method is in
-Kudus-HRS runs, Views read-back). A top that times hold with the models must keep that margin at the block's
-ports, or time the block flat from ``kudus_hrs.v`` and its SPEF, as sign-off does. The worst
-flat hold slack at FF, +8.6 ps [SIGNOFF], is the figure to trust.
+**Timing models.** ``write_timing_model`` leaves the constraints' derates out of every arc,
+times the clock from an ideal edge at ``clk``, and writes one clock-to-output arc for early and
+late paths. Its models were therefore optimistic against flat timing on every port, by up to
+33.0 ps of hold at SS and 18.1 ps at FF at the inputs. ``flow/views_margin.sh`` corrects them
+after the writer. It times each port of the writer's model and of the flat block (netlist and
+SPEF) at each corner with the hand-off SDC of mode ``func``, the derates included and the clock
+propagated, in the sessions that ``scripts/model_vs_flat.sh`` uses. For each port and each data
+transition, the difference between model and flat slack is then added to the arc:
+
+* at an input, to the setup and to the hold constraint, so both match flat timing;
+* at an output, to the clock-to-output arc, divided by the derate that the top applies to it.
+
+At an output the flat block's early and late arrivals lie further apart than the 5% derates on
+one arc can place them, by 16.2 to 25.5 ps of slack at SS and 8.5 to 13.4 ps at FF, so a single
+arc cannot match both checks.
+The arc is set to match hold, because a hold miss at the top does not go away with a slower clock,
+and setup at the outputs is left optimistic. The figures below are from ``scripts/model_vs_flat.sh``
+on the views that the changed views step wrote from the block of ``make signoff`` at f42fea2
+(model minus flat slack, worst rise or fall edge):
+
+=====  =====  ============================  ============================  ===========================
+Check  Ports  Writer's model, SS / FF (ps)  Corrected model, SS / FF (ps)  Worst port before, after
+=====  =====  ============================  ============================  ===========================
+hold   in     +33.0 / +18.1                 0.00 / 0.00                    ``m_axi_rdata[92]``
+setup  in     +28.7 / +19.4                 0.00 / 0.00                    ``m_axi_rvalid``
+hold   out    +15.5 / +10.2                 0.00 / 0.00                    ``s_axis_tready``
+setup  out    +10.7 / +4.3                  +25.5 / +13.4                  ``scan_out[1]``,
+                                                                           ``s_axis_tready``
+=====  =====  ============================  ============================  ===========================
+
+At FF the worst input hold port of the writer's model was ``m_axi_rdata[118]``. Moving the
+output arcs to match hold made setup at the outputs more optimistic than the writer left it,
+because the whole gap between early and late now falls on setup. No corrected arc is pessimistic
+by more than 0.01 ps at the hand-off conditions.
+
+The corrected arcs are exact only at the hand-off SDC's drivers, loads and clock driver (a BUFx4
+on every input and on ``clk``, 5 fF on every output), because the writer's constraints are scalars and its delay tables depend on the load alone.
+
+A top that times with the models must keep 26 ps of setup margin at SS and 14 ps at FF on paths
+that start at the block's outputs, or time those paths flat from ``kudus_hrs.v`` and its SPEF.
+Hold and the inputs need no margin beyond the port budgets. Reading an early and a late model
+(``read_liberty -min`` and ``-max``) would remove the output margin, but the views step does not
+write them.
 
 The SDC files stand alone. The tool writes each from the mode's constraint file with the clock
 ideal, which gives every port delay as a plain number, and nothing is sourced. The drivers, loads,
@@ -134,8 +170,8 @@ constraints put on ``clk``. The memories are clocked ahead of the registers, by 
 
 The top must balance its own tree against the block's insertion delay, because the port budgets
 count from it. The timing models carry that delay in their arcs, so timing the top with them
-places the block's registers right, and timing it with the SDC files alone does not; the models
-lack the derates, though (see Hand-off views).
+places the block's registers right, and timing it with the SDC files alone does not. The output
+setup margin of the models still applies (see Hand-off views).
 
 Port budgets
 ------------
@@ -253,9 +289,22 @@ session and fails on any read warning or error or on any mismatch:
   database's, and every pin shape matches the database's (OpenROAD);
 * the GDS has one top cell, ``kudus_hrs``, inside the die (KLayout).
 
-It then runs ``scripts/model_vs_flat.sh``, which times each port at SS and FF once with the
-timing model and once flat, with the same SDC, and fails where a port is timed in one view only
-or the two differ by more than 10% of the corner's latest register clock arrival.
+Among the own checks, ``scripts/model_vs_flat.sh`` times each port at SS and FF once with the
+timing model and once flat, with the same SDC, and compares the setup and hold slack of each port
+for the data rising and falling. The run fails where a port is timed in one view only and where a
+difference passes one of these bars:
+
+* Optimism (model slack above flat) of more than 0.05 ps, half the last digit of the report, so
+  only rounding passes. Setup at an output may instead reach the margin above, 26 ps at SS and
+  14 ps at FF, the measured 25.5 ps and 13.4 ps rounded up.
+* Pessimism of more than the corner's smallest flat slack of that check over all ports. A top can
+  absorb pessimism as long as the model still meets every port budget that the block meets, and
+  that slack is what the block has to spare against the budgets. It was 110.3 ps (setup) and
+  20.6 ps (hold) at SS, and 272.2 ps and 14.9 ps at FF.
+
+The flat hold slack here, +14.9 ps at FF, is higher than sign-off's +8.6 ps because the port
+delays count from the mean arrival, not from a reference register's derated arrival (see
+above).
 
 ``scripts/check_views_faults.sh`` breaks one view at a time in a copy of the folder and requires
 the check to fail on it. Its record is in Kudus-HRS runs, Views read-back.
@@ -267,9 +316,11 @@ The sign-off of the block ended SIGNOFF PASS [SIGNOFF]. At the top these remain:
 
 * The memory views are typical only (see Memory views).
 * Sign-off compares the committed LEF, Liberty and SDC files with those that the run built, and
-  the read-back check passed on the signed-off block (``make views`` in the 97d6385 run). The
-  timing models carry no derate and are optimistic against flat timing by up to 33.0 ps of hold
-  at SS and 17.8 ps at FF; they were compared port by port in mode ``func`` only.
+  the read-back check passed on the signed-off block (``make views`` in the 97d6385 run).
+* The timing models remain optimistic in setup at the outputs, by up to 25.5 ps at SS and
+  13.4 ps at FF, because ``write_timing_model`` writes one clock-to-output arc for early and late
+  paths. The top keeps 26 ps and 14 ps of setup margin there (see Hand-off views). The models
+  were compared port by port in mode ``func`` only, at the hand-off drivers and loads.
 * The abstract blocks every layer over the block. No top-level routing over it has been
   planned or checked.
 * The hand-off is the block that ``make signoff`` at 97d6385 built from an empty build folder,

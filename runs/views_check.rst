@@ -203,3 +203,82 @@ named part (``rc=0``, 447 s)::
     PASS fault netlist_cell: FAIL views netlist
     PASS fault spef_corner: FAIL views spef: the SS and FF SPEF files differ, though the kit has one extraction
     PASS fault gds_name: FAIL views gds
+
+Timing models moved to flat timing
+----------------------------------
+
+The release review found the models optimistic against flat timing on every port, by up to
+33.0 ps of hold at SS and 17.8 ps at FF, while the comparison's bar let 10% of the latest register
+arrival pass. We read the per-port reports of both views on the block of ``make signoff`` at
+f42fea2 (the views committed at 1974c2d, which that run rebuilt unchanged). On
+``m_axi_rdata[92]`` at SS the model gave +138.2 ps of hold slack, the flat block +105.2 ps, and
+the flat block with ``unset_timing_derate`` +134.9 ps. The derates account for 29.8 ps of the
+33.0 ps. The rest comes from the clock edge: the writer times ``clk`` from an ideal edge, while
+the hand-off SDC's BUFx4 gives it a 36.6 ps transition, which a model written with that
+transition showed to add 10.1 ps to the clock tree, and the BUFx4 into the extracted ``clk``
+net is 4.2 ps slower than into the model's pin capacitance. Clock pessimism removal plays no
+part, because the port delays count from the ideal edge. At an output the writer's one
+clock-to-output arc follows the late path, and the flat early arrival lies further from it than
+the derates on that arc can reach.
+
+A model written with the derates in the session was the same file as one without them, so the
+correction is a step after the writer. ``flow/views.tcl`` now writes the writer's model as
+``kudus_hrs_<corner>_raw.lib``, and ``flow/views_margin.sh`` times each port of it and of the flat
+block in the sessions of ``scripts/model_vs_flat.tcl``, for each data transition, and adds the
+difference to the port's arcs (``flow/views_margin.tcl``). An early copy of each clock-to-output
+arc was tried first, but OpenSTA timed hold on the first arc alone, so the single arc is set to
+match hold and setup at the outputs keeps the gap. The comparison now reports each edge apart and
+fails on any optimism above 0.05 ps, except output setup up to 26 ps (SS) and 14 ps (FF), and on
+pessimism above the corner's smallest flat slack of the check (Kudus-HRS integration, Checks on
+the views).
+
+The views step was run by hand on a copy of the f42fea2 block's ECO results, in the order of the
+``views`` target with ``NUM_CORES=4``. The LEF and both SDC files came out equal to the committed
+ones, the read-back passed, and the comparison passed (2 min 2 s)::
+
+    views margin: SS, 939 arcs shifted on 550 ports, 224 output transitions set by hold
+    views margin: FF, 939 arcs shifted on 550 ports, 224 output transitions set by hold
+    VIEWS PASS /var/cache/kudus_views_work/build/views
+    model vs flat: slow optimism bar 0.05 ps (output setup 26.0 ps), pessimism bar 110.3 ps setup, 20.6 ps hold
+    model vs flat: slow setup on 1050 port edges, model minus flat -0.00 ps (m_axi_rdata[203] rise) to +25.52 ps (s_axis_tready fall)
+    model vs flat: slow hold on 1050 port edges, model minus flat -0.00 ps (m_axis_tdata[16] fall) to +0.00 ps (m_axis_tdata[61] fall)
+    model vs flat: fast optimism bar 0.05 ps (output setup 14.0 ps), pessimism bar 272.2 ps setup, 14.9 ps hold
+    model vs flat: fast setup on 1050 port edges, model minus flat -0.00 ps (m_axi_rdata[134] rise) to +13.41 ps (s_axis_tready fall)
+    model vs flat: fast hold on 1050 port edges, model minus flat -0.00 ps (m_axis_tdata[34] rise) to +0.00 ps (m_axis_tdata[35] fall)
+    MODEL VS FLAT PASS
+
+Model minus flat slack, worst edge, before (the committed models) and after:
+
+=====  =====  ==========================  ==========================
+Check  Ports  Before, SS / FF (ps)        After, SS / FF (ps)
+=====  =====  ==========================  ==========================
+hold   in     +33.01 / +18.09             0.00 / 0.00
+setup  in     +28.68 / +19.43             0.00 / 0.00
+hold   out    +15.50 / +10.20             0.00 / 0.00
+setup  out    +10.70 / +4.30              +25.52 / +13.41
+=====  =====  ==========================  ==========================
+
+With the committed models in place of the new ones
+(``scripts/model_vs_flat.sh build/views views/kudus_hrs_slow.lib views/kudus_hrs_fast.lib``
+before they were replaced), the comparison failed, as it should::
+
+    model vs flat: slow m_axi_rdata[92] hold fall optimistic by 33.01 ps
+    ...
+    model vs flat: slow setup on 1050 port edges, model minus flat +8.27 ps (m_axis_tdata[14] fall) to +28.68 ps (m_axi_rvalid fall)
+    model vs flat: slow hold on 1050 port edges, model minus flat +6.64 ps (scan_out[1] rise) to +33.01 ps (m_axi_rdata[92] fall)
+    model vs flat: slow 1876 port checks beyond the bars
+    model vs flat: fast setup on 1050 port edges, model minus flat +1.99 ps (m_axis_tdata[14] fall) to +19.43 ps (m_axi_rvalid fall)
+    model vs flat: fast hold on 1050 port edges, model minus flat +4.54 ps (scan_out[1] rise) to +18.09 ps (m_axi_rdata[118] rise)
+    model vs flat: fast 1876 port checks beyond the bars
+    MODEL VS FLAT FAIL
+
+With the new SS model's rise hold constraint on ``m_axi_rdata[92]`` raised by 30 ps, the
+pessimism bar failed it alone::
+
+    model vs flat: slow m_axi_rdata[92] hold rise pessimistic by 30.0 ps
+    model vs flat: slow 1 port checks beyond the bars
+    MODEL VS FLAT FAIL
+
+Not checked: ``scripts/check_views_faults.sh`` was not run again, and the corrected models were compared only at the hand-off drivers and loads. Setup
+at the outputs stays optimistic, by up to 25.5 ps at SS and 13.4 ps at FF, so that item of the
+release review remains open with the margin in Kudus-HRS integration, Hand-off views.

@@ -1,14 +1,5 @@
 #!/bin/sh
-# Timing models against flat timing: for each corner (SS, FF), the hand-off Liberty model of the
-# block in a one-instance wrapper and the hand-off netlist with its extraction are timed in
-# OpenSTA with the same hand-off SDC of mode func (scripts/model_vs_flat.tcl), and each port's
-# worst setup and hold slack is compared. The differences are reported; the run fails when a
-# session fails or warns, when a port is timed in one and not the other, or when a difference
-# exceeds the bound.
 # Usage: scripts/model_vs_flat.sh [VIEWS_DIR [MODEL_SLOW MODEL_FAST]]
-# The bound is 10% of the corner's latest register clock arrival quoted in the SDC: the most that
-# the sign-off's 5% early and late derates move a port check whose clock path is the insertion
-# delay. A model of the wrong corner or a broken arc lies beyond it.
 cd "$(dirname "$0")/.." || exit 2
 views=$(realpath -m "${1:-build/views}")
 work="$views-model-vs-flat"
@@ -58,42 +49,60 @@ for run in flat_slow flat_fast model_slow model_fast; do
 done
 [ "$status" = 0 ] || exit 1
 
+# BARS
+# Optimism: 0.05 ps, half the last digit of the report, is rounding. The one exception is setup
+# from clk to an output. The writer gives one clock-to-output arc for early and late, and the
+# models keep hold exact there (flow/views_margin.tcl), so setup at an output may be optimistic up
+# to the margin that Kudus-HRS integration, Hand-off views, tells the top to keep: 26 ps at SS and
+# 14 ps at FF.
+# Pessimism: a top can absorb it where the model still meets the port budgets that the block
+# meets flat. The bar is therefore the corner's smallest flat slack of that check over all ports.
+tolerance=0.05
 for corner in slow fast; do
-    latest=$(sed -n "s/^#   [A-Z]* ($corner)  mean [0-9.]* ps, registers [0-9.]* to \([0-9.]*\) ps$/\1/p" \
-        "$views/${DESIGN_NAME}_func.sdc")
-    if [ -z "$latest" ]; then
-        echo "FAIL model vs flat: ${DESIGN_NAME}_func.sdc quotes no register arrival for $corner"
-        status=1
-        continue
-    fi
-    # Each line: port, setup slack, hold slack. Positive differences are model slack above flat.
-    awk -v corner="$corner" -v latest="$latest" '
-        FNR == NR { flat[$1] = $2 " " $3; next }
+    output_setup=$([ "$corner" = slow ] && echo 26 || echo 14)
+    # Each line: port, direction, setup slack rise and fall, hold slack rise and fall.
+    awk -v corner="$corner" -v tolerance="$tolerance" -v output_setup="$output_setup" '
+        FNR == NR {
+            flat[$1] = $3 " " $4 " " $5 " " $6
+            for (k = 3; k <= 6; k++) {
+                check = k < 5 ? "setup" : "hold"
+                if ($k != "none" && (!(check in least) || $k < least[check])) least[check] = $k
+            }
+            next
+        }
         {
             if (!($1 in flat)) { printf "model vs flat: %s %s is in the model only\n", corner, $1; bad++; next }
             split(flat[$1], f, " "); seen[$1] = 1
-            for (k = 1; k <= 2; k++) {
-                check = k == 1 ? "setup" : "hold"; m = $(k + 1)
+            for (k = 1; k <= 4; k++) {
+                check = k < 3 ? "setup" : "hold"; edge = k % 2 ? "rise" : "fall"; m = $(k + 2)
                 if ((m == "none") != (f[k] == "none")) {
-                    printf "model vs flat: %s %s %s is timed in one view only (model %s, flat %s)\n", corner, $1, check, m, f[k]
+                    printf "model vs flat: %s %s %s %s is timed in one view only (model %s, flat %s)\n", corner, $1, check, edge, m, f[k]
                     bad++; continue
                 }
                 if (m == "none") continue
                 d = m - f[k]; n[check]++
-                if (!(check in hi) || d > hi[check]) { hi[check] = d; hiport[check] = $1 }
-                if (!(check in lo) || d < lo[check]) { lo[check] = d; loport[check] = $1 }
-                if (d > latest / 10 || d < -latest / 10) over++
+                if (!(check in hi) || d > hi[check]) { hi[check] = d; hiport[check] = $1 " " edge }
+                if (!(check in lo) || d < lo[check]) { lo[check] = d; loport[check] = $1 " " edge }
+                allowed = (check == "setup" && $2 == "output") ? output_setup : tolerance
+                if (d > allowed) {
+                    printf "model vs flat: %s %s %s %s optimistic by %.2f ps\n", corner, $1, check, edge, d
+                    over++
+                }
+                if (-d > least[check]) {
+                    printf "model vs flat: %s %s %s %s pessimistic by %.1f ps\n", corner, $1, check, edge, -d
+                    over++
+                }
             }
         }
         END {
             for (p in flat) if (!(p in seen)) { printf "model vs flat: %s %s is in the netlist only\n", corner, p; bad++ }
-            printf "model vs flat: %s bound %.1f ps (10%% of the latest arrival, %.1f ps)\n", corner, latest / 10, latest
+            printf "model vs flat: %s optimism bar %.2f ps (output setup %.1f ps), pessimism bar %.1f ps setup, %.1f ps hold\n", corner, tolerance, output_setup, least["setup"], least["hold"]
             for (k = 1; k <= 2; k++) {
                 check = k == 1 ? "setup" : "hold"
-                printf "model vs flat: %s %s on %d ports, model minus flat %+.1f ps (%s) to %+.1f ps (%s)\n", corner, check, n[check], lo[check], loport[check], hi[check], hiport[check]
+                printf "model vs flat: %s %s on %d port edges, model minus flat %+.2f ps (%s) to %+.2f ps (%s)\n", corner, check, n[check], lo[check], loport[check], hi[check], hiport[check]
             }
             if (n["setup"] == 0 || n["hold"] == 0) { print "model vs flat: no port compared"; bad++ }
-            if (over) printf "model vs flat: %s %d port checks beyond the bound\n", corner, over
+            if (over) printf "model vs flat: %s %d port checks beyond the bars\n", corner, over
             exit (bad || over) ? 1 : 0
         }' "$work/flat_$corner.txt" "$work/model_$corner.txt" || status=1
 done

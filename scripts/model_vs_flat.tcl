@@ -6,8 +6,9 @@
 # the mean after the edge at clk, and captures an output the mean after it. The derates are read
 # in both sessions, as a top would read them: on the model they scale the clock-to-output arcs,
 # which are cell delays, and leave its setup and hold arcs as they are.
-# The session writes, for every port but the clock, its worst setup and hold slack in ps
-# ('none' where no path is timed).
+# The session writes, for every port but the clock, its direction, its worst setup slack with the
+# data rising and falling at the port, then its hold slack the same way, in ps ('none' where no
+# path is timed).
 set views $::env(VIEWS_DIR)
 set work $::env(MVF_WORK)
 set design $::env(DESIGN_NAME)
@@ -87,12 +88,13 @@ if {$part == "flat"} {
     error "MVF_PART '$part' is neither flat nor model"
 }
 
-# WORST SLACK A PORT
-proc port_slack {port kind} {
+# WORST SLACK A PORT AND TRANSITION
+# The transition is the data's at the port, so that the rise and fall arcs are compared apart.
+proc port_slack {port kind transition} {
     if {[sta::port_direction $port] == "input"} {
-        set paths [find_timing_paths -from $port -path_delay $kind -group_path_count 1]
+        set paths [find_timing_paths -${transition}_from $port -path_delay $kind -group_path_count 1]
     } else {
-        set paths [find_timing_paths -to $port -path_delay $kind -group_path_count 1]
+        set paths [find_timing_paths -${transition}_to $port -path_delay $kind -group_path_count 1]
     }
     set worst none
     foreach path $paths {
@@ -111,7 +113,13 @@ foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
     if {$name == "clk"} {
         continue
     }
-    puts $out "$name [port_slack $port max] [port_slack $port min]"
+    set slacks {}
+    foreach kind {max min} {
+        foreach transition {rise fall} {
+            lappend slacks [port_slack $port $kind $transition]
+        }
+    }
+    puts $out "$name [sta::port_direction $port] [join $slacks]"
     incr count
 }
 close $out

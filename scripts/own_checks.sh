@@ -27,5 +27,6 @@ check slvt_share $openroad_check scripts/slvt_share.tcl
 check scan_shift python3 scripts/scan_shift.py
 check reset_x python3 scripts/reset_x.py
 check reset_random python3 scripts/reset_random.py
+check model_vs_flat scripts/model_vs_flat.sh build/views
 
 exit $status

@@ -53,7 +53,7 @@ Open (figures from the f42fea2 run unless named):
 - The walker gives 0.889, 0.727 and 0.421 candidates a cycle with 2, 4 and 8 cursors advancing, below its target, though it does not limit the dense rate.
 - The final ABC pass maps with the platform's speed script and no delay target, so adders and compares off the longest path are ripple chains.
 - The memories' views are typical only, so their timing, power and drop are estimates.
-- The timing models carry no derate and are optimistic by up to 33.0 ps of hold at SS and 17.8 ps at FF (97d6385 run), so a top should time the ports flat or keep that margin.
+- The timing models match flat timing in hold at every port and in setup at every input, but `write_timing_model` writes one clock-to-output arc, so setup at an output stays optimistic, by up to 25.5 ps at SS and 13.4 ps at FF on the f42fea2 block (Kudus-HRS integration, Hand-off views); a top keeps that margin.
 
 ## Commands
 
@@ -65,9 +65,9 @@ The test command, which CI runs from a clean checkout:
 |---|---|
 | `cts`, `route`, `finish` | clock tree, routing (the router under jemalloc; fails on any violation left), fill, final report and GDS of the base flow |
 | `eco` | `flow/eco.tcl` on the routed block (repair, full detailed route on the kept guides, extraction in a session of its own), then its final report and GDS, the flow's `eco` variant; fails on any setup, hold or slew violation left |
-| `views` | hand-off views of the ECO's block in `build/views`, each read back by `scripts/check_views.sh`, and the timing models compared port by port with flat timing by `scripts/model_vs_flat.sh`; the LEF, Liberty and SDC files are also committed under `views/` and compared by sign-off |
+| `views` | hand-off views of the ECO's block in `build/views`, the timing models' arcs moved to flat timing by `flow/views_margin.sh`, each view read back by `scripts/check_views.sh`; the LEF, Liberty and SDC files are also committed under `views/` and compared by sign-off |
 | `signoff` | every stage from a clean checkout to the ECO's GDS, the views, the whole `signoff run` with `--record`, `scripts/own_checks.sh`, and `runs/clock_gating.txt` from the final block |
-| `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift, four-state reset and reset from random start |
+| `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift, four-state reset, reset from random start, and the timing models against flat timing (`scripts/model_vs_flat.sh`) |
 | `routed-picture`, `picture`, `congestion` | layout pictures with a legend, and the global route's congestion picture |
 
 `python3 model/make_cases.py` rewrites the cases and `python3 model/test_model.py` checks the model.
