@@ -352,10 +352,30 @@ name the RTL and flow the run used.
      - 0
      - 118,244 placed
      - 17,741
+   * - release 1.1 bench (``make bench``)
+     - be8d6c2
+     - lock, design, bench (12 runs), coverage, mutants all pass; walker 1.000, 1.000, 1.000 and 0.500 candidates a cycle for k = 1, 2, 4 and 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.1 first flow to global route
+     - f9adeee RTL, flow of f86793e
+     - global route; setup after the stage's repair -7.8 ps, OpenSTA on ``5_1_grt.odb`` -16.8 ps (stall register to return buffer, 66 ps of skew)
+     - -16.8
+     - n/a
+     - +6.4
+     - 0
+     - n/a
+     - 120,840 placed
+     - n/a
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
-``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``.
+``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``.
 
 Release history and CI (``history.rst``) gathers the whole runs behind Release 1.0, their build
 times and every CI run.

@@ -1,0 +1,99 @@
+Walker refill
+=============
+
+Release 1.1 gives each walker cursor a second prefetched block and grants a refill to a cursor
+with no block in hand first (Kudus-HRS specification, Term walker). This record covers the bench
+of the change, its first synthesis, placement, clock tree and global route, and the faults that
+the new case catches.
+
+Bench
+-----
+
+``make bench`` at be8d6c2 (lock, design, bench, coverage and mutants):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 19 s
+   PASS  coverage     3 of 3 items passed, 20 s
+   PASS  mutants      2 of 2 items passed, 157 s
+   figures: ... bench_walker_candidates_per_cycle_k1=1 bench_walker_candidates_per_cycle_k2=1
+            bench_walker_candidates_per_cycle_k4=1 bench_walker_candidates_per_cycle_k8=0.5
+
+=============================  ============  ============
+Figure                         Release 1.0   be8d6c2
+=============================  ============  ============
+Walker, k = 1                  1.000         1.000
+Walker, k = 2                  0.889         1.000
+Walker, k = 4                  0.727         1.000
+Walker, k = 8                  0.421         0.500
+Dense cycles a document        16.072        16.073
+Lines and branches covered     100%, 100%    100%, 100%
+Mutants caught, all / control  29/30, 20/20  29/30, 20/20
+=============================  ============  ============
+
+The one surviving mutant is the one of release 1.0, a bit of the prune bound's saturation value.
+The first version of the change kept the plain fixed-priority grant. Uncommitted, it measured
+0.429 candidates a cycle at k = 8 in a bench run, which the cycle model (``model/walker_rate.py``)
+predicts as 0.431. The model gives 4/k exactly with the empty-first grant, and so did the bench.
+
+The refill case (``+test=stalls +case=refill``) holds six resets in walks, 20 queries of 2 to 8
+cursors on full, partial, ragged and offset block partitions, six queries whose skips drop
+blocks of several cursors together, 24 queries around index loads behind running queries, and
+42 full queries each followed by seven short ones, so that result-side stalls meet refills. The
+bench allows 12 runs, so these parts share one case. Two faults made by hand in a scratch copy of
+the RTL at be8d6c2 fail it:
+
+==========================================================  ==============================
+Fault in the cursor                                          Run that fails
+==========================================================  ==============================
+A skip takes a block but keeps the slot pointer              ``+test=stalls +case=refill``
+                                                             (a result beat of query 30)
+The refill counts and pointers move during the stall         ``+test=stalls +case=refill``
+                                                             (a result beat of query 76)
+==========================================================  ==============================
+
+Before the parts were merged, they ran as five cases, and more faults were tried on them: a
+block change that takes the newer slot failed every run, and slot pointers that are not cleared
+at reset or query start failed ``+test=reset`` and the reset case. A slot capture or a block load
+that ignores the stall failed no run. While the stall holds, the memories repeat their last
+read, so such a capture takes the same word; the design review lists this as a weakness.
+
+First synthesis, placement, clock tree and global route
+-------------------------------------------------------
+
+The RTL of f9adeee (the same as at f86793e) through the flow of f86793e up to global route, with
+8 threads, in a scratch build. Release 1.0's figures are from its whole run at f42fea2.
+
+==============================================  ============  ============
+Figure                                          Release 1.0   Release 1.1
+==============================================  ============  ============
+Synthesized cells                               102,007       105,394
+Synthesized area (um2), sequential share        23,334, 24.8% 23,933, 25.7%
+Utilization at global placement                 49.6%         52.1%
+Clock-tree stage, setup WNS after repair (ps)   -42.9         -45.7
+Clock-tree stage, hold buffers                  10,923        11,257
+Global route overflow                           0             0
+Global-route stage, setup after repair (ps)     +10.1         -7.8
+Global-route stage, hold buffers                1,613         829
+Setup WNS at SS on the global-route database    +8.75         -16.80
+==============================================  ============  ============
+
+The last row comes from one OpenSTA session on each ``5_1_grt.odb`` with global-route
+parasitics. The new block's worst paths at SS all run from a stall register to the return
+buffer's entries, and they are short of time mostly through skew: the launch clock arrives at
+399 ps and the capture clock at 333 ps.
+
+.. code-block:: text
+
+   Startpoint: u_stall.stall_held[3]$_SDFF_PP0_
+   Endpoint: u_back.u_return.g_entry[1].data[28]$_DFF_P_
+                               399.0593  399.0593   clock network delay (propagated)
+       57   60.8178   69.4975   87.9273 1033.4323 v place9468/Y (BUFx10_ASAP7_75t_L)
+        5    4.6332   31.0481  105.3753 1138.8075 v place9467/Y (BUFx2_ASAP7_75t_L)
+                               333.2525 1242.2526   clock network delay (propagated)
+                                        -16.7966   slack (VIOLATED)
+
+The route and the ECO, whose rounds repair setup to a 10 ps margin and delay early clock leaves,
+follow in the whole run.

@@ -10,7 +10,7 @@ top-32 list that equals exhaustive scoring bit for bit. It is one flat ASAP7 blo
 
 Releases:
 - Release 1.0: signed off at commit f42fea2 (make signoff from an empty build folder, SIGNOFF PASS; runs/whole_signoff_f42fea2.txt). To rebuild it: git checkout f42fea2 && make signoff.
-- Release 1.1: in progress (term walker at its specified rate)
+- Release 1.1: in progress. The term walker holds two prefetched blocks a cursor and meets its rate on the bench (1.000, 1.000, 1.000 and 0.500 candidates a cycle for 1, 2, 4 and 8 cursors, `make bench` at be8d6c2, Kudus-HRS runs, Walker refill); the block is not yet signed off again. The targets below are release 1.0's.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ Open (figures from the f42fea2 run unless named):
 - The ECO's router peaks near 40 GB on the 47 GB machine, so two routers of this block cannot run side by side.
 - The global route's database differs between runs in the order of one id list, though the router gave one routed database in all three whole runs.
 - The ECO routes the whole block again (about an hour a round), because incremental routing stopped on pins without access points.
-- The walker gives 0.889, 0.727 and 0.421 candidates a cycle with 2, 4 and 8 cursors advancing, below its target, though it does not limit the dense rate.
+- Release 1.0's walker gives 0.889, 0.727 and 0.421 candidates a cycle with 2, 4 and 8 cursors advancing, below its target; release 1.1 meets it on the bench but is not yet signed off.
 - The final ABC pass maps with the platform's speed script and no delay target, so adders and compares off the longest path are ripple chains.
 - The memories' views are typical only, so their timing, power and drop are estimates.
 - The timing models match flat timing in hold at every port and in setup at every input, but `write_timing_model` writes one clock-to-output arc, so setup at an output stays optimistic, by up to 25.5 ps at SS and 13.4 ps at FF on the f42fea2 block (Kudus-HRS integration, Hand-off views); a top keeps that margin.
