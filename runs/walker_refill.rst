@@ -97,3 +97,41 @@ buffer's entries, and they are short of time mostly through skew: the launch clo
 
 The route and the ECO, whose rounds repair setup to a 10 ps margin and delay early clock leaves,
 follow in the whole run.
+
+Whole run at f86793e
+--------------------
+
+``make signoff`` at f86793e, from an empty build folder in a clone beside the specification's
+lock, 8 threads, the router under jemalloc, started at 18:50 UTC. Synthesis, placement, the clock
+tree and global route gave the scratch build's databases again (clock-tree database sha1
+cdfd6d61b8d6…). Stage ends: synthesis 18:52, placement 19:00, clock tree 19:13, global route
+19:34, detailed route 20:36 (0 violations), base GDS 20:40.
+
+The ECO began on the base block with setup at SS 7.0 ps worse than release 1.0's (the ECO's own
+timing on the base route's extraction):
+
+====================================  ==================  ==================
+ECO step                              Release 1.0 (SS)    f86793e (SS)
+====================================  ==================  ==================
+On entry, setup / hold at FF          +2.8 / -8.5         -4.7 / -8.3
+Leaf nets delayed for skew            17                  41
+Round 0, after setup repair           +10.1 (estimate)    +11.4 (estimate)
+After round 0, extracted              +6.3                -2.3
+Round 1, after setup repair           not needed          +10.9 (estimate)
+====================================  ==================  ==================
+
+In round 0 the routed nets took 13.7 ps from the estimate, against 3.8 ps in release 1.0. The
+extraction after round 0 (OpenSTA on ``6_0_eco_round_0.odb`` and its SPEF) has five endpoints
+below zero, all clock-gate enables of the query slots' ``low`` registers, from the ingress
+``head`` register. The gates are clocked 88 ps ahead of the launch register, and the last net, a
+BUFx24 driving 13 gate enables, has a 101 ps edge at the far pin:
+
+.. code-block:: text
+
+   Startpoint: u_front.u_ingress.head[104]$_DFF_P_
+   Endpoint: u_front.u_query_slots.g_slot[0].u_low_gate.u_icg_5
+                                339.5857  339.5857   clock network delay (propagated)
+       13   28.3414   17.7593   31.7604 1055.2949 ^ rebuffer26611/Y (BUFx24_ASAP7_75t_L)
+                     101.1387   32.8224 1088.1174 ^ u_front.u_query_slots.g_slot[0].u_low_gate.u_icg_5/ENA (ICGx4_ASAP7_75t_L)
+                                251.3400 1160.3401   clock network delay (propagated)
+                                          -2.3372   slack (VIOLATED)
