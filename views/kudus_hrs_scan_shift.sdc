@@ -9,8 +9,8 @@ current_design kudus_hrs
 ###############################################################################
 # Port delays count from the registers' mean clock arrival. Measured from the clk pin
 # with an ideal edge, on the routed block and its extraction:
-#   SS (slow)  mean 333.6 ps, registers 311.5 to 390.6 ps
-#   FF (fast)  mean 206.8 ps, registers 192.9 to 247.3 ps
+#   SS (slow)  mean 309.4 ps, registers 273.0 to 349.9 ps
+#   FF (fast)  mean 197.4 ps, registers 176.5 to 214.8 ps
 # With a propagated clock, add the corner's mean to every input delay and subtract it
 # from every output delay: the registers beyond the ports see the edge the mean after clk.
 create_clock -name clk -period 10000.0000 [get_ports {clk}]
