@@ -10,7 +10,7 @@ top-32 list that equals exhaustive scoring bit for bit. It is one flat ASAP7 blo
 
 Releases:
 - Release 1.0: signed off at commit f42fea2 (make signoff from an empty build folder, SIGNOFF PASS; runs/whole_signoff_f42fea2.txt). To rebuild it: git checkout f42fea2 && make signoff.
-- Release 1.1: in progress. The term walker holds two prefetched blocks a cursor and meets its rate on the bench (1.000, 1.000, 1.000 and 0.500 candidates a cycle for 1, 2, 4 and 8 cursors, `make bench` at be8d6c2, Kudus-HRS runs, Walker refill); the block is not yet signed off again. The targets below are release 1.0's.
+- Release 1.1: in progress. The term walker holds two prefetched blocks a cursor and meets its rate on the bench (1.000, 1.000, 1.000 and 0.500 candidates a cycle for 1, 2, 4 and 8 cursors, `make bench` at be8d6c2). `make signoff` at f86793e, from an empty build folder beside the specification's lock, closed the ECO at +6.7 ps setup (SS) and +9.0 ps hold (FF) and built the views committed at 91f02ae (Kudus-HRS runs, Walker refill). A whole `make signoff` at 91f02ae or later, whose views it must rebuild byte for byte, is still to run. The targets below are release 1.0's.
 
 ## Targets and results
 
