@@ -146,3 +146,24 @@ The ECO ended at 23:57 with no setup, hold or slew violation left (FLW-0968): se
 SS and hold +9.0 ps at FF on its last extraction, against +6.3 ps and +8.4 ps for release 1.0's
 ECO, so neither margin shrank. It took three rounds and 3 h 17 min, against one round for
 release 1.0, because each full route took 9 to 14 ps from the setup estimate.
+
+The views followed and read back (VIEWS PASS), and the sign-off run of the block ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   FAIL  rebuilt      0 of 5 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 374 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL kudus_hrs (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` failed as it had to, because the views committed at f86793e were those of release
+1.0's block. The views that this run built are committed at 91f02ae. The lock was judged
+(3 of 3). The goals passed, the walker's among them. Figures: setup +6.7 ps at SS, hold +9.0 ps
+at FF, power 95.75 mW, 105,380 synthesized cells, cell area 18,429 um2.
+
+Own checks: skew 79.5 ps at SS and 38.3 ps at FF (bar 80), gated flops 99.8%, SLVT 6.6%, scan
+16 of 16, reset 5 of 5 and 30 of 30 all passed. Utilization failed: 54.4% of the core at global
+placement against 53% +-1%, because the second prefetched block adds 1,216 flops to release
+1.0's outline. It is listed in ``tb/pending``. The model-against-flat check was still running
+when this record was written and is not reported here.
