@@ -5,8 +5,10 @@ LATENCY = 2          # grant in g, capture at the end of g + 2
 
 
 # k cursors read lists of full blocks with the same documents, so every candidate advances all
-# of them. Candidates are counted after start-up.
+# of them. Candidates are counted after start-up. slots is the prefetched blocks of every cursor,
+# or a list with one count for each cursor.
 def rate(cursors, slots, order, postings=POSTINGS, measured=100):
+    slots = list(slots)[:cursors] if isinstance(slots, (list, tuple)) else [slots] * cursors
     held = [0] * cursors
     in_flight = [0] * cursors
     has_head = [False] * cursors
@@ -16,7 +18,7 @@ def rate(cursors, slots, order, postings=POSTINGS, measured=100):
     first = None
 
     for cycle in range(100_000):
-        asking = [held[c] + in_flight[c] < slots for c in range(cursors)]
+        asking = [held[c] + in_flight[c] < slots[c] for c in range(cursors)]
         if order == "empty first":
             ranked = sorted(range(cursors), key=lambda c: (held[c] != 0, c))
         else:
@@ -63,6 +65,13 @@ def main():
         target = min(1.0, POSTINGS / cursors)
         print(f"{cursors:7d}  {target:6.3f}  {rate(cursors, 1, 'lowest first'):9.3f}"
               f"  {rate(cursors, 2, 'lowest first'):17.3f}  {rate(cursors, 2, 'empty first'):17.3f}")
+    # A second block on the first cursors only, with the empty-first grant
+    print()
+    print("cursors  target  two on cursors 0 to 3  two on cursors 0 and 1")
+    for cursors in range(1, 9):
+        target = min(1.0, POSTINGS / cursors)
+        print(f"{cursors:7d}  {target:6.3f}  {rate(cursors, [2] * 4 + [1] * 4, 'empty first'):21.3f}"
+              f"  {rate(cursors, [2] * 2 + [1] * 6, 'empty first'):22.3f}")
     return 0
 
 

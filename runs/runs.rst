@@ -372,10 +372,40 @@ name the RTL and flow the run used.
      - n/a
      - 120,840 placed
      - n/a
+   * - utilization attempt 1, synthesis buffers removed
+     - 7079a85 with REMOVE_ABC_BUFFERS = 1, 3 threads
+     - placement; utilization 54.41% at global placement (53.16% after floorplan), a miss
+     - -42.6
+     - -815.6
+     - -12.2
+     - 0
+     - n/a
+     - 102,981 placed
+     - n/a
+   * - utilization attempt 2, xp cells but xp33 freed
+     - 7079a85 with the xp cells off the dont-use list, 3 threads
+     - placement; utilization 51.93% at global placement, below the band, SLVT 14.4%, a miss
+     - -165.9
+     - -1,606.0
+     - -6.4
+     - 0
+     - n/a
+     - 101,536 placed
+     - n/a
+   * - utilization reference, placed block of the f86793e whole run
+     - f86793e (same placement at 7079a85)
+     - placement report only; utilization 54.36% at global placement
+     - -30.1
+     - -116.6
+     - -8.9
+     - 0
+     - n/a
+     - 102,757 placed
+     - n/a
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
-``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``.
+``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``, ``utilization.rst``.
 
 Release history and CI (``history.rst``) gathers the whole runs behind Release 1.0, their build
 times and every CI run.

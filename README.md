@@ -51,7 +51,7 @@ Open (figures from the f42fea2 run unless named):
 - The global route's database differs between runs in the order of one id list, though the router gave one routed database in all three whole runs.
 - The ECO routes the whole block again (about an hour a round), because incremental routing stopped on pins without access points.
 - Release 1.0's walker gives 0.889, 0.727 and 0.421 candidates a cycle with 2, 4 and 8 cursors advancing, below its target; release 1.1 meets it on the bench and in the f86793e whole run's goals.
-- Release 1.1's block fills 54.4% of the core at global placement against the outline's 53% +-1% (own check utilization, f86793e whole run), because of the second prefetched block; listed in `tb/pending`.
+- Release 1.1's block fills 54.36% of the core at global placement against the outline's 53% +-1% (own check utilization, f86793e whole run), because of the second prefetched block that the walker's rate needs in the frozen outline. Three attempts missed: removing the synthesis buffers (54.41%), freeing the platform's xp cells (51.93%, 136 ps of setup lost at placement) and a second block on four cursors only (0.473 candidates a cycle at 8 cursors); listed in `tb/pending` (Kudus-HRS runs, Utilization in the frozen outline).
 - The final ABC pass maps with the platform's speed script and no delay target, so adders and compares off the longest path are ripple chains.
 - The memories' views are typical only, so their timing, power and drop are estimates.
 - The timing models match flat timing in hold at every port and in setup at every input, but `write_timing_model` writes one clock-to-output arc, so setup at an output stays optimistic, by up to 25.5 ps at SS and 13.4 ps at FF on the f42fea2 block (Kudus-HRS integration, Hand-off views); a top keeps that margin.
