@@ -51,7 +51,7 @@ tie them to its supply nets.
 **Timing models.** ``write_timing_model`` leaves the constraints' derates out of every arc,
 times the clock from an ideal edge at ``clk``, and writes one clock-to-output arc for early and
 late paths. Its models were therefore optimistic against flat timing on every port, by up to
-33.0 ps of hold at SS and 18.1 ps at FF at the inputs. ``flow/views_margin.sh`` corrects them
+37.7 ps of hold at SS and 22.0 ps at FF at the inputs of release 1.1's block. ``flow/views_margin.sh`` corrects them
 after the writer. It times each port of the writer's model and of the flat block (netlist and
 SPEF) at each corner with the hand-off SDC of mode ``func``, the derates included and the clock
 propagated, in the sessions that ``scripts/model_vs_flat.sh`` uses. For each port and each data
@@ -61,27 +61,30 @@ transition, the difference between model and flat slack is then added to the arc
 * at an output, to the clock-to-output arc, divided by the derate that the top applies to it.
 
 At an output the flat block's early and late arrivals lie further apart than the 5% derates on
-one arc can place them, by 16.2 to 25.5 ps of slack at SS and 8.5 to 13.4 ps at FF, so a single
+one arc can place them, by 16.4 to 25.0 ps of slack at SS and 8.5 to 12.7 ps at FF, so a single
 arc cannot match both checks.
 The arc is set to match hold, because a hold miss at the top does not go away with a slower clock,
 and setup at the outputs is left optimistic. The figures below are from ``scripts/model_vs_flat.sh``
-on the views that the changed views step wrote from the block of ``make signoff`` at f42fea2
-(model minus flat slack, worst rise or fall edge):
+on the views that ``make signoff`` at f86793e built from release 1.1's block and that are committed
+at 91f02ae, run once with the corrected models and once with the writer's own
+(``kudus_hrs_*_raw.lib`` of the same run, on which the check fails with 1,876 port checks beyond
+its bars at FF); model minus flat slack, worst rise or fall edge:
 
 =====  =====  ============================  ============================  ===========================
 Check  Ports  Writer's model, SS / FF (ps)  Corrected model, SS / FF (ps)  Worst port before, after
 =====  =====  ============================  ============================  ===========================
-hold   in     +33.0 / +18.1                 0.00 / 0.00                    ``m_axi_rdata[92]``
-setup  in     +28.7 / +19.4                 0.00 / 0.00                    ``m_axi_rvalid``
-hold   out    +15.5 / +10.2                 0.00 / 0.00                    ``s_axis_tready``
-setup  out    +10.7 / +4.3                  +25.5 / +13.4                  ``scan_out[1]``,
-                                                                           ``s_axis_tready``
+hold   in     +37.7 / +22.0                 0.00 / 0.00                    ``m_axi_rdata[134]``
+setup  in     +30.3 / +20.1                 0.00 / 0.00                    ``m_axi_rvalid``
+hold   out    +15.6 / +9.3                  0.00 / 0.00                    ``m_axis_tdata[53]``
+setup  out    +11.5 / +8.8                  +25.0 / +12.7                  ``scan_out[13]``,
+                                                                           ``m_axis_tvalid``
 =====  =====  ============================  ============================  ===========================
 
-At FF the worst input hold port of the writer's model was ``m_axi_rdata[118]``. Moving the
+At FF the worst output hold port of the writer's model was ``m_axis_tdata[48]``. Moving the
 output arcs to match hold made setup at the outputs more optimistic than the writer left it,
 because the whole gap between early and late now falls on setup. No corrected arc is pessimistic
-by more than 0.01 ps at the hand-off conditions.
+by more than 0.01 ps at the hand-off conditions. Release 1.0's block (f42fea2) gave +33.0 / +18.1 ps
+of input hold in the writer's model and +25.5 / +13.4 ps of output setup in the corrected one.
 
 The corrected arcs are exact only at the hand-off SDC's drivers, loads and clock driver (a BUFx4
 on every input and on ``clk``, 5 fF on every output), because the writer's constraints are scalars and its delay tables depend on the load alone.
@@ -296,13 +299,14 @@ difference passes one of these bars:
 
 * Optimism (model slack above flat) of more than 0.05 ps, half the last digit of the report, so
   only rounding passes. Setup at an output may instead reach the margin above, 26 ps at SS and
-  14 ps at FF, the measured 25.5 ps and 13.4 ps rounded up.
+  14 ps at FF, release 1.0's measured 25.5 ps and 13.4 ps rounded up; release 1.1's block
+  measures 25.0 ps and 12.7 ps.
 * Pessimism of more than the corner's smallest flat slack of that check over all ports. A top can
   absorb pessimism as long as the model still meets every port budget that the block meets, and
-  that slack is what the block has to spare against the budgets. It was 110.3 ps (setup) and
-  20.6 ps (hold) at SS, and 272.2 ps and 14.9 ps at FF.
+  that slack is what the block has to spare against the budgets. On release 1.1's block it is
+  105.9 ps (setup) and 20.1 ps (hold) at SS, and 279.1 ps and 15.2 ps at FF.
 
-The flat hold slack here, +14.9 ps at FF, is higher than sign-off's +8.6 ps because the port
+The flat hold slack here, +15.2 ps at FF, is higher than sign-off's +9.0 ps because the port
 delays count from the mean arrival, not from a reference register's derated arrival (see
 above).
 
@@ -317,8 +321,8 @@ The sign-off of the block ended SIGNOFF PASS [SIGNOFF]. At the top these remain:
 * The memory views are typical only (see Memory views).
 * Sign-off compares the committed LEF, Liberty and SDC files with those that the run built, and
   the read-back check passed on the signed-off block (``make views`` in the 97d6385 run).
-* The timing models remain optimistic in setup at the outputs, by up to 25.5 ps at SS and
-  13.4 ps at FF, because ``write_timing_model`` writes one clock-to-output arc for early and late
+* The timing models remain optimistic in setup at the outputs, by up to 25.0 ps at SS and
+  12.7 ps at FF on release 1.1's block (25.5 and 13.4 ps on release 1.0's), because ``write_timing_model`` writes one clock-to-output arc for early and late
   paths. The top keeps 26 ps and 14 ps of setup margin there (see Hand-off views). The models
   were compared port by port in mode ``func`` only, at the hand-off drivers and loads.
 * The abstract blocks every layer over the block. No top-level routing over it has been
