@@ -70,15 +70,15 @@ at 91f02ae, run once with the corrected models and once with the writer's own
 (``kudus_hrs_*_raw.lib`` of the same run, on which the check fails with 1,876 port checks beyond
 its bars at FF); model minus flat slack, worst rise or fall edge:
 
-=====  =====  ============================  ============================  ===========================
+=====  =====  ============================  =============================  ===========================
 Check  Ports  Writer's model, SS / FF (ps)  Corrected model, SS / FF (ps)  Worst port before, after
-=====  =====  ============================  ============================  ===========================
+=====  =====  ============================  =============================  ===========================
 hold   in     +37.7 / +22.0                 0.00 / 0.00                    ``m_axi_rdata[134]``
 setup  in     +30.3 / +20.1                 0.00 / 0.00                    ``m_axi_rvalid``
 hold   out    +15.6 / +9.3                  0.00 / 0.00                    ``m_axis_tdata[53]``
 setup  out    +11.5 / +8.8                  +25.0 / +12.7                  ``scan_out[13]``,
                                                                            ``m_axis_tvalid``
-=====  =====  ============================  ============================  ===========================
+=====  =====  ============================  =============================  ===========================
 
 At FF the worst output hold port of the writer's model was ``m_axis_tdata[48]``. Moving the
 output arcs to match hold made setup at the outputs more optimistic than the writer left it,
