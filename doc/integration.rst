@@ -9,10 +9,11 @@ power, clock and time the block at the top. The ports and their protocols are in
 note (Kudus-HRS interface), and the floorplan is in the physical design note (Kudus-HRS physical
 design).
 
-Measured figures name the run that gave them. Those of the signed-off block (the ECO variant's
-``6_final`` that ``make signoff`` at commit 97d6385 built from an empty build folder, signed off
-by ``signoff run`` with the views committed at 1974c2d) carry the tag [SIGNOFF]. A few older figures,
-from the second ECO run (``make signoff`` at commit b96d01b), carry the tag [ECO-2]. Positions,
+Measured figures name the run that gave them. Those of release 1.1's block (the ECO variant's
+``6_final`` that ``make signoff`` at commit f86793e built from an empty build folder, beside the
+specification's lock, and whose views are committed at 91f02ae) carry the tag [SIGNOFF]. A few
+older figures, of release 1.0's block from its second ECO run (``make signoff`` at commit
+b96d01b), carry the tag [ECO-2]. Positions,
 pitches and budgets come from the flow settings and constraints and carry no tag.
 
 Hand-off views
@@ -153,23 +154,23 @@ Clock
 -----
 
 ``clk`` enters at the middle of the south edge and drives a tree of LVT BUFx12 buffers, the
-210 clock gates of the RTL split by location into ICGx4 parts, and the registers and memories.
+218 clock gates of the RTL split by location into ICGx4 parts, and the registers and memories.
 The insertion delay is the mean arrival at the register clock pins, each register's arrival
 taken midway between early and late.
 
-=======  ================  ==================  ===================================
+=======  =================  ==================  ===================================
 Corner   From the pin (ps)  With driver (ps)    Run
-=======  ================  ==================  ===================================
-SS       333.6              354.4               [SIGNOFF], views step and sign-off
-TT                          265.8               [SIGNOFF], sign-off
-FF       206.8              215.2               [SIGNOFF], views step and sign-off
-=======  ================  ==================  ===================================
+=======  =================  ==================  ===================================
+SS       309.4              327.9               [SIGNOFF], views step and sign-off
+TT                          249.2               [SIGNOFF], sign-off
+FF       197.4              205.1               [SIGNOFF], views step and sign-off
+=======  =================  ==================  ===================================
 
 The views step measures from an ideal edge at the pin, and its figures, which the hand-off SDC
-files quote with the registers' range (311.5 to 390.6 ps at SS, 192.9 to 247.3 ps at FF), are
+files quote with the registers' range (273.0 to 349.9 ps at SS, 176.5 to 214.8 ps at FF), are
 the ones that match the timing models. Sign-off's figures include the BUFx4 driver that the
 constraints put on ``clk``. The memories are clocked ahead of the registers, by 4 to 71 ps at SS
-[ECO-2].
+in release 1.0's block [ECO-2]; release 1.1's block was not measured for this.
 
 The top must balance its own tree against the block's insertion delay, because the port budgets
 count from it. The timing models carry that delay in their arcs, so timing the top with them
@@ -195,9 +196,9 @@ all ports                                         scan_shift   10,000       3,00
 ================================================  ===========  ===========  ============  ==========
 
 The registers on port paths stay within 45.45 ps (5% of the period) of the mean arrival, and
-measured 30.5 ps at SS [SIGNOFF]. The block's worst hold slack at FF is +8.6 ps, on
-``m_axi_rdata[113]`` into its port register [SIGNOFF], which leaves the top little hold margin to
-spend at the ports.
+measured 43.2 ps at SS [SIGNOFF], 2.3 ps inside the bar. The block's worst hold slack at FF is
++9.0 ps, on ``s_axis_tdata[62]`` into its port register [SIGNOFF], which leaves the top little
+hold margin to spend at the ports.
 
 Every output comes from a register except the constants ``m_axi_arlen``, ``m_axi_arsize``,
 ``m_axi_arburst`` and ``m_axi_araddr[7:0]``, and ``m_axis_tdata[23:22]`` are always 0. Every
@@ -228,8 +229,8 @@ memories are not scanned.
 =========================  ==========================================  ==========================
 Item                       Value                                       Run
 =========================  ==========================================  ==========================
-Chains                     16, of 1,242 flops each                     release run, own checks
-Flops                      19,872                                      [SIGNOFF]
+Chains                     16, of 1,320 flops each                     [SIGNOFF], own checks
+Flops                      21,120                                      [SIGNOFF]
 Shift in simulation        16 of 16 chains shift, final netlist        [SIGNOFF], own checks
 ``scan_en`` in ``func``    held at 0
 ``scan_en`` in shift       held at 1, clock at 10 ns
@@ -252,17 +253,17 @@ Power and IR drop
 =================================  ==============================================  ===========
 Figure                             Value                                           Run
 =================================  ==============================================  ===========
-Power on the workload              95.74 mW at TT, bench workload, 909 ps          [SIGNOFF]
+Power on the workload              95.75 mW at TT, bench workload, 909 ps          [SIGNOFF]
 IR drop, VDD                       2.03% of the supply, 68% of the 3% budget       [SIGNOFF]
-IR drop, VSS                       1.61% of the supply, 54% of the 3% budget       [SIGNOFF]
+IR drop, VSS                       1.96% of the supply, 65% of the 3% budget       [SIGNOFF]
 =================================  ==============================================  ===========
 
 Power is counted with the sign-off workload (the bench's traffic on the final netlist, clocked
 at 909 ps) and extracted parasitics, with 3 mW added for each of the nine memories, as the
 specification's limits set. The drop is the block's own, from its M9 pins inward. If the 3%
 budget is to hold from the chip's bumps to the block's cells, the top's grid may add at most
-0.97 points on VDD and 1.39 points on VSS at the block. Both rails drop most at the register
-file and its read-clock buffer. The current of the memories, and so the
+0.97 points on VDD and 1.04 points on VSS at the block. VDD drops most at the register file,
+and VSS at a clock leaf buffer in the middle of the block (210.6, 61.0 um). The current of the memories, and so the
 drop near them, rests on the 3 mW estimate.
 
 Memory views

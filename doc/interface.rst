@@ -87,21 +87,21 @@ Type  Packet          Beats
 Query (type 1)
 ~~~~~~~~~~~~~~
 
-=======  ===========  ==================================================================
-Beat     Bits         Field
-=======  ===========  ==================================================================
-0        [3:0]        type, 1
-0        [7:4]        term count, 0 to 8
-0        [15:8]       query ID, returned in every beat of the query's result
-0        [39:16]      dense bound, Q10.14: an upper bound on the calibrated dense score
-0        [55:40]      a0, Q2.14
-0        [71:56]      a1, Q2.14
-0        [87:72]      a2, Q2.14
-0        [103:88]     b, Q2.14
-0        [127:104]    reserved, ignored
-1, 2     [32t+31:32t] term descriptor 4 x (beat - 1) + t, for t = 0 to 3
-3 to 18  [8e+7:8e]    embedding element 16 x (beat - 3) + e, int8, for e = 0 to 15
-=======  ===========  ==================================================================
+=======  ============  ==================================================================
+Beat     Bits          Field
+=======  ============  ==================================================================
+0        [3:0]         type, 1
+0        [7:4]         term count, 0 to 8
+0        [15:8]        query ID, returned in every beat of the query's result
+0        [39:16]       dense bound, Q10.14: an upper bound on the calibrated dense score
+0        [55:40]       a0, Q2.14
+0        [71:56]       a1, Q2.14
+0        [87:72]       a2, Q2.14
+0        [103:88]      b, Q2.14
+0        [127:104]     reserved, ignored
+1, 2     [32t+31:32t]  term descriptor 4 x (beat - 1) + t, for t = 0 to 3
+3 to 18  [8e+7:8e]     embedding element 16 x (beat - 3) + e, int8, for e = 0 to 15
+=======  ============  ==================================================================
 
 A term descriptor holds:
 
@@ -121,18 +121,18 @@ which they arrive.
 Index load (type 2)
 ~~~~~~~~~~~~~~~~~~~
 
-========  ===========  =================================================================
-Beat      Bits         Field
-========  ===========  =================================================================
-0         [3:0]        type, 2
-0         [15:8]       first block to write
-0         [23:16]      block count minus one (1 to 256 blocks)
-0         [127:24]     reserved, ignored
-1 to n    [30p+21:30p] document ID of posting p, for p = 0 to 3
+========  ===============  =================================================================
+Beat      Bits             Field
+========  ===============  =================================================================
+0         [3:0]            type, 2
+0         [15:8]           first block to write
+0         [23:16]          block count minus one (1 to 256 blocks)
+0         [127:24]         reserved, ignored
+1 to n    [30p+21:30p]     document ID of posting p, for p = 0 to 3
 1 to n    [30p+29:30p+22]  impact of posting p, unsigned 8-bit
-1 to n    [121:120]    posting count minus one (1 to 4 postings)
-1 to n    [127:122]    reserved, ignored
-========  ===========  =================================================================
+1 to n    [121:120]        posting count minus one (1 to 4 postings)
+1 to n    [127:122]        reserved, ignored
+========  ===============  =================================================================
 
 Beat k writes block (first + k - 1). ``tlast`` is set on the last block beat only. The slice
 derives each block's maximum (its last document ID and largest impact over the valid postings)

@@ -66,19 +66,19 @@ First synthesis, placement, clock tree and global route
 The RTL of f9adeee (the same as at f86793e) through the flow of f86793e up to global route, with
 8 threads, in a scratch build. Release 1.0's figures are from its whole run at f42fea2.
 
-==============================================  ============  ============
-Figure                                          Release 1.0   Release 1.1
-==============================================  ============  ============
-Synthesized cells                               102,007       105,394
-Synthesized area (um2), sequential share        23,334, 24.8% 23,933, 25.7%
-Utilization at global placement                 49.6%         52.1%
-Clock-tree stage, setup WNS after repair (ps)   -42.9         -45.7
-Clock-tree stage, hold buffers                  10,923        11,257
-Global route overflow                           0             0
-Global-route stage, setup after repair (ps)     +10.1         -7.8
-Global-route stage, hold buffers                1,613         829
-Setup WNS at SS on the global-route database    +8.75         -16.80
-==============================================  ============  ============
+==============================================  =============  =============
+Figure                                          Release 1.0    Release 1.1
+==============================================  =============  =============
+Synthesized cells                               102,007        105,394
+Synthesized area (um2), sequential share        23,334, 24.8%  23,933, 25.7%
+Utilization, the flow's report at placement     49.6%          52.1%
+Clock-tree stage, setup WNS after repair (ps)   -42.9          -45.7
+Clock-tree stage, hold buffers                  10,923         11,257
+Global route overflow                           0              0
+Global-route stage, setup after repair (ps)     +10.1          -7.8
+Global-route stage, hold buffers                1,613          829
+Setup WNS at SS on the global-route database    +8.75          -16.80
+==============================================  =============  =============
 
 The last row comes from one OpenSTA session on each ``5_1_grt.odb`` with global-route
 parasitics. The new block's worst paths at SS all run from a stall register to the return
