@@ -166,4 +166,9 @@ Own checks: skew 79.5 ps at SS and 38.3 ps at FF (bar 80), gated flops 99.8%, SL
 16 of 16, reset 5 of 5 and 30 of 30 all passed. Utilization failed: 54.4% of the core at global
 placement against 53% +-1%, because the second prefetched block adds 1,216 flops to release
 1.0's outline. It is listed in ``tb/pending``. The model-against-flat check was still running
-when this record was written and is not reported here.
+when the session of the run ended. ``scripts/model_vs_flat.sh`` was run afterwards on a copy of
+this run's views and passed (MODEL VS FLAT PASS, 4 min 13 s): every port within 0.05 ps of flat
+timing but output setup, optimistic by up to 24.98 ps at SS and 12.71 ps at FF
+(``m_axis_tvalid``), inside the 26 and 14 ps that the top keeps (Kudus-HRS integration, Hand-off
+views). The same check on the writer's uncorrected models of this run failed, with 1,876 port
+checks beyond its bars at FF.
