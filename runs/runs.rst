@@ -372,6 +372,16 @@ name the RTL and flow the run used.
      - n/a
      - 120,840 placed
      - n/a
+   * - whole run at 7079a85, stopped
+     - 7079a85 (RTL, flow and constraints of f86793e)
+     - ECO round 1, stopped at this host's router speed; placement, clock tree, routed DEF and the ECO's round-0 extraction equal to the f86793e run's
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
    * - utilization attempt 1, synthesis buffers removed
      - 7079a85 with REMOVE_ABC_BUFFERS = 1, 3 threads
      - placement; utilization 54.41% at global placement (53.16% after floorplan), a miss

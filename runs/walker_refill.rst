@@ -172,3 +172,27 @@ timing but output setup, optimistic by up to 24.98 ps at SS and 12.71 ps at FF
 (``m_axis_tvalid``), inside the 26 and 14 ps that the top keeps (Kudus-HRS integration, Hand-off
 views). The same check on the writer's uncorrected models of this run failed, with 1,876 port
 checks beyond its bars at FF.
+
+Whole run at 7079a85, stopped in the ECO
+----------------------------------------
+
+``make signoff`` at 7079a85, whose RTL, flow and constraints are those of f86793e and whose views
+are those that the f86793e run built (committed at 91f02ae), from an empty build folder in a
+clone beside the specification's lock, 8 threads, the router under jemalloc, started at 00:51 UTC.
+It was to rebuild the committed views and end SIGNOFF PASS. Utilization trials to placement and
+a CI run shared the machine during its first 90 minutes, so its stages ended later than the
+f86793e run's: clock tree 01:30, global route 02:05, detailed route 03:30 (0 violations), base GDS
+03:37.
+
+Synthesis, placement and the clock tree gave the f86793e run's databases byte for byte (placed
+database sha1 736de653b705…, clock tree cdfd6d61b8d6…). The global-route and routed databases
+differ from that run's in id order (917 bytes of the routed database), while their DEF, netlist
+and SPEF (but for its date line) are the same. The ECO then logged the same steps and figures as
+the f86793e run's, line for line, and its round-0 extraction (``6_0_eco_round_0.spef``) equals
+that run's but for the date line.
+
+The run was stopped at 05:07, early in ECO round 1. The ECO's router needed 2 h 57 min of CPU for
+its first optimisation pass of round 0, against 2 h 6 min in the f86793e run for the same work,
+on an otherwise idle machine, and the three rounds would have ended about 08:00, with the views,
+sign-off and own checks after that, too late for the session. No sign-off figure came from this
+run.
