@@ -1,10 +1,11 @@
 Utilization in the frozen outline
 =================================
 
-The outline was sized for 53% utilization at RTL freeze (Kudus-HRS requirements, Outline), and
+The outline was sized for 53% utilization at RTL freeze (Kudus-HRS Statement of Work, Targets, Outline), and
 the own check ``scripts/utilization.tcl`` holds the global-placement database to 53% within one
 point: standard cells (taps included) and macros over the core of 438.48 x 108.0 um
-(47,355.8 um2). Release 1.0's RTL filled 53.0%. Release 1.1's second prefetched block a cursor
+(47,355.8 um2). Release 1.0's RTL filled 53.0% at freeze (Kudus-HRS physical design) and 52.9% in
+the f42fea2 whole run. Release 1.1's second prefetched block a cursor
 (1,216 flops and a 152-bit read multiplexer a cursor, +598 um2 synthesized; Walker refill) raises
 it to 54.36% in the same outline, 0.36 points over the band. To come inside it, about 170 um2 of
 standard-cell area at global placement must go.

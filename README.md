@@ -10,33 +10,35 @@ top-32 list that equals exhaustive scoring bit for bit. It is one flat ASAP7 blo
 
 Releases:
 - Release 1.0: signed off at commit f42fea2 (make signoff from an empty build folder, SIGNOFF PASS; runs/whole_signoff_f42fea2.txt). To rebuild it: git checkout f42fea2 && make signoff.
-- Release 1.1: in progress. The term walker holds two prefetched blocks a cursor and meets its rate on the bench (1.000, 1.000, 1.000 and 0.500 candidates a cycle for 1, 2, 4 and 8 cursors, `make bench` at be8d6c2). `make signoff` at f86793e, from an empty build folder beside the specification's lock, closed the ECO at +6.7 ps setup (SS) and +9.0 ps hold (FF) and built the views committed at 91f02ae (Kudus-HRS runs, Walker refill). A whole `make signoff` at 91f02ae or later, whose views it must rebuild byte for byte, is still to run. The targets below are release 1.0's.
+- Release 1.1: in progress, not signed off. The term walker holds two prefetched blocks a cursor and meets its rate on the bench and in sign-off's goals (1.000, 1.000, 1.000 and 0.500 candidates a cycle for 1, 2, 4 and 8 cursors). `make signoff` at f86793e, beside the specification's lock, closed the ECO at +6.7 ps setup (SS) and +9.0 ps hold (FF) and built the views committed at 91f02ae; its sign-off failed only `rebuilt`, since the views committed then were release 1.0's. `make signoff` at 7079a85 rebuilt the same block through the ECO's first round and was stopped there, too slow on this host to end within the session (Kudus-HRS runs, Walker refill). A whole `make signoff` at 7079a85 or later, which must rebuild the committed views, is still to run. Utilization misses its band (see Open). The targets below are release 1.0's; release 1.1's figures from the f86793e run are in the Walker refill record and the integration notes.
 
 ## Targets and results
 
-Figures from `make signoff` at f42fea2 from an empty build folder (Closure run, Whole run at f42fea2).
+Release 1.0's figures are from `make signoff` at f42fea2 from an empty build folder, which ended SIGNOFF PASS (Closure run, Whole run at f42fea2). Release 1.1's are from `make signoff` at f86793e, whose sign-off failed only `rebuilt` (Walker refill, Whole run at f86793e); they are not signed off.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | +6.3 ps at SS (a walker cursor's `pending` register to a block-gate clock-gate enable), +196.2 ps at TT; +6.51 ns in `scan_shift` | sign-off, slack |
-| Hold | every corner, 10 ps uncertainty | +16.7 ps SS, +14.9 ps TT, +8.6 ps FF (`m_axi_rdata[113]` into its port register) | sign-off, slack |
-| Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | sign-off, goals |
-| Rank safety | results equal exhaustive scoring | bench 14 of 14 on the RTL; gate simulation 22 of 22 on the synthesized and final netlists | sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off |
-| Size | about 100,000 synthesized, 112,000 placed | 101,998 synthesized, 118,244 placed | sign-off |
-| Outline | die at most 48,541 um2 | 48,541 um2; 52.9% at global placement, 58.4% routed | sign-off, goals |
-| Routing | M1 to M7 signals, M8 and M9 power | clean (0 opens, shorts or rule violations); LVS and DRC clean | sign-off |
-| Electrical | Liberty's limits | 0 pins over; worst slew 0.2942 ns against 0.32 ns, at SS | sign-off |
-| IR drop | at most 3% per rail | 2.03% on VDD, 1.61% on VSS, both at the register file | sign-off, ir |
-| Clock slew | at most 60 ps at TT | 27.2 ps | sign-off, clocks |
-| Port skew | within 45.45 ps of the mean arrival | 30.5 ps at SS | sign-off, clocks |
-| Power | reported | 95.74 mW on the workload at 909 ps, TT | sign-off, power |
-| Skew | within 80 ps | 79.1 ps at SS, 54.3 ps at FF | `scripts/clock_skew.tcl` |
-| SLVT | at most 28% of cells | 6.8% | `scripts/slvt_share.tcl` |
-| Clock gating | at least 80% of flops gated | 99.7% of 19,872 flops (`runs/clock_gating.txt`) | `scripts/gated_flops.tcl` |
-| Scan | 16 chains shift | 16 of 16 chains shift on the final netlist | `scripts/scan_shift.py` |
-| Reset | four-state and random start | 5 of 5 four-state runs, 30 of 30 from a random start | `scripts/reset_x.py`, `scripts/reset_random.py` |
+| Target | Specification | Release 1.0, f42fea2 | Release 1.1 block, f86793e | Source |
+|---|---|---|---|---|
+| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | +6.3 ps at SS, +196.2 ps at TT; +6.51 ns in `scan_shift` | +6.7 ps at SS (a stall register to a tile memory's write data), +183.5 ps at TT; +6.48 ns in `scan_shift` | sign-off, slack |
+| Hold | every corner, 10 ps uncertainty | +16.7 ps SS, +14.9 ps TT, +8.6 ps FF | +15.6 ps SS, +13.8 ps TT, +9.0 ps FF (`s_axis_tdata[62]` into its port register) | sign-off, slack |
+| Walker rate | 1, 1, 1 and 0.5 candidates a cycle for 1, 2, 4 and 8 cursors | 1.000, 0.889, 0.727, 0.421 (below target) | 1.000, 1.000, 1.000, 0.500 | sign-off, goals |
+| Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | 16.073, ratio 1.0046 | sign-off, goals |
+| Rank safety | results equal exhaustive scoring | bench 14 of 14; gate simulation 22 of 22 | bench 15 of 15; gate simulation 24 of 24 on the synthesized and final netlists | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
+| Size | about 100,000 synthesized, 112,000 placed | 101,998 synthesized, 118,244 placed | 105,385 synthesized, 121,406 placed | sign-off |
+| Outline | die at most 48,541 um2, 53% utilization | 48,541 um2; 52.9% at global placement, 58.4% routed | 48,541 um2; 54.36% at global placement (open); cells and macros 59.5% of the core routed | sign-off, goals; `scripts/utilization.tcl` |
+| Routing | M1 to M7 signals, M8 and M9 power | clean; LVS and DRC clean | clean (0 opens, shorts or rule violations); LVS and DRC clean | sign-off |
+| Electrical | Liberty's limits | 0 pins over; worst slew 0.2942 ns at SS | 0 pins over; worst slew 0.298 ns against 0.32 ns, at SS | sign-off |
+| IR drop | at most 3% per rail | 2.03% on VDD, 1.61% on VSS | 2.03% on VDD, 1.96% on VSS | sign-off, ir |
+| Clock slew | at most 60 ps at TT | 27.2 ps | 50.6 ps | sign-off, clocks |
+| Port skew | within 45.45 ps of the mean arrival | 30.5 ps at SS | 43.2 ps at SS | sign-off, clocks |
+| Power | reported | 95.74 mW on the workload at 909 ps, TT | 95.75 mW | sign-off, power |
+| Skew | within 80 ps | 79.1 ps at SS, 54.3 ps at FF | 79.5 ps at SS, 38.3 ps at FF | `scripts/clock_skew.tcl` |
+| SLVT | at most 28% of cells | 6.8% | 6.6% | `scripts/slvt_share.tcl` |
+| Clock gating | at least 80% of flops gated | 99.7% of 19,872 flops | 99.8% of 21,120 flops (`runs/clock_gating.txt`) | `scripts/gated_flops.tcl` |
+| Scan | 16 chains shift | 16 of 16 on the final netlist | 16 of 16 on the final netlist | `scripts/scan_shift.py` |
+| Reset | four-state and random start | 5 of 5, 30 of 30 | 5 of 5 four-state runs, 30 of 30 from a random start | `scripts/reset_x.py`, `scripts/reset_random.py` |
+| Hand-off models | no optimism against flat timing | output setup 25.5 ps SS, 13.4 ps FF | exact but for output setup: 25.0 ps SS, 12.7 ps FF, inside the top's 26 and 14 ps | `scripts/model_vs_flat.sh` (on the f86793e views, run after that run) |
 
 ## Closed and open
 
