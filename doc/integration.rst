@@ -11,7 +11,8 @@ design).
 
 Measured figures name the run that gave them. Those of release 1.1's block (the ECO variant's
 ``6_final`` that ``make signoff`` at commit f86793e built from an empty build folder, beside the
-specification's lock, and whose views are committed at 91f02ae) carry the tag [SIGNOFF]. A few
+specification's lock, and whose views are committed at 91f02ae; its sign-off run passed every
+check but ``rebuilt``) carry the tag [SIGNOFF]. A few
 older figures, of release 1.0's block from its second ECO run (``make signoff`` at commit
 b96d01b), carry the tag [ECO-2]. Positions,
 pitches and budgets come from the flow settings and constraints and carry no tag.
@@ -317,19 +318,23 @@ the check to fail on it. Its record is in Kudus-HRS runs, Views read-back.
 Open items
 ----------
 
-The sign-off of the block ended SIGNOFF PASS [SIGNOFF]. At the top these remain:
+Release 1.1's block is not signed off yet. ``make signoff`` at f86793e, beside the
+specification's lock, passed every check but ``rebuilt`` [SIGNOFF], which failed because the views
+committed then were release 1.0's; its own views are committed at 91f02ae. A whole run that
+rebuilds them is still to end (Kudus-HRS runs, Walker refill). At the top these remain:
 
 * The memory views are typical only (see Memory views).
 * Sign-off compares the committed LEF, Liberty and SDC files with those that the run built, and
-  the read-back check passed on the signed-off block (``make views`` in the 97d6385 run).
+  the read-back check passed on release 1.1's block (``make views`` in the f86793e run).
 * The timing models remain optimistic in setup at the outputs, by up to 25.0 ps at SS and
-  12.7 ps at FF on release 1.1's block (25.5 and 13.4 ps on release 1.0's), because ``write_timing_model`` writes one clock-to-output arc for early and late
-  paths. The top keeps 26 ps and 14 ps of setup margin there (see Hand-off views). The models
-  were compared port by port in mode ``func`` only, at the hand-off drivers and loads.
+  12.7 ps at FF on release 1.1's block (25.5 and 13.4 ps on release 1.0's), because
+  ``write_timing_model`` writes one clock-to-output arc for early and late paths. The top keeps
+  26 ps and 14 ps of setup margin there (see Hand-off views). The models were compared port by
+  port in mode ``func`` only, at the hand-off drivers and loads.
 * The abstract blocks every layer over the block. No top-level routing over it has been
   planned or checked.
-* The hand-off is the block that ``make signoff`` at 97d6385 built from an empty build folder,
-  and its views as committed at 1974c2d. ``make signoff`` at a0e9037, and at f42fea2 with the
-  router under jemalloc, each again from an empty folder, rebuilt the same routed and final
-  databases byte for byte and views equal to the committed ones, and ended SIGNOFF PASS
-  (Kudus-HRS runs, Closure run).
+* The block fills 54.36% of the core at global placement, against the outline's 53% +-1%
+  (Kudus-HRS runs, Utilization in the frozen outline).
+* The outline and each port's edge are release 1.0's, but the pin placer follows the placement,
+  so the pins' positions and layers along their edges moved: a top laid out on release 1.0's LEF
+  must take release 1.1's.
