@@ -166,7 +166,7 @@ Own checks: skew 79.5 ps at SS and 38.3 ps at FF (bar 80), gated flops 99.8%, SL
 16 of 16, reset 5 of 5 and 30 of 30 all passed. Utilization failed: 54.4% of the core at global
 placement against 53% +-1%, because the second prefetched block adds 1,216 flops to release
 1.0's outline. It is listed in ``tb/pending``. The model-against-flat check was still running
-when the session of the run ended. ``scripts/model_vs_flat.sh`` was run afterwards on a copy of
+when the run was stopped. ``scripts/model_vs_flat.sh`` was run afterwards on a copy of
 this run's views and passed (MODEL VS FLAT PASS, 4 min 13 s): every port within 0.05 ps of flat
 timing but output setup, optimistic by up to 24.98 ps at SS and 12.71 ps at FF
 (``m_axis_tvalid``), inside the 26 and 14 ps that the top keeps (Kudus-HRS integration, Hand-off
@@ -194,5 +194,5 @@ that run's but for the date line.
 The run was stopped at 05:07, early in ECO round 1. The ECO's router needed 2 h 57 min of CPU for
 its first optimisation pass of round 0, against 2 h 6 min in the f86793e run for the same work,
 on an otherwise idle machine, and the three rounds would have ended about 08:00, with the views,
-sign-off and own checks after that, too late for the session. No sign-off figure came from this
+sign-off and own checks after that, about three hours later than planned. No sign-off figure came from this
 run.

@@ -10,7 +10,7 @@ top-32 list that equals exhaustive scoring bit for bit. It is one flat ASAP7 blo
 
 Releases:
 - Release 1.0: signed off at commit f42fea2 (make signoff from an empty build folder, SIGNOFF PASS; runs/whole_signoff_f42fea2.txt). To rebuild it: git checkout f42fea2 && make signoff.
-- Release 1.1: in progress, not signed off. The term walker holds two prefetched blocks a cursor and meets its rate on the bench and in sign-off's goals (1.000, 1.000, 1.000 and 0.500 candidates a cycle for 1, 2, 4 and 8 cursors). `make signoff` at f86793e, beside the specification's lock, closed the ECO at +6.7 ps setup (SS) and +9.0 ps hold (FF) and built the views committed at 91f02ae; its sign-off failed only `rebuilt`, since the views committed then were release 1.0's. `make signoff` at 7079a85 rebuilt the same block through the ECO's first round and was stopped there, too slow on this host to end within the session (Kudus-HRS runs, Walker refill). A whole `make signoff` at 7079a85 or later, which must rebuild the committed views, is still to run. Utilization misses its band (see Open). The targets below are release 1.0's; release 1.1's figures from the f86793e run are in the Walker refill record and the integration notes.
+- Release 1.1: in progress, not signed off. The term walker holds two prefetched blocks a cursor and meets its rate on the bench and in sign-off's goals (1.000, 1.000, 1.000 and 0.500 candidates a cycle for 1, 2, 4 and 8 cursors). `make signoff` at f86793e, beside the specification's lock, closed the ECO at +6.7 ps setup (SS) and +9.0 ps hold (FF) and built the views committed at 91f02ae; its sign-off failed only `rebuilt`, since the views committed then were release 1.0's. `make signoff` at 7079a85 rebuilt the same block through the ECO's first round and was stopped there, since the router ran 40% slower than in the f86793e run and the whole run would have ended about three hours later than planned (Kudus-HRS runs, Walker refill). A whole `make signoff` at 7079a85 or later, which must rebuild the committed views, is still to run. Utilization misses its band (see Open).
 
 ## Targets and results
 
