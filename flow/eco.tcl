@@ -231,7 +231,10 @@ proc place_and_route {before round} {
         utl::info FLW 977 "round $round: every signal wire taken off ($cleared nets) for a full detailed route on the guides"
     }
 
-    set_thread_count [setting ECO_ROUTE_THREADS 8]
+    # The router takes 14 of the machine's 15 cores, since nothing else runs beside the ECO: on the
+    # f86793e block, round 0 routed at 14 threads gave the same extraction as at 8, in 49 min
+    # against 76 on the same machine (Kudus-HRS runs, Walker refill, ECO router threads).
+    set_thread_count [setting ECO_ROUTE_THREADS 14]
     route_in_attempts $round
     if {![design_is_routed]} {
         utl::error FLW 965 "ECO round $round: the design has unrouted nets"

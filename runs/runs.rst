@@ -382,6 +382,16 @@ name the RTL and flow the run used.
      - 0
      - n/a
      - n/a
+   * - ECO round 0 at 14 router threads
+     - 1a1b7a6 flow on the f86793e base block
+     - ECO round 0 routed and extracted; extraction equal to the f86793e run's at 8 threads, route 49 min against 76 min at 8 threads on the same machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
    * - utilization attempt 1, synthesis buffers removed
      - 7079a85 with REMOVE_ABC_BUFFERS = 1, 3 threads
      - placement; utilization 54.41% at global placement (53.16% after floorplan), a miss

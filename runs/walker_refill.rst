@@ -196,3 +196,28 @@ its first optimisation pass of round 0, against 2 h 6 min in the f86793e run for
 on an otherwise idle machine, and the three rounds would have ended about 08:00, with the views,
 sign-off and own checks after that, about three hours later than planned. No sign-off figure came from this
 run.
+
+ECO router threads
+------------------
+
+The ECO's three full detailed routes are most of a whole run's time. Round 0 of the ECO was run
+again on the f86793e run's base block (a copy of its ``6_final`` odb, SDC and SPEF as the ECO's
+input) with the router at 14 threads (``ECO_ROUTE_THREADS=14``, ``ECO_REPAIR_ROUNDS=0``), on the
+same machine as the 7079a85 run and with nothing beside it. It logged the same repair steps, and
+its extraction ``6_0_eco_round_0.spef`` equals the f86793e run's (8 threads) but for the date
+line. Elapsed times of the detailed route of round 0:
+
+=================================  =============  =============  =============
+Router step                        f86793e run,   7079a85 run,   this run,
+                                   8 threads      8 threads      14 threads
+=================================  =============  =============  =============
+Pin access                         4 min 19 s     6 min 34 s     3 min 35 s
+Optimisation passes 0 and 1        33 min 19 s    46 min 20 s    27 min 50 s
+Whole detailed route               56 min 0 s     75 min 55 s    49 min 8 s
+Peak memory                        39.9 GB        39.9 GB        41.4 GB
+=================================  =============  =============  =============
+
+The later passes work on few tiles and gain little from threads. ``flow/eco.tcl`` now gives the
+router 14 threads. Rounds 1 and 2 were not compared at 14 threads; the whole run that follows
+shows whether the block and its views come out the same.
+
