@@ -44,19 +44,21 @@ Release 1.0's figures are from `make signoff` at f42fea2 from an empty build fol
 
 Closed (more in [Release history and CI](runs/history.rst), What is closed):
 - Specification, reference model, testbench, RTL (frozen at 443147a), constraints, and the flow to GDS with a repeatable build.
-- The ECO in one round (95 hold buffers, 3 nets split, 17 leaf nets delayed), the hand-off views and the sign-off.
+- Release 1.0's ECO in one round (95 hold buffers, 3 nets split, 17 leaf nets delayed), its hand-off views and sign-off; release 1.1's ECO in three rounds, above release 1.0's setup and hold margins.
+- The walker's rate at its target with two prefetched blocks a cursor and an empty-first grant (Kudus-HRS specification, Term walker), reviewed case by case (Kudus-HRS design review).
+- Hand-off timing models corrected to flat timing at both corners and checked port by port.
 - The router's memory, with the f42fea2 run under jemalloc at 40.2 GB resident against 48.3 GB at a0e9037.
 
-Open (figures from the f42fea2 run unless named):
-- Skew at SS is 79.1 ps against 80 ps and setup at SS is met by 6.3 ps, so the margins are small.
-- The ECO's router peaks near 40 GB on the 47 GB machine, so two routers of this block cannot run side by side.
-- The global route's database differs between runs in the order of one id list, though the router gave one routed database in all three whole runs.
-- The ECO routes the whole block again (about an hour a round), because incremental routing stopped on pins without access points.
-- Release 1.0's walker gives 0.889, 0.727 and 0.421 candidates a cycle with 2, 4 and 8 cursors advancing, below its target; release 1.1 meets it on the bench and in the f86793e whole run's goals.
-- Release 1.1's block fills 54.36% of the core at global placement against the outline's 53% +-1% (own check utilization, f86793e whole run), because of the second prefetched block that the walker's rate needs in the frozen outline. Three attempts missed: removing the synthesis buffers (54.41%), freeing the platform's xp cells (51.93%, 136 ps of setup lost at placement) and a second block on four cursors only (0.473 candidates a cycle at 8 cursors); listed in `tb/pending` (Kudus-HRS runs, Utilization in the frozen outline).
+Open (figures from release 1.1's f86793e run unless named):
+- Release 1.1 is not signed off: a whole `make signoff` that rebuilds the views committed at 91f02ae is still to run (see Releases).
+- Utilization is 54.36% of the core at global placement against the outline's 53% +-1%, because of the second prefetched block that the walker's rate needs in the frozen outline. Three attempts missed: removing the synthesis buffers (54.41%), freeing the platform's xp cells (51.93%, 136 ps of setup lost at placement) and a second block on four cursors only (0.473 candidates a cycle at 8 cursors); listed in `tb/pending` (Kudus-HRS runs, Utilization in the frozen outline).
+- Margins are small: setup +6.7 ps at SS, hold +9.0 ps at FF, skew 79.5 of 80 ps at SS, port skew 43.2 of 45.45 ps.
+- The ECO routes the whole block again each round, because incremental routing stopped on pins without access points; release 1.1 took three rounds, each full route losing 9 to 14 ps of setup against its estimate. The router now runs at 14 threads (49 min a round against 76 at 8 on this machine) and peaks near 41 GB of the 47 GB machine, so two routers of this block cannot run side by side.
+- The global-route and routed databases differ between runs in id order, while their DEF, netlist and extraction are the same, and so did the ECO's first round in the 7079a85 run.
 - The final ABC pass maps with the platform's speed script and no delay target, so adders and compares off the longest path are ripple chains.
 - The memories' views are typical only, so their timing, power and drop are estimates.
-- The timing models match flat timing in hold at every port and in setup at every input, but `write_timing_model` writes one clock-to-output arc, so setup at an output stays optimistic, by up to 25.5 ps at SS and 13.4 ps at FF on the f42fea2 block (Kudus-HRS integration, Hand-off views); a top keeps that margin.
+- `write_timing_model` writes one clock-to-output arc, so setup at an output stays optimistic (25.0 ps at SS, 12.7 ps at FF; Kudus-HRS integration, Hand-off views); a top keeps 26 ps and 14 ps.
+- Two walker weaknesses are not observable at the ports: a slot capture or a block load that ignores the stall takes the same word, since the memories repeat their last read; and the refill case checks results only after its last reset (Kudus-HRS design review).
 
 ## Commands
 
