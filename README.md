@@ -6,7 +6,9 @@ every survivor from its HBM pseudo-channel, and fuses lexical and dense scores i
 top-32 list that equals exhaustive scoring bit for bit. It is one flat ASAP7 block of
 440.64 x 110.16 um at 1.1 GHz with nine SRAM macros.
 
-![Signed-off slice, the block that make signoff at 97d6385, a0e9037 and f42fea2 built: macros dark, registers coloured by unit as the legend names them, other cells grey](runs/eco_6_final_route.png)
+![Release 1.1's block, which make signoff at f86793e built and the 7079a85 run rebuilt through its first ECO round: macros dark, registers coloured by unit as the legend names them, other cells grey](runs/release_1_1_route.png)
+
+Release 1.0's signed-off block, which make signoff at 97d6385, a0e9037 and f42fea2 built, is pictured in runs/eco_6_final_route.png.
 
 Releases:
 - Release 1.0: signed off at commit f42fea2 (make signoff from an empty build folder, SIGNOFF PASS; runs/whole_signoff_f42fea2.txt). To rebuild it: git checkout f42fea2 && make signoff.
