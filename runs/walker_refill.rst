@@ -173,6 +173,10 @@ timing but output setup, optimistic by up to 24.98 ps at SS and 12.71 ps at FF
 views). The same check on the writer's uncorrected models of this run failed, with 1,876 port
 checks beyond its bars at FF.
 
+The layout picture of this block, ``runs/release_1_1_route.png``, was drawn from this run's
+``eco/6_final.odb`` by the commands of ``make routed-picture`` (``scripts/layout_boxes.tcl``,
+then ``scripts/layout_picture.py`` at 1,600 pixels), written under the new name.
+
 Whole run at 7079a85, stopped in the ECO
 ----------------------------------------
 
