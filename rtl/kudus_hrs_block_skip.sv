@@ -1,4 +1,4 @@
-// Block-skip decision of the walker, pipelined and tagged with the block epoch.
+// Block-skip decision of the walker, two stages from snapshot to decision, tagged with the block epoch.
 module kudus_hrs_block_skip (
   input  logic                                                         clk,
   input  logic                                                         reset,
@@ -25,12 +25,10 @@ module kudus_hrs_block_skip (
 
   import kudus_hrs_pkg::*;
 
+  localparam int WIDTH = 41;                       // product and limit, with room for the sign
+
   logic                         sum_valid;
-  logic                         bound_sum_valid;
-  logic                         bound_valid;
-  logic [2:0]                   bound_slot;
-  logic [TERMS+3:0]             bound_tag;
-  logic signed [SCORE_BITS-1:0] bound;
+  logic                         below;
 
   // VALID BITS
   logic valid_clk;
@@ -45,29 +43,28 @@ module kudus_hrs_block_skip (
 
   always_ff @(posedge valid_clk) begin
     if (reset) begin
-      sum_valid       <= 1'b0;
-      bound_sum_valid <= 1'b0;
-      decision_valid  <= 1'b0;
+      sum_valid      <= 1'b0;
+      decision_valid <= 1'b0;
     end else begin
-      sum_valid       <= snapshot_valid;
-      bound_sum_valid <= sum_valid;
-      decision_valid  <= bound_valid & threshold_valid & (threshold_slot == bound_slot) &
-                         (bound <= threshold_score);
+      sum_valid      <= snapshot_valid;
+      decision_valid <= sum_valid & threshold_valid & (threshold_slot == sum_slot) & below;
     end
   end
 
-  // PAIR SUMS AND SMALLEST LAST ID
+  // BOUND SUM AND SMALLEST LAST ID
   // A cursor is in the mask when no other active cursor's block ends before its own.
   logic [TERMS-1:0][15:0]      active_bound;
   logic [TERMS-1:0][TERMS-1:0] ends_before;      // [c][j]: block j ends before block c
   logic [TERMS-1:0]            last_smallest;
-  logic [TERMS/2-1:0][16:0]    pair_sum_next;
+  logic [TERMS/2-1:0][16:0]    pair_sum;
+  logic [LEX_BITS-1:0]         bound_sum_next;
 
   always_comb begin
     for (int c = 0; c < TERMS; c++)
       active_bound[c] = snapshot_active[c] ? snapshot_bound[c] : 16'd0;
     for (int i = 0; i < TERMS / 2; i++)
-      pair_sum_next[i] = 17'(active_bound[2*i]) + 17'(active_bound[2*i+1]);
+      pair_sum[i] = 17'(active_bound[2*i]) + 17'(active_bound[2*i+1]);
+    bound_sum_next = (19'(pair_sum[0]) + 19'(pair_sum[1])) + (19'(pair_sum[2]) + 19'(pair_sum[3]));
   end
 
   for (genvar i = 0; i < TERMS; i++) begin : g_row
@@ -88,11 +85,14 @@ module kudus_hrs_block_skip (
     for (int c = 0; c < TERMS; c++)
       last_smallest[c] = snapshot_active[c] & ~|(ends_before[c] & snapshot_active);
 
-  logic [2:0]               sum_slot;
-  logic [3:0]               sum_epoch;
-  logic [TERMS-1:0]         sum_mask;
-  logic [TERMS/2-1:0][16:0] pair_sum;
-  logic                     sum_clk;
+  // A negative b gives no lexical term, which the product of a zero b gives as well.
+  logic [2:0]                   sum_slot;
+  logic [3:0]                   sum_epoch;
+  logic [TERMS-1:0]             sum_mask;
+  logic [LEX_BITS-1:0]          bound_sum;
+  logic signed [COEF_BITS-1:0]  sum_b;
+  logic signed [SCORE_BITS-1:0] sum_dense_bound;
+  logic                         sum_clk;
 
   kudus_hrs_clock_gate u_sum_gate (
     .clk     (clk),
@@ -103,66 +103,61 @@ module kudus_hrs_block_skip (
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_slot  <= snapshot_slot;
-    sum_epoch <= snapshot_epoch;
-    sum_mask  <= last_smallest;
-    pair_sum  <= pair_sum_next;
+    sum_slot        <= snapshot_slot;
+    sum_epoch       <= snapshot_epoch;
+    sum_mask        <= last_smallest;
+    bound_sum       <= bound_sum_next;
+    sum_b           <= slot_const[snapshot_slot].b[COEF_BITS-1] ? COEF_BITS'(0) : slot_const[snapshot_slot].b;
+    sum_dense_bound <= slot_const[snapshot_slot].dense_bound;
   end
 
-  // BOUND SUM S
-  logic [2:0]                  bound_sum_slot;
-  logic [TERMS+3:0]            bound_sum_tag;
-  logic signed [COEF_BITS-1:0] bound_sum_b;
-  logic [LEX_BITS-1:0]         bound_sum;
-  logic                        bound_sum_clk;
+  // COMPARE U(S) WITH T
+  // U(S) = sat(B + sat(rnd(b x S))) never exceeds T when T is the largest score, when B + max <= T,
+  // or when rnd(b x S) <= T - B, which holds exactly when b x S < ((T - B + 1) << 14) - 2^13. The
+  // limit needs only T and B, so the product is compared without rounding or saturation, and
+  // b x S - limit is summed in carry-save form and read by its sign.
+  logic [WIDTH-1:0]       product_sum;
+  logic [WIDTH-1:0]       product_carry;
+  logic signed [25:0]     limit_high;                  // B - T - 1, the negated limit over 2^14
+  logic [WIDTH-1:0]       negated_limit;
+  logic [WIDTH-1:0]       difference_sum;
+  logic [WIDTH-1:0]       difference_carry;
+  logic [WIDTH-1:0]       difference;
+  logic                   always_below;
 
-  kudus_hrs_clock_gate u_bound_sum_gate (
-    .clk     (clk),
-    .enable  (sum_valid & ~stall),
-    .reset   (1'b0),
-    .scan_en (scan_en),
-    .gclk    (bound_sum_clk)
+  kudus_hrs_booth #(
+    .A_BITS (WIDTH - COEF_BITS),
+    .B_BITS (COEF_BITS)
+  ) u_product (
+    .multiplicand ($signed((WIDTH - COEF_BITS)'(bound_sum))),
+    .multiplier   (sum_b),
+    .sum          (product_sum),
+    .carry        (product_carry)
   );
 
-  always_ff @(posedge bound_sum_clk) begin
-    bound_sum_slot <= sum_slot;
-    bound_sum_tag  <= {sum_epoch, sum_mask};
-    bound_sum_b    <= slot_const[sum_slot].b;
-    bound_sum      <= 19'(pair_sum[0]) + 19'(pair_sum[1]) + 19'(pair_sum[2]) + 19'(pair_sum[3]);
-  end
+  assign limit_high       = 26'(sum_dense_bound) + 26'(~threshold_score);
+  assign negated_limit    = {WIDTH'(limit_high)} << FRACTION_BITS | WIDTH'(1 << (FRACTION_BITS - 1));
+  assign difference_sum   = product_sum ^ product_carry ^ negated_limit;
+  assign difference_carry = ((product_sum & product_carry) | (product_sum & negated_limit) |
+                             (product_carry & negated_limit)) << 1;
+  assign difference       = difference_sum + difference_carry;
 
-  // FUSED BOUND U(S)
-  kudus_hrs_prune_bound #(
-    .TAG_BITS (TERMS + 4)
-  ) u_bound (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .stall      (stall),
-    .slot_const (slot_const),
-    .in_valid   (bound_sum_valid),
-    .in_slot    (bound_sum_slot),
-    .in_tag     (bound_sum_tag),
-    .in_b       (bound_sum_b),
-    .in_lex     (bound_sum),
-    .out_valid  (bound_valid),
-    .out_slot   (bound_slot),
-    .out_tag    (bound_tag),
-    .out_bound  (bound)
-  );
+  assign always_below = (threshold_score == SCORE_BITS'(24'sh7fffff)) |
+                        (26'(sum_dense_bound) + 26'sd8388607 <= 26'(threshold_score));
+  assign below        = always_below | difference[WIDTH-1];
 
   // DECISION
   logic decision_clk;
 
   kudus_hrs_clock_gate u_decision_gate (
     .clk     (clk),
-    .enable  (bound_valid & ~stall),
+    .enable  (sum_valid & ~stall),
     .reset   (1'b0),
     .scan_en (scan_en),
     .gclk    (decision_clk)
   );
 
   always_ff @(posedge decision_clk)
-    {decision_epoch, decision_mask} <= bound_tag;
+    {decision_epoch, decision_mask} <= {sum_epoch, sum_mask};
 
 endmodule

@@ -220,18 +220,22 @@ module kudus_hrs_walker (
   );
 
   // REFILL ARBITRATION
-  // A cursor with no block in hand goes first, because the walk waits for it. Under a plain
-  // fixed priority the low cursors take the grants for their second blocks while the walk
-  // waits for a high one, which holds eight cursors at 0.43 candidates a cycle.
+  // Three levels, each to its lowest-numbered cursor: no current block, because the walk waits
+  // for it, then no block in hand, then the rest. Under a plain fixed priority the low cursors
+  // take the grants for their second blocks while the walk waits for a high one, which holds
+  // eight cursors at 0.43 candidates a cycle. Both level bits are registers, so the grant stays
+  // off the compare matrix.
   logic [TERMS-1:0] live_request;
+  logic [TERMS-1:0] live_waiting;
   logic [TERMS-1:0] live_urgent;
   logic [TERMS-1:0] chosen;
   logic [2:0]       grant_cursor;
   logic [7:0]       grant_block;
 
   assign live_request = request & {TERMS{running & ~stall}};
+  assign live_waiting = live_request & ~head_valid;
   assign live_urgent  = request_urgent & {TERMS{running & ~stall}};
-  assign chosen       = |live_urgent ? live_urgent : live_request;
+  assign chosen       = |live_waiting ? live_waiting : (|live_urgent ? live_urgent : live_request);
   assign grant        = chosen & (~chosen + TERMS'(1));
 
   always_comb begin
