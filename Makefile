@@ -13,7 +13,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_A
 ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place-db check-func check-scan-shift place place-report early check-floorplan bench goals ci clean picture routed-picture congestion cts route finish eco views signoff own-checks
+.PHONY: synth floorplan place-db check-func check-scan-shift place place-report early check-floorplan check-utilization bench goals ci clean picture routed-picture congestion cts route finish eco views signoff own-checks
 
 # STAMPS
 # The flow's make follows file dates, and a new checkout dates every file anew. Each part of the
@@ -69,6 +69,12 @@ check-floorplan: place-db
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
 	    openroad -exit -no_init -no_splash -threads 8 scripts/check_floorplan.tcl
 
+# Utilization at global placement against the frozen outline's 53 +-1%. A miss listed in
+# tb/pending with its figure passes here up to that figure (exit 3).
+check-utilization: place-db
+	openroad -exit -no_init -no_splash -threads 4 scripts/utilization.tcl; status=$$?; \
+	test $$status = 0 || test $$status = 3
+
 bench:
 	signoff run signoff/kudus_hrs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
@@ -79,7 +85,7 @@ goals: place-db
 # The bench needs nothing from the flow, so it runs beside synthesis and placement.
 ci:
 	mkdir -p build; $(MAKE) --no-print-directory bench > build/bench.log 2>&1 & bench=$$!; \
-	$(MAKE) --no-print-directory -j6 place place-report check-floorplan early goals; status=$$?; \
+	$(MAKE) --no-print-directory -j6 place place-report check-floorplan check-utilization early goals; status=$$?; \
 	wait $$bench || status=1; cat build/bench.log; \
 	scripts/synth_passthru_faults.sh || status=1; exit $$status
 

@@ -246,7 +246,9 @@ Each surviving candidate document ``d`` is read once: one burst of 8 beats of 32
 the query's header was accepted. Byte ``i`` of the 256 is embedding element ``i`` (int8), so
 beat ``k`` holds elements ``32k`` to ``32k + 31``, element ``32k + e`` at ``rdata[8e+7:8e]``.
 
-``arid`` is the gather slot, and no slot has two reads outstanding. There are at most 32 reads
+``arid`` is the gather slot, and no slot has two reads outstanding. Reads take the gather slots
+in ring order (0 to 31, then 0 again), one for each read and one, without a read, at the end of
+each query. A document that pruning removes takes none. There are at most 32 reads
 outstanding. The memory may return bursts in any order and interleave beats of different IDs,
 but the beats of one burst arrive in order. ``rlast`` is not used to count beats. A beat with
 ``rresp`` other than 0 marks the document as failed: it is not entered into the top 32, and the

@@ -37,8 +37,7 @@ Before this outline the core was 427.572 x 106.92 um, 55.0% full, and a trial ro
 design overflowed 3,242 times under tile 0.
 
 Swapping every flop for its scan twin adds 0.073 um2 a flop, and the clock tree, its split gates
-and hold repair add about 8 points more, so the floorplan check allows at most 60% after
-placement.
+and hold repair add about 8 points more after global placement.
 
 The channels' soft blockages count as filled area in global placement, which leaves the rows
 about 57% full before any repair. The placement density is therefore set 20% of the way from that
@@ -324,5 +323,7 @@ Checks
 ``make place`` ends with a check stage that fails the flow on a constraint naming nothing, an
 unconstrained endpoint (functional mode), an illegal placement or macro, or a supply pin or grid
 that does not reach the M9 pins. ``make check-floorplan`` holds the placed database and the flow
-settings to this note: utilization, channels and keep-outs, macro orientation and pin edges, pin
-sides, routing and supply layers, and scan.
+settings to this note: channels and keep-outs, macro orientation and pin edges, pin sides,
+routing and supply layers, and scan. ``make check-utilization`` holds utilization at global
+placement to 53% +-1 (``scripts/utilization.tcl``). While ``tb/pending`` lists a miss with its
+figure, a figure up to that one is open and a higher one fails. Both run in CI.

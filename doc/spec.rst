@@ -112,7 +112,9 @@ candidate leaves with its match mask.
 Rate. The memories give one block (up to 4 postings) a cycle. The walker's target is one
 candidate a cycle while at most four cursors advance together on full blocks, and ``4/k`` a
 cycle when ``k`` cursors do. It also waits when the candidate queue is full and while the stall
-holds.
+holds. A cursor takes at most one block every second cycle, because it holds at most two blocks
+in hand or in flight and a refill can be taken 3 cycles after its grant. A term whose blocks
+hold one posting therefore gives at most 0.5 candidates a cycle.
 
 Refill. Each cursor has two block slots, used in turn: a refill is written to the slot after
 the one written last, and a block change takes the older prefetched block. A cursor asks for a
@@ -120,8 +122,9 @@ refill while its prefetched blocks and its refills in flight number fewer than t
 its registers at the start of the cycle, and while its list has blocks not yet granted. The
 refill timing is:
 
-* grant order: one grant a cycle, to the lowest-numbered asking cursor that has no block in
-  hand, and when every asking cursor has one, to the lowest-numbered asking cursor;
+* grant order: one grant a cycle, to the lowest-numbered asking cursor that has no current
+  block; when every asking cursor has one, to the lowest-numbered asking cursor that has no
+  block in hand; and otherwise to the lowest-numbered asking cursor;
 * refill latency: a refill granted in cycle ``g`` puts its address on the memories in ``g + 1``;
   the block is captured from the memory outputs at the end of ``g + 2`` and can be taken from
   ``g + 3``;
@@ -157,13 +160,18 @@ The grant order matters once ``k > 4``, where the memories have no spare cycle. 
 lowest-numbered cursor always first, a cursor that has just taken its block asks again for its
 second block and wins over a higher-numbered cursor that the walk is waiting for. The memories
 then fall idle once every cursor has two blocks in hand or in flight, and a cycle model of the
-walk gives 0.60, 0.55, 0.48 and 0.43 candidates a cycle for ``k`` = 5 to 8. Serving the cursors
-with no block in hand first keeps a grant on every cycle, and the same model gives ``4/k``
-exactly (0.80, 0.67, 0.57 and 0.50). Every asking cursor is still granted, because each
-lower-numbered cursor can pass it over at most twice before it has two blocks in hand or in
-flight and stops asking, and the walk cannot move on without the cursor that waits. The cycle
-model is ``model/walker_rate.py``. With one block in hand it gives release 1.0's measured rates
-(1.000, 0.889, 0.727 and 0.421) exactly.
+walk gives 0.60, 0.55, 0.48 and 0.43 candidates a cycle for ``k`` = 5 to 8. Serving first the
+cursors with no block in hand is enough from an empty start, but not after a wait on the
+candidate queue, when every cursor resumes with two blocks in hand. The cursors then run short
+at different times, and a cursor that still walks its current block ranks with the one that the
+walk waits for, which gives 0.60 at ``k = 6`` and 0.54 at ``k = 7``. The cursors with no current
+block, which are the ones the walk waits for, are therefore served first, and the model gives
+``4/k`` exactly (0.80, 0.67, 0.57 and 0.50) from an empty start and as the lowest rate of 400
+walks resumed after random holds on the advance, for each ``k``. Every asking cursor is still
+granted, because each other cursor can pass it over at most twice before it has two blocks in
+hand or in flight and stops asking, and the walk cannot move on without a cursor that waits.
+The cycle model is ``model/walker_rate.py``. With one block in hand it gives release 1.0's
+measured rates (1.000, 0.889, 0.727 and 0.421) exactly.
 
 The second slot costs 152 flops a cursor (four 30-bit postings, the 2-bit count, the 8-bit
 maximum and the 22-bit last ID), 1,216 in all, with two pointer bits and two count bits a
@@ -201,11 +209,21 @@ smallest last document ID over those blocks (``Lmin``). If the query's threshold
 No document up to ``Lmin`` can win, because each of its postings lies in a current block, so its
 lexical score is at most ``S``. Cursors whose blocks end later keep their postings, and the
 documents among them up to ``Lmin`` are pruned by the scorer, which reads the same or a newer
-threshold. The decision is pipelined and carries the walker's block epoch, a count that moves
-whenever any cursor replaces its current block (at a block change, a skip or a first block) or
-a query starts. A refill captured into a slot does not move it. A decision whose epoch has moved
-is discarded. The sums are taken only in a cycle in which every active cursor has a current
+threshold. The sums are taken only in a cycle in which every active cursor has a current
 block, so a cursor that waits for its block never counts as a zero bound.
+
+The decision takes two cycles. ``S``, the mask of the cursors at ``Lmin``, ``b`` and ``B`` are
+registered in the cycle of the snapshot. In the next cycle ``U(S) <= T`` is decided as
+``b' x S < ((T - B + 1) x 2^14) - 2^13`` with ``b' = max(b, 0)``, or ``T`` at the largest score,
+or ``B + 2^23 - 1 <= T``, which is the same test without the rounding and saturation, and the
+decision is registered. It compares the same threshold copy as before, so a top-K insert still
+reaches it within 4 cycles. A skip therefore applies in the second cycle after its snapshot. A
+block that cannot win is left after 3 cycles at one candidate a cycle, against 4 to walk a full
+block. A block of 3 postings or fewer is walked to its end.
+
+The decision carries the walker's block epoch, a count that moves whenever any cursor replaces
+its current block (at a block change, a skip or a first block) or a query starts. A refill
+captured into a slot does not move it. A decision whose epoch has moved is discarded.
 
 Lexical scorer and candidate queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -353,4 +371,7 @@ number of cycles from the first R beat of the run to the first cycle in which th
 trailer is offered on ``m_axis``, inclusive, divided by the number of bursts completed on R.
 Every document must be scored before its query's trailer leaves, and every cycle of the window
 counts, stalled or not, so ``X`` is never better than the array's rate in unstalled cycles. The
-specification's goal is ``X x LANES / 256 <= 1.03``.
+specification's goal is ``X x LANES / 256 <= 1.03``. It holds for the testbench's memory,
+which returns each burst 4 to 32 cycles after its address, in any order and with the beats of
+different bursts interleaved. The 32 reads in flight cover ``32 x 256 / LANES`` cycles of
+scoring, so a memory slower than about that (256 cycles at 32 lanes) lowers the rate.

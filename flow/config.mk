@@ -39,7 +39,6 @@ export ABC_AREA           = 0
 # A 4:1 die of 440.64 x 110.16 um around a core of 8,120 sites by 400 rows (438.48 x 108.0 um).
 export DIE_AREA  = 0 0 440.64 110.16
 export CORE_AREA = 1.08 1.08 439.56 109.08
-export PLANNED_UTILIZATION = 60
 
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 

@@ -30,8 +30,7 @@ foreach line [split [read $stream] "\n"] {
     }
 }
 close $stream
-foreach name {MAX_ROUTING_LAYER PLANNED_UTILIZATION WEST_CHANNEL TILE_CHANNEL MACRO_ROWS_HALO_X
-              MACRO_ROWS_HALO_Y} {
+foreach name {MAX_ROUTING_LAYER WEST_CHANNEL TILE_CHANNEL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
     if {![dict exists $settings $name]} {
         verdict 0 "the settings give no $name"
         dict set settings $name 0
@@ -76,18 +75,6 @@ foreach net [$block getNets] {
     }
 }
 verdict [expr {[dict size $strays] == 0}] "supply straps on M8 and M9 only, rails on M1 and M2 $strays"
-
-# UTILIZATION
-set area 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100 * $area / $core_area}]
-verdict [expr {$utilization <= [dict get $settings PLANNED_UTILIZATION]}] [format \
-    "utilization %.1f%% of the %.1f x %.1f um core, at most %s%%" $utilization [um [$core dx]] \
-    [um [$core dy]] [dict get $settings PLANNED_UTILIZATION]]
 
 # MACROS, CHANNELS AND KEEP-OUTS
 # A macro's pin edge is the side of its box that its signal pins touch once placed.

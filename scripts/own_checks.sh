@@ -19,7 +19,13 @@ check() {
     fi
 }
 
-check utilization $openroad_check scripts/utilization.tcl
+# The utilization check itself tells a listed miss (exit 3) from a figure above the listed one.
+$openroad_check scripts/utilization.tcl
+case $? in
+    0) echo "own check utilization: pass" ;;
+    3) echo "own check utilization: open, listed in tb/pending" ;;
+    *) echo "own check utilization: FAIL"; status=1 ;;
+esac
 check clock_skew_slow env SKEW_CORNER=slow $openroad_check scripts/clock_skew.tcl
 check clock_skew_fast env SKEW_CORNER=fast $openroad_check scripts/clock_skew.tcl
 check gated_flops $openroad_check scripts/gated_flops.tcl

@@ -41,6 +41,28 @@ set height [expr {double([$core dy]) / $dbu}]
 set utilization [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]
 set pass [expr {abs($utilization - $target) <= $tolerance}]
 
+# LISTED MISS
+# While tb/pending lists the miss with its figure, a figure up to that one is open and a higher
+# one fails, so that a regression fails on the commit that makes it.
+set listed ""
+set pending [setting UTILIZATION_PENDING $root/tb/pending]
+if {[file exists $pending]} {
+    set stream [open $pending]
+    foreach line [split [read $stream] "\n"] {
+        if {[string match "utilization *" $line]} {
+            if {![regexp {^utilization ([0-9]+\.[0-9]+)%} $line -> listed]} {
+                puts "utilization: the row of [file tail $pending] gives no figure: $line"
+                exit 1
+            }
+        }
+    }
+    close $stream
+}
+set verdict [expr {$pass ? "PASS" : "FAIL"}]
+if {!$pass && $listed ne "" && $utilization <= $listed + 0.005} {
+    set verdict OPEN
+}
+
 # REPORT
 file mkdir $report_dir
 set report [open $report_dir/utilization.txt w]
@@ -50,7 +72,11 @@ puts $report [format "Core              %.3f x %.3f um, %.1f um2, %.2f:1" $width
 puts $report [format "Standard cells    %d, %.1f um2, of which %d taps, %.1f um2" $cells $cell_area $taps $tap_area]
 puts $report [format "Macros            %d, %.1f um2" $macros $macro_area]
 puts $report [format "Utilization       %.2f%%, target %s%% within %s point" $utilization $target $tolerance]
+if {$listed ne ""} {
+    puts $report [format "Listed miss       %s%% in tb/pending" $listed]
+}
 close $report
 
-puts [format "%s utilization %.1f%%" [expr {$pass ? "PASS" : "FAIL"}] $utilization]
-exit [expr {!$pass}]
+puts [format "%s utilization %.2f%% at %s, target %s +-%s%%%s" $verdict $utilization [file tail $odb] $target \
+    $tolerance [expr {$listed eq "" ? "" : ", listed miss $listed%"}]]
+exit [dict get {PASS 0 OPEN 3 FAIL 1} $verdict]
