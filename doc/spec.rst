@@ -215,8 +215,8 @@ block, so a cursor that waits for its block never counts as a zero bound.
 The decision takes two cycles. ``S``, the mask of the cursors at ``Lmin``, ``b`` and ``B`` are
 registered in the cycle of the snapshot. In the next cycle ``U(S) <= T`` is decided as
 ``b' x S < ((T - B + 1) x 2^14) - 2^13`` with ``b' = max(b, 0)``, or ``T`` at the largest score,
-or ``B + 2^23 - 1 <= T``, which is the same test without the rounding and saturation, and the
-decision is registered. It compares the same threshold copy as before, so a top-K insert still
+which is the same test without the rounding and saturation (``rnd(b x S)`` stays below 2^20),
+and the decision is registered. It compares the same threshold copy as before, so a top-K insert still
 reaches it within 4 cycles. A skip therefore applies in the second cycle after its snapshot. A
 block that cannot win is left after 3 cycles at one candidate a cycle, against 4 to walk a full
 block. A block of 3 postings or fewer is walked to its end.

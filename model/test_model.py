@@ -1,3 +1,4 @@
+import random
 import sys
 from pathlib import Path
 
@@ -155,6 +156,38 @@ long_block = [[(100, 10), (500, 60), (700, 60), (1000, 5)]]
 short_blocks = [[(100, 30), (150, 20), (200, 10)], [(300, 40), (500, 200), (700, 50), (900, 20)]]
 lists = [long_block, short_blocks, filler]
 check("skip: U(S) <= T at the two blocks", fused_bound(0, 16384, 60 + 30) <= 100, True)
+
+
+# SKIP LIMIT
+# The walker decides U(S) <= T as b' x S < ((T - B + 1) << 14) - 2^13 with b' = max(b, 0), or T at
+# the largest score (Kudus-HRS specification, Term walker, Block skip).
+def skip_limit(dense_bound, b, lex_bound, threshold):
+    negated_limit = ((dense_bound - threshold - 1) << 14) + (1 << 13)
+    return threshold == SCORE_MAX or max(b, 0) * lex_bound + negated_limit < 0
+
+
+def skip_limit_misses(draws=200_000, seed=7):
+    draw = random.Random(seed)
+    edges_b = [-32768, -1, 0, 1, 2, 8191, 8192, 16384, 32767]
+    edges_score = [SCORE_MIN, SCORE_MIN + 1, -1, 0, 1, SCORE_MAX - 1, SCORE_MAX]
+    edges_lex = [0, 1, 2, 255, (1 << 19) - 2, (1 << 19) - 1]
+    misses = []
+    for index in range(draws):
+        b = draw.choice(edges_b) if index % 3 == 0 else draw.randint(-32768, 32767)
+        dense_bound = draw.choice(edges_score) if index % 5 == 0 else draw.randint(SCORE_MIN, SCORE_MAX)
+        lex = draw.choice(edges_lex) if index % 7 == 0 else draw.randint(0, (1 << 19) - 1)
+        upper = fused_bound(dense_bound, b, lex)
+        # Thresholds at the bound and its neighbours, where a wrong limit shows
+        if index % 2:
+            threshold = min(max(upper + draw.choice([-1, 0, 1]), SCORE_MIN), SCORE_MAX)
+        else:
+            threshold = draw.choice(edges_score) if index % 11 == 0 else draw.randint(SCORE_MIN, SCORE_MAX)
+        if skip_limit(dense_bound, b, lex, threshold) != (upper <= threshold):
+            misses.append((dense_bound, b, lex, threshold))
+    return misses
+
+
+check("skip limit equals U(S) <= T", skip_limit_misses()[:3], [])
 
 blocks = long_block + short_blocks + filler
 packets = [index_packet(0, [Block(tuple(postings)) for postings in blocks]),

@@ -53,18 +53,36 @@ module kudus_hrs_block_skip (
 
   // BOUND SUM AND SMALLEST LAST ID
   // A cursor is in the mask when no other active cursor's block ends before its own.
-  logic [TERMS-1:0][15:0]      active_bound;
-  logic [TERMS-1:0][TERMS-1:0] ends_before;      // [c][j]: block j ends before block c
-  logic [TERMS-1:0]            last_smallest;
-  logic [TERMS/2-1:0][16:0]    pair_sum;
-  logic [LEX_BITS-1:0]         bound_sum_next;
+  // The eight bounds are reduced in carry-save form (8 rows to 6, 4, 3 and 2) ahead of one
+  // carry-propagate add, because chained adders do not fit the cycle.
+  logic [TERMS-1:0][LEX_BITS-1:0] active_bound;
+  logic [TERMS-1:0][TERMS-1:0]    ends_before;   // [c][j]: block j ends before block c
+  logic [TERMS-1:0]               last_smallest;
+  logic [5:0][LEX_BITS-1:0]       level1;
+  logic [3:0][LEX_BITS-1:0]       level2;
+  logic [2:0][LEX_BITS-1:0]       level3;
+  logic [1:0][LEX_BITS-1:0]       level4;
+  logic [LEX_BITS-1:0]            bound_sum_next;
+
+  function automatic logic [2*LEX_BITS-1:0] compress(input logic [LEX_BITS-1:0] x,
+                                                     input logic [LEX_BITS-1:0] y,
+                                                     input logic [LEX_BITS-1:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
 
   always_comb begin
     for (int c = 0; c < TERMS; c++)
-      active_bound[c] = snapshot_active[c] ? snapshot_bound[c] : 16'd0;
-    for (int i = 0; i < TERMS / 2; i++)
-      pair_sum[i] = 17'(active_bound[2*i]) + 17'(active_bound[2*i+1]);
-    bound_sum_next = (19'(pair_sum[0]) + 19'(pair_sum[1])) + (19'(pair_sum[2]) + 19'(pair_sum[3]));
+      active_bound[c] = snapshot_active[c] ? LEX_BITS'(snapshot_bound[c]) : '0;
+    {level1[1], level1[0]} = compress(active_bound[0], active_bound[1], active_bound[2]);
+    {level1[3], level1[2]} = compress(active_bound[3], active_bound[4], active_bound[5]);
+    level1[4] = active_bound[6];
+    level1[5] = active_bound[7];
+    {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+    {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    bound_sum_next = level4[0] + level4[1];
   end
 
   for (genvar i = 0; i < TERMS; i++) begin : g_row
@@ -112,8 +130,8 @@ module kudus_hrs_block_skip (
   end
 
   // COMPARE U(S) WITH T
-  // U(S) = sat(B + sat(rnd(b x S))) never exceeds T when T is the largest score, when B + max <= T,
-  // or when rnd(b x S) <= T - B, which holds exactly when b x S < ((T - B + 1) << 14) - 2^13. The
+  // rnd(b x S) stays below 2^20, so U(S) = sat(B + sat(rnd(b x S))) is at most T exactly when T is
+  // the largest score or rnd(b x S) <= T - B, that is b x S < ((T - B + 1) << 14) - 2^13. The
   // limit needs only T and B, so the product is compared without rounding or saturation, and
   // b x S - limit is summed in carry-save form and read by its sign.
   logic [WIDTH-1:0]       product_sum;
@@ -123,14 +141,14 @@ module kudus_hrs_block_skip (
   logic [WIDTH-1:0]       difference_sum;
   logic [WIDTH-1:0]       difference_carry;
   logic [WIDTH-1:0]       difference;
-  logic                   always_below;
 
+  // S is the Booth-coded operand, since its register drives few loads, and b the multiplicand.
   kudus_hrs_booth #(
-    .A_BITS (WIDTH - COEF_BITS),
-    .B_BITS (COEF_BITS)
+    .A_BITS (WIDTH - LEX_BITS - 1),
+    .B_BITS (LEX_BITS + 1)
   ) u_product (
-    .multiplicand ($signed((WIDTH - COEF_BITS)'(bound_sum))),
-    .multiplier   (sum_b),
+    .multiplicand ((WIDTH - LEX_BITS - 1)'(sum_b)),
+    .multiplier   ($signed({1'b0, bound_sum})),
     .sum          (product_sum),
     .carry        (product_carry)
   );
@@ -142,9 +160,7 @@ module kudus_hrs_block_skip (
                              (product_carry & negated_limit)) << 1;
   assign difference       = difference_sum + difference_carry;
 
-  assign always_below = (threshold_score == SCORE_BITS'(24'sh7fffff)) |
-                        (26'(sum_dense_bound) + 26'sd8388607 <= 26'(threshold_score));
-  assign below        = always_below | difference[WIDTH-1];
+  assign below = (threshold_score == SCORE_BITS'(24'sh7fffff)) | difference[WIDTH-1];
 
   // DECISION
   logic decision_clk;
