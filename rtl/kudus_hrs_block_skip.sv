@@ -54,15 +54,20 @@ module kudus_hrs_block_skip (
   // BOUND SUM AND SMALLEST LAST ID
   // A cursor is in the mask when no other active cursor's block ends before its own.
   // The eight bounds are reduced in carry-save form (8 rows to 6, 4, 3 and 2) ahead of one
-  // carry-propagate add, because chained adders do not fit the cycle.
-  logic [TERMS-1:0][LEX_BITS-1:0] active_bound;
-  logic [TERMS-1:0][TERMS-1:0]    ends_before;   // [c][j]: block j ends before block c
-  logic [TERMS-1:0]               last_smallest;
-  logic [5:0][LEX_BITS-1:0]       level1;
-  logic [3:0][LEX_BITS-1:0]       level2;
-  logic [2:0][LEX_BITS-1:0]       level3;
-  logic [1:0][LEX_BITS-1:0]       level4;
-  logic [LEX_BITS-1:0]            bound_sum_next;
+  // parallel-prefix add. Every level is kept, because the final mapping otherwise folds both
+  // into ripple chains that do not fit the cycle.
+  localparam int PREFIX_LEVELS = $clog2(LEX_BITS);
+
+  logic [TERMS-1:0][LEX_BITS-1:0]                 active_bound;
+  logic [TERMS-1:0][TERMS-1:0]                    ends_before;   // [c][j]: block j ends before block c
+  logic [TERMS-1:0]                               last_smallest;
+  (* keep *) logic [5:0][LEX_BITS-1:0]            level1;
+  (* keep *) logic [3:0][LEX_BITS-1:0]            level2;
+  (* keep *) logic [2:0][LEX_BITS-1:0]            level3;
+  (* keep *) logic [1:0][LEX_BITS-1:0]            level4;
+  (* keep *) logic [PREFIX_LEVELS:0][LEX_BITS-1:0] carry_generate;
+  (* keep *) logic [PREFIX_LEVELS:0][LEX_BITS-1:0] carry_propagate;
+  logic [LEX_BITS-1:0]                            bound_sum_next;
 
   function automatic logic [2*LEX_BITS-1:0] compress(input logic [LEX_BITS-1:0] x,
                                                      input logic [LEX_BITS-1:0] y,
@@ -82,7 +87,22 @@ module kudus_hrs_block_skip (
     {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
     level3[2] = level2[3];
     {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
-    bound_sum_next = level4[0] + level4[1];
+
+    carry_generate[0]  = level4[0] & level4[1];
+    carry_propagate[0] = level4[0] ^ level4[1];
+    for (int level = 1; level <= PREFIX_LEVELS; level++)
+      for (int bit_index = 0; bit_index < LEX_BITS; bit_index++)
+        if (bit_index >= (1 << (level - 1))) begin
+          carry_generate[level][bit_index]  = carry_generate[level-1][bit_index] |
+                                              (carry_propagate[level-1][bit_index] &
+                                               carry_generate[level-1][bit_index - (1 << (level - 1))]);
+          carry_propagate[level][bit_index] = carry_propagate[level-1][bit_index] &
+                                              carry_propagate[level-1][bit_index - (1 << (level - 1))];
+        end else begin
+          carry_generate[level][bit_index]  = carry_generate[level-1][bit_index];
+          carry_propagate[level][bit_index] = carry_propagate[level-1][bit_index];
+        end
+    bound_sum_next = carry_propagate[0] ^ {carry_generate[PREFIX_LEVELS][LEX_BITS-2:0], 1'b0};
   end
 
   for (genvar i = 0; i < TERMS; i++) begin : g_row
@@ -140,7 +160,7 @@ module kudus_hrs_block_skip (
   logic [WIDTH-1:0]       negated_limit;
   logic [WIDTH-1:0]       difference_sum;
   logic [WIDTH-1:0]       difference_carry;
-  logic [WIDTH-1:0]       difference;
+  logic                   sign_carry;
 
   // S is the Booth-coded operand, since its register drives few loads, and b the multiplicand.
   kudus_hrs_booth #(
@@ -158,9 +178,17 @@ module kudus_hrs_block_skip (
   assign difference_sum   = product_sum ^ product_carry ^ negated_limit;
   assign difference_carry = ((product_sum & product_carry) | (product_sum & negated_limit) |
                              (product_carry & negated_limit)) << 1;
-  assign difference       = difference_sum + difference_carry;
 
-  assign below = (threshold_score == SCORE_BITS'(24'sh7fffff)) | difference[WIDTH-1];
+  // Only the sign is needed: the carry into the top bit is set when the lower bits of the
+  // sum row exceed the inverted lower bits of the carry row.
+  kudus_hrs_greater #(.WIDTH(WIDTH - 1)) u_sign_carry (
+    .a       (difference_sum[WIDTH-2:0]),
+    .b       (~difference_carry[WIDTH-2:0]),
+    .greater (sign_carry)
+  );
+
+  assign below = (threshold_score == SCORE_BITS'(24'sh7fffff)) |
+                 (difference_sum[WIDTH-1] ^ difference_carry[WIDTH-1] ^ sign_carry);
 
   // DECISION
   logic decision_clk;
