@@ -28,6 +28,17 @@ min = 1.0
 figure = "bench_walker_candidates_per_cycle_k8"
 min = 0.5
 
+# WALKER BENCH
+# Rates from an empty start and after a hold with full cursors, for one to eight cursors, and
+# the time of skipped blocks against a twin walk that cannot skip them. Signoff does not collect
+# an extra bench's figures, so no goal can read them, and each run fails on its own when a figure
+# misses its target.
+[[extra_bench]]
+top = "kudus_hrs_walker_tb"
+files = ["tb/kudus_hrs_axi_memory.sv", "tb/kudus_hrs_stream_source.sv", "tb/kudus_hrs_walker_tb.sv"]
+plusargs = ["+test=rate", "+test=resume", "+test=skip"]
+timescale = "1ns/1ps"
+
 [files]
 synth = "build/flow/results/asap7/kudus_hrs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/kudus_hrs/$layout.odb"
