@@ -62,7 +62,7 @@
       "+test=reset",
       "+test=errors",
       "+test=index",
-      "+test=walker",
+      "+test=walker +case=walker_rates",
       "+test=fusion",
       "+test=protocol",
       "+test=phases",

@@ -467,8 +467,8 @@ def index():
     return case
 
 
-def walker():
-    case = Case("walker", 8, junk=True)
+def walker(name="walker"):
+    case = Case(name, 8, junk=True)
     rng = case.rng
     flat = Coefficients(0, 0, 0, 16384)
 
@@ -601,8 +601,18 @@ def walker():
     return case
 
 
-def walk_windows(case):
-    """Walks measured at the ports, for the walker's rate and for block skips."""
+# The main testbench has no run to spare, so its walker run reads this case. It is the walker case
+# followed by rate windows for the cursor counts left out there. The skip windows overwrite the
+# rate lists, so they are loaded again.
+def walker_rates():
+    case = walker("walker_rates")
+    walk_windows(case, rates=(3, 5, 6, 7), skip=False)
+    return case
+
+
+def walk_windows(case, rates=(1, 2, 4, 8), skip=True):
+    """Walks measured at the ports, for the walker's rate at the given cursor counts and for
+    block skips."""
     rng = random.Random(82)
     zeros = [0] * 256
     flat = lexical_only()
@@ -638,14 +648,14 @@ def walk_windows(case):
     # difference of the two walks is the walker's time for those candidates.
     shared = winners(100_000, 200) + postings(rng, 4 * 160, 100_100, 104_000, (1, 150))
     listed, spacer = case.load(0, [shared, [(3_000_000, 255)]])
-    for cursors in (1, 2, 4):
+    for cursors in (k for k in rates if k <= 4):
         pair(*([(listed[0], 8 + count, 1)] * cursors + [(*spacer, 255)] for count in (60, 160)),
              MARK_RATE, cursors)
 
-    # Walker rate, eight cursors
-    # Seven terms read one list and the eighth a list of the same documents. In each block the
-    # first list peaks at the first posting and the second at the third, so the summed block
-    # bound (800) stays above the winners' 750 while no loser reaches it.
+    # Walker rate, five to eight cursors
+    # All terms but the last read one list and the last a list of the same documents. In each
+    # block the first list peaks at the first posting and the second at the third, so the summed
+    # block bound (100 a term) stays 50 above the winners while no loser reaches them.
     documents = list(range(200_000, 200_000 + 2 * TOP_K, 2)) + sorted(rng.sample(range(200_100, 204_000), 400))
     first_list, second_list = [], []
     for index, doc in enumerate(documents):
@@ -655,9 +665,12 @@ def walk_windows(case):
         else:
             first_list.append((doc, 100 if index % 4 == 0 else rng.randint(1, 20)))
             second_list.append((doc, 100 if index % 4 == 2 else rng.randint(1, 20)))
-    seven, eighth = case.load(0, [first_list, second_list])
-    pair(*([(seven[0], 8 + count, 1)] * 7 + [(eighth[0], 8 + count, 1)] for count in (40, 100)),
-         MARK_RATE, 8)
+    common, last = case.load(0, [first_list, second_list])
+    for cursors in (k for k in rates if k > 4):
+        pair(*([(common[0], 8 + count, 1)] * (cursors - 1) + [(last[0], 8 + count, 1)] for count in (40, 100)),
+             MARK_RATE, cursors)
+    if not skip:
+        return
 
     # Block skip and its twin
     # Seven loser lists hold groups of 22 documents in which every list's block ends on the
@@ -1121,17 +1134,18 @@ def refill():
     return case
 
 
-BUILDERS = [workload, inorder, stalls, reset, errors, index, walker, fusion, protocol, phases, refill]
+BUILDERS = [workload, inorder, stalls, reset, errors, index, walker, walker_rates, fusion, protocol, phases,
+            refill]
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / "README.rst").write_text(README)
-    print(f"{'case':10} {'beats':>6} {'results':>7} {'status':>6} {'queries':>7} "
+    print(f"{'case':12} {'beats':>6} {'results':>7} {'status':>6} {'queries':>7} "
           f"{'scored':>6} {'read':>6} {'limit':>6}")
     for builder in BUILDERS:
         name, beats, results, statuses, queries, scored, certain, reads = builder().write()
-        print(f"{name:10} {beats:6} {results:7} {statuses:6} {queries:7} {scored:6} {certain:6} "
+        print(f"{name:12} {beats:6} {results:7} {statuses:6} {queries:7} {scored:6} {certain:6} "
               f"{reads:6}")
 
 

@@ -11,7 +11,9 @@ patience = 4
 
 # TERM WALKER RATE
 # One candidate a cycle while up to four cursors advance together on full blocks, 4/k for k
-# cursors beyond that (Kudus-HRS specification, Term walker).
+# cursors beyond that (Kudus-HRS specification, Term walker). The walker run measures every k
+# from 1 to 8 on the walker_rates case. Its figures carry three decimals, so the bounds at k = 6
+# and 7 are 4/k cut to three decimals.
 [[goal]]
 figure = "bench_walker_candidates_per_cycle_k1"
 min = 1.0
@@ -21,8 +23,24 @@ figure = "bench_walker_candidates_per_cycle_k2"
 min = 1.0
 
 [[goal]]
+figure = "bench_walker_candidates_per_cycle_k3"
+min = 1.0
+
+[[goal]]
 figure = "bench_walker_candidates_per_cycle_k4"
 min = 1.0
+
+[[goal]]
+figure = "bench_walker_candidates_per_cycle_k5"
+min = 0.8
+
+[[goal]]
+figure = "bench_walker_candidates_per_cycle_k6"
+min = 0.666
+
+[[goal]]
+figure = "bench_walker_candidates_per_cycle_k7"
+min = 0.571
 
 [[goal]]
 figure = "bench_walker_candidates_per_cycle_k8"
