@@ -181,23 +181,43 @@ straight into capture flops. A pool of spare blocks shared by the cursors would 
 flops, but it needs a cursor tag an entry and a select in front of every cursor's capture flops,
 on the memory outputs; it was not built.
 
-The testbench measures the rate at the ports (``test=walker``, ``FIGURE
-walker_candidates_per_cycle_kN``). Two queries read the same lists of full blocks, the second
-with more blocks (400 more candidates for ``k`` up to 4, 240 for ``k = 8``). Every term reads
-the same documents, so each candidate advances all ``k`` cursors, and every candidate after the
-32 winners is pruned by the scorer, so the walker is not held by the dense array. No block in
-these queries can be skipped. Each walk ends when the index load behind its query is taken, and
-the rate is the extra candidates over the extra cycles, so start-up is not counted.
+The testbench measures the rate at the ports. Its walker run (``test=walker +case=walker_rates``)
+prints ``FIGURE walker_candidates_per_cycle_kN`` for every ``k`` from 1 to 8. Each figure comes
+from two queries on the same lists of full blocks, the second with more blocks (400 more
+candidates for ``k`` up to 4, 240 for ``k`` from 5 to 8). For ``k`` up to 4 every term reads the
+same list, and a spacer term whose one block lies past the list wins last. For larger ``k``,
+``k - 1`` terms read one list and the last term reads a list of the same documents whose blocks
+peak at another posting. Each candidate therefore advances all ``k`` cursors. No block in these
+queries can be skipped, because every block after the winners' has a summed bound above their
+scores.
 
-=========================  =====  =====  =====  =====
-Cursors advancing (k)      1      2      4      8
-Candidates a cycle         1.000  1.000  1.000  0.500
-Release 1.0                1.000  0.889  0.727  0.421
-Target                     1      1      1      0.5
-=========================  =====  =====  =====  =====
+The input waits before each measured query until every earlier result has arrived and no read is
+outstanding, so each walk starts on an empty slice. From the first measured query on, the
+testbench's memory returns every burst in order, 16 cycles after its address, so the two walks
+of a pair differ only where their lists differ. The threshold is valid only once the 32 winners
+have been scored, and until then every candidate is queued. Each walk is therefore held by the
+full candidate queue while its first candidates are read, and resumes with two prefetched blocks
+on every cursor. After that every candidate past the winners is pruned by the scorer, and the
+walker is no longer held by the dense array. The hold lies in the part that both walks share,
+and each walk ends when the index load behind its query is taken. The rate is the extra
+candidates over the extra cycles, so start-up and the hold are not counted. It is the rate of a
+walk resumed after a wait on the candidate queue.
 
-The figures are from ``make bench`` at commit be8d6c2 (Kudus-HRS runs, Walker refill), and
-release 1.0's from ``make signoff`` at f42fea2. The rate goals are judged on the first row.
+=========================  =====  =====  =====  =====  =====  =====  =====  =====
+Cursors advancing (k)      1      2      3      4      5      6      7      8
+Candidates a cycle         1.000  1.000  1.000  1.000  0.800  0.667  0.571  0.500
+Grant of 8c48861           1.000  1.000  1.000  1.000  0.800  0.667  0.545  0.500
+Release 1.0                1.000  0.889         0.727                       0.421
+Target                     1      1      1      1      0.8    0.667  0.571  0.5
+=========================  =====  =====  =====  =====  =====  =====  =====  =====
+
+The figures are from ``signoff run signoff/kudus_hrs.toml --only lock,design,bench,goals`` at
+commit 156a650. The second row is from the same command at 156a650 with the walker and block-skip
+RTL of commit 8c48861, whose grant serves the cursors with no block in hand first but not those
+with no current block. At ``k = 7`` it walks the 240 extra candidates in 440 cycles against 420,
+below the target. Release 1.0's figures are from ``make signoff`` at f42fea2, which measured
+``k`` = 1, 2, 4 and 8 only. The rate goals are judged on the first row. Their bounds at ``k`` = 6
+and 7 are 0.666 and 0.571, the target cut to the three decimals that the figure is printed with.
 
 The dense array needs one candidate every ``256 / LANES`` cycles (16 at 16 lanes), so the walker
 does not limit the dense rate. It sets the time of queries whose candidates are mostly pruned.
