@@ -206,18 +206,23 @@ walk resumed after a wait on the candidate queue.
 =========================  =====  =====  =====  =====  =====  =====  =====  =====
 Cursors advancing (k)      1      2      3      4      5      6      7      8
 Candidates a cycle         1.000  1.000  1.000  1.000  0.800  0.667  0.571  0.500
-Grant of 8c48861           1.000  1.000  1.000  1.000  0.800  0.667  0.545  0.500
-Release 1.0                1.000  0.889         0.727                       0.421
 Target                     1      1      1      1      0.8    0.667  0.571  0.5
 =========================  =====  =====  =====  =====  =====  =====  =====  =====
 
-The figures are from ``signoff run signoff/kudus_hrs.toml --only lock,design,bench,goals`` at
-commit 156a650. The second row is from the same command at 156a650 with the walker and block-skip
-RTL of commit 8c48861, whose grant serves the cursors with no block in hand first but not those
-with no current block. At ``k = 7`` it walks the 240 extra candidates in 440 cycles against 420,
-below the target. Release 1.0's figures are from ``make signoff`` at f42fea2, which measured
-``k`` = 1, 2, 4 and 8 only. The rate goals are judged on the first row. Their bounds at ``k`` = 6
-and 7 are 0.666 and 0.571, the target cut to the three decimals that the figure is printed with.
+The figures are from ``make bench`` at commit 9ed8d7b. Sign-off's goals hold every ``k`` to its
+target, with bounds of 0.666 and 0.571 at ``k`` = 6 and 7, the target cut to the three decimals
+that the figure is printed with.
+
+The walker testbench (``kudus_hrs_walker_tb``, an extra bench of sign-off) checks the same rates
+in two more ways and fails a run below a target. Its ``test=rate`` walks end before the
+candidate queue fills, so they start empty and are never held (``FIGURE walker_rate_kN``). Its
+``test=resume`` walks are held by the full queue until every cursor has its current block and two
+prefetched blocks (``FIGURE walker_resumed_rate_kN``). Both give the first row of the table. Its
+``test=skip`` run times a one-term walk whose blocks after the winners can all be skipped
+against a twin whose blocks cannot, with one cursor and with two on the same list, and fails
+unless a skipped block takes fewer cycles than a walked one. It measures 3.00 cycles a skipped
+block against 4.00 (``FIGURE walker_skip_cycles_per_block``, ``walker_walk_cycles_per_block`` and
+their ``_two_`` pair, ``make bench`` at 9ed8d7b).
 
 The dense array needs one candidate every ``256 / LANES`` cycles (16 at 16 lanes), so the walker
 does not limit the dense rate. It sets the time of queries whose candidates are mostly pruned.
