@@ -63,8 +63,8 @@ specification, and the test or run that covers it. Bench runs are named by their
        (``walker_candidates_per_cycle_k1`` to ``_k8``): 1.000, 0.889, 0.727 and 0.421
        candidates a cycle for 1, 2, 4 and 8 cursors, below the target for two or more cursors.
        Each cursor had one prefetched block and a refill arrives 3 cycles after its grant, one
-       grant a cycle. Release 1.1 gives each cursor a second block and grants a cursor with no
-       block in hand first, and ``test=walker`` gives 1.000, 1.000, 1.000 and 0.500 (row W1).
+       grant a cycle. Each cursor now has a second block and the grant of rows W1 and W8, and
+       ``test=walker +case=walker_rates`` gives the target for every k from 1 to 8.
    * - R6
      - ``m_axi_arready`` seen one cycle late leaves a request on the bus after its handshake, so
        a second read with the same ID is accepted. A freeze while valid and ready are high
@@ -161,7 +161,8 @@ The walker's refill was changed for release 1.1 (two block slots a cursor, Kudus
 specification, Term walker). The change was reviewed before its RTL in the same way, by working
 k cursors changing block together, skips with two blocks held, the stall in each refill cycle, a
 query start and a reset in mid-refill and an index load behind a running query through a cycle
-model of the written rules. Rows W1 to W7 are the faults that a failing case could show. The
+model of the written rules. Rows W1 to W7 are the faults that a failing case could show, and
+rows W8 and W9 two that the ports showed later. The
 covering runs are in ``design.json`` and pass at the release 1.1 RTL (Kudus-HRS runs, Walker
 refill).
 
@@ -180,11 +181,12 @@ refill).
        the high ones, and the memories fall idle once every cursor holds two. The walk gives
        12 candidates in 28 cycles (0.43 against 0.5), and 0.60, 0.55 and 0.48 for k = 5 to 7.
      - high
-     - A cursor with no block in hand is granted first, then the lowest-numbered asking cursor.
-       The cycle model (``model/walker_rate.py``) then gives 4/k exactly, and the derivation
-       in the specification covers the grant order.
-     - ``test=walker``: 1.000, 1.000, 1.000 and 0.500 candidates a cycle for 1, 2, 4 and 8
-       cursors, judged as goals.
+     - A cursor with no current block is granted first, then a cursor with no block in hand,
+       then the lowest-numbered asking cursor (see W8). The cycle model
+       (``model/walker_rate.py``) then gives 4/k exactly, and the derivation in the
+       specification covers the grant order.
+     - ``test=walker +case=walker_rates``: 1.000 for k = 1 to 4, then 0.800, 0.667, 0.571 and
+       0.500, judged as goals for every k.
    * - W2
      - The changed text no longer said that the walk waits while an active cursor has no
        current block. Read as "a cursor is active while it holds a block", the walk emits the
@@ -233,6 +235,26 @@ refill).
      - low
      - Corrected.
      - none needed
+   * - W8
+     - A walk that resumes after a wait on the full candidate queue, every cursor with its
+       current block and two prefetched blocks. The cursors run short at different times, and
+       under the grant of W1 a cursor that still walks its current block ranks with the one the
+       walk waits for: 0.55 candidates a cycle at k = 7, and 0.60 at k = 6 in the cycle model.
+     - medium
+     - Asking cursors with no current block are granted first (``head_valid``, a register).
+       The cycle model gives 4/k from an empty start and after 400 random holds for each k.
+     - Walker testbench ``test=resume`` (k = 1 to 8, fails below target) and ``test=walker
+       +case=walker_rates``, both 0.545 to 0.551 at k = 7 under the grant of W1.
+   * - W9
+     - One term whose blocks after the winners cannot win, walked freely. The skip decision
+       took 7 cycles from its snapshot and a full block is current for 4, so the epoch check
+       discarded every decision and no block was skipped.
+     - medium
+     - The decision takes two cycles, comparing ``b' x S`` with a limit formed from ``T`` and
+       ``B`` in place of the fused bound, so a full block that cannot win is left after 3
+       cycles.
+     - Walker testbench ``test=skip``, one cursor and two on one list, against a twin that
+       cannot skip: 3.00 cycles a block against 4.00, and 4.00 against 4.00 before.
 
 Weaknesses that no test here shows:
 

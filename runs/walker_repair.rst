@@ -1,0 +1,129 @@
+Walker repair
+=============
+
+Two faults of the term walker cost walk time at the ports while every result stayed exact. A
+walk that resumed after a wait on the candidate queue, with every cursor holding its current
+block and two prefetched blocks, missed ``4/k`` at ``k = 7`` (and at ``k = 6`` in the cycle
+model), and a block skip never took effect while the walker ran freely. Both are repaired in
+the RTL, and the changes are measured here up to placement and global route. The whole layout
+and sign-off of the repaired RTL are still to run.
+
+Refill grant
+------------
+
+The grant had two levels, cursors with no prefetched block first and then the rest, each to its
+lowest-numbered cursor. After a resume the cursors run short of blocks at different times, and
+a cursor that still walks its current block, or already has a refill in flight, ranked with the
+cursor that the walk waits for. In the cycle model (k = 6) cursors 0 and 1 were granted twice
+each while cursor 5 waited, and the memories then stood idle for two cycles in every twenty.
+
+The grant now has a first level for asking cursors with no current block (``head_valid`` low, a
+register, so the grant stays off the compare matrix). ``model/walker_rate.py`` gives the rate
+from an empty start and the lowest rate over 400 walks resumed after random holds on the advance:
+
+========  ======  ===================  ===================  =====================
+k         Target  Empty first, start   Empty first, resumed  Waiting first, both
+========  ======  ===================  ===================  =====================
+1 to 4    1.000   1.000                1.000                1.000
+5         0.800   0.800                0.800                0.800
+6         0.667   0.667                0.595                0.667
+7         0.571   0.571                0.541                0.571
+8         0.500   0.500                0.496                0.500
+========  ======  ===================  ===================  =====================
+
+Block skip
+----------
+
+A decision went through the sum register, the bound-sum register, the four stages of the fused
+bound and the decision register, and applied 7 cycles after its snapshot. It is kept only while
+the block epoch has not moved, and a full block walked at one candidate a cycle is current for
+4 cycles, so every decision of a free walk was discarded. A probe of the skip signal showed
+skips only while the full candidate queue held the walker.
+
+``rnd(b x S)`` stays below 2^20, so ``U(S) <= T`` holds exactly when ``T`` is the largest score
+or ``b' x S < ((T - B + 1) << 14) - 2^13`` with ``b' = max(b, 0)``. The limit needs only ``T``
+and ``B``, so the product is compared without rounding or saturation. The decision now takes two
+cycles: ``S`` and the mask in the snapshot's cycle, then the Booth product against the limit.
+``model/test_model.py`` checks the limit against ``U(S) <= T`` on 200,000 draws at the edges, and
+fails with the half-unit bias off by one and without the largest-score case.
+
+The first two forms missed timing at placement (ideal clock, SS). The third keeps its
+carry-save levels and a Kogge-Stone carry tree, and reads the decision's sign from a kept compare
+tree, as ``kudus_hrs_greater`` does.
+
+=========================================  ===========  ===========  ===========
+Placement, ``flow/report_place.tcl``       02d439c      6f48edc      82336ac
+=========================================  ===========  ===========  ===========
+Decision register, setup slack (ps)        -33.2        -75.8        +16.4
+Bound-sum register, setup slack (ps)       +1.4         +1.9         +156.2
+Setup WNS, whole block (ps)                -33.2        -75.8        -17.4
+Setup TNS (ps)                             -35.5        -152.4       -40.1
+Synthesized cells                          104,777      not read     104,196
+Utilization at global placement            54.13%       not read     53.90%
+=========================================  ===========  ===========  ===========
+
+The worst path of 02d439c ran from the ``b`` register through three buffers to the Booth coders,
+and of 6f48edc through about 580 ps of AO and OR cells after the third XOR level, where the final
+mapping had folded the 41-bit sign into a ripple chain:
+
+.. code-block:: text
+
+   u_front.u_walker.u_block_skip.bound_sum[3]$_DFF_P_/QN   76.7
+   _160114_/Y (XOR2x1_ASAP7_75t_SL)                        260.1
+   ...
+   _160984_/Y (OA31x2_ASAP7_75t_SL)                        914.7
+   u_front.u_walker.u_block_skip.decision_valid/D  918.4   slack -75.8
+
+At 82336ac the worst placed paths are in the dot-product array (``u_back.u_dot.group[0][17]``,
+-17.4 ps), which placement of release 1.1's RTL also showed, against -30.1 ps and -116.6 ps of
+TNS for the f86793e placement. The decision path without its fused-bound pipeline also takes
+the utilization back into its band: the synthesized area is 23,772.5 um2 against 23,933 um2
+for release 1.1's RTL, and 53.90% of the core at global placement against 54.36%.
+
+Bench
+-----
+
+``make bench`` at 9ed8d7b passes lock, design, bench (15 of 15), coverage (100% of lines and
+branches) and mutants (28 of 30 over all modules and 20 of 20 in control logic, the same with the
+walker testbench and by the design's own bench alone). One survivor is new, a carry bit of the
+bound sum's carry-save rows (``level2[26]``), which raises ``S`` by 128 where the skip runs have
+``S`` far below ``T``. The other is release 1.0's bit of the prune bound's saturation value.
+
+================================  ======  ======  ======  ======  ======  ======  ======  ======
+k                                 1       2       3       4       5       6       7       8
+================================  ======  ======  ======  ======  ======  ======  ======  ======
+``test=walker``, walker_rates     1.000   1.000   1.000   1.000   0.800   0.667   0.571   0.500
+Walker bench, ``test=rate``       1.000   1.000   1.000   1.000   0.800   0.667   0.571   0.500
+Walker bench, ``test=resume``     1.000   1.000   1.000   1.000   0.800   0.667   0.571   0.500
+walker_rates, 8c48861 walker      1.000   1.000   1.000   1.000   0.800   0.667   0.545   0.500
+``test=resume``, 8c48861 walker   1.000   1.000   1.000   1.000   0.800   0.667   0.551   0.500
+================================  ======  ======  ======  ======  ======  ======  ======  ======
+
+The first three rows are from ``make bench`` at 9ed8d7b. The last two are the same cases and
+testbench (as at 7ca7cd0 and 08ab969) with ``rtl/kudus_hrs_walker.sv`` and
+``rtl/kudus_hrs_block_skip.sv`` of 8c48861 in place, run by hand with ``signoff run --only
+lock,design,bench,goals`` and ``--only coverage``, and not committed. The walker bench's
+``test=rate`` passes there at every ``k``.
+
+With the walker and block-skip RTL of 8c48861 the ``walker_rates`` window at ``k = 7`` takes 440
+cycles for its 240 extra candidates against 420, and the walker bench's resume run measures
+0.551 and fails. Neither run catches the old grant at ``k = 6``, where the credit of the candidate
+queue comes back a few entries at a time and puts the walk on its good phase. Release 1.0 gave
+1.000, 0.889, 0.727 and 0.421 for ``k`` = 1, 2, 4 and 8 (``make signoff`` at f42fea2).
+
+The walker bench's skip run measures 3.00 cycles a skipped block against 4.00 for its twin, with
+one cursor and with two on the same list. At 8c48861 both are 4.00 and the run fails.
+
+Layout
+------
+
+Clock tree and global route of 82336ac with the clock-tree scripts of 8c48861 (8 threads):
+to be read from the run.
+
+What is open
+------------
+
+* The whole ``make signoff`` of the repaired RTL, with the clock-tree change that brings the
+  memory clock pins into the skew spread, is still to run. Release 1.1's block figures in the
+  README are of f86793e's RTL.
+* The new carry-bit survivor has no test yet that moves ``S`` against a threshold close to it.
