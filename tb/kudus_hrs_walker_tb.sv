@@ -445,23 +445,30 @@ module kudus_hrs_walker_tb;
   // later block can be skipped (U(S) is 101 or 102 against T of 255 or 510). The twin gives
   // the spacer weight 255, which keeps U(S) above T, and its walk is otherwise the same. Its
   // spacer document then ranks first, but it leaves the walker last and is not timed.
-  function automatic void build_skip(input int short_blocks, input int long_blocks);
-    int twin;
-    clear_blocks(0, long_blocks + 1);
+  // The near list has its later blocks at impact 254 and a spacer of impact 1, which the skip
+  // walks weight by the number of list cursors. S is then exactly T (255 or 510), so a bound
+  // sum even 1 too high stops the skips and fails the run.
+  function automatic void skip_list(input int first, input int long_blocks, input int impact,
+                                    input int spacer_impact);
+    clear_blocks(first, long_blocks + 1);
     for (int block = 0; block < long_blocks; block++)
       for (int p = 0; p < 4; p++)
-        set_posting(block, p, FIRST_DOC + 4 * block + p, block < WINNER_BLOCKS ? 255 : 1);
-    set_posting(long_blocks, 0, SPACER_DOC, SPACER_IMPACT);
-    push_load(0, long_blocks + 1);
+        set_posting(first + block, p, FIRST_DOC + 4 * block + p, block < WINNER_BLOCKS ? 255 : impact);
+    set_posting(first + long_blocks, 0, SPACER_DOC, spacer_impact);
+    push_load(first, long_blocks + 1);
+  endfunction
 
+  function automatic void skip_pairs(input string label, input int first, input int short_blocks,
+                                     input int long_blocks, input logic near);
     for (int cursors = 1; cursors <= 2; cursors++) begin
       string name;
       int    windows [4];
-      name = cursors == 1 ? "" : "_two";
+      int    twin;
+      name = {label, cursors == 1 ? "" : "_two"};
       for (int i = 0; i < 4; i++) begin
         for (int t = 0; t < cursors; t++)
-          add_term(0, i % 2 == 0 ? short_blocks : long_blocks, 1);
-        add_term(long_blocks, 1, i < 2 ? SPACER_HOLD : 1);
+          add_term(first, i % 2 == 0 ? short_blocks : long_blocks, 1);
+        add_term(first + long_blocks, 1, i < 2 ? SPACER_HOLD : near ? cursors : 1);
         windows[i] = push_window();
       end
       twin = push_pair(PAIR_WALK, {"walker_walk", name, "_cycles_per_block"}, windows[0], windows[1],
@@ -469,6 +476,14 @@ module kudus_hrs_walker_tb;
       void'(push_pair(PAIR_SKIP, {"walker_skip", name, "_cycles_per_block"}, windows[2], windows[3],
                       long_blocks - short_blocks, twin));
     end
+  endfunction
+
+  function automatic void build_skip(input int short_blocks, input int long_blocks);
+    skip_list(0, long_blocks, 1, SPACER_IMPACT);
+    skip_pairs("", 0, short_blocks, long_blocks, 1'b0);
+
+    skip_list(long_blocks + 1, long_blocks, 254, 1);
+    skip_pairs("_near", long_blocks + 1, short_blocks, long_blocks, 1'b1);
   endfunction
 
   // FIGURES
