@@ -258,6 +258,11 @@ refill).
 
 Weaknesses that no test here shows:
 
+* A fault that lowers the walker's bound sum ``S`` makes it skip blocks that it should walk. The
+  results stay exact wherever the skipped documents would have lost anyway, and the rate runs
+  check only a lower bound (with one carry bit of ``S`` inverted by hand the walker testbench's
+  resume run gave 1.333 at ``k = 3`` and passed). Only a skipped winner shows it.
+
 * A prefetched-slot capture or a block load that ignored the stall is not seen at the ports,
   because during a stall the memories repeat their last read and no index write can reach a
   block that a query holds. Both faults, made by hand in a scratch copy of the RTL, passed every

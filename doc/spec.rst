@@ -220,9 +220,12 @@ candidate queue fills, so they start empty and are never held (``FIGURE walker_r
 prefetched blocks (``FIGURE walker_resumed_rate_kN``). Both give the first row of the table. Its
 ``test=skip`` run times a one-term walk whose blocks after the winners can all be skipped
 against a twin whose blocks cannot, with one cursor and with two on the same list, and fails
-unless a skipped block takes fewer cycles than a walked one. It measures 3.00 cycles a skipped
-block against 4.00 (``FIGURE walker_skip_cycles_per_block``, ``walker_walk_cycles_per_block`` and
-their ``_two_`` pair, ``make bench`` at 9ed8d7b).
+unless a skipped block takes fewer cycles than a walked one. It does so once with the skippable
+blocks' summed bound far below ``T`` and once with it equal to ``T``, where any rise of ``S``
+stops the skips. It measures 3.00 cycles a skipped
+block against 4.00 in every walk (``FIGURE walker_skip_cycles_per_block``,
+``walker_walk_cycles_per_block``, their ``_two_``, ``_near_`` and ``_near_two_`` forms, ``make
+bench`` at d58b5c5).
 
 The dense array needs one candidate every ``256 / LANES`` cycles (16 at 16 lanes), so the walker
 does not limit the dense rate. It sets the time of queries whose candidates are mostly pruned.

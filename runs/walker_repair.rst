@@ -84,10 +84,13 @@ Bench
 -----
 
 ``make bench`` at 9ed8d7b passes lock, design, bench (15 of 15), coverage (100% of lines and
-branches) and mutants (28 of 30 over all modules and 20 of 20 in control logic, the same with the
-walker testbench and by the design's own bench alone). One survivor is new, a carry bit of the
-bound sum's carry-save rows (``level2[26]``), which raises ``S`` by 128 where the skip runs have
-``S`` far below ``T``. The other is release 1.0's bit of the prune bound's saturation value.
+branches) and mutants (28 of 30 over all modules and 20 of 20 in control logic). One survivor
+was new, a carry bit of the bound sum's carry-save rows (``level2[26]``), which raised ``S`` by
+128 where the skip runs had ``S`` far below ``T``. The walker testbench's skip run now also walks
+blocks whose summed bound equals ``T`` (``_near_`` figures), and ``make bench`` at d58b5c5 catches
+it there: 29 of 30 and 20 of 20. With that bit inverted by hand the near walks take 4.00 cycles a
+block and the run fails. The survivor left is release 1.0's bit of the prune bound's saturation
+value. A fault that lowers ``S`` is not caught (Kudus-HRS design review, weaknesses).
 
 ================================  ======  ======  ======  ======  ======  ======  ======  ======
 k                                 1       2       3       4       5       6       7       8
@@ -126,4 +129,5 @@ What is open
 * The whole ``make signoff`` of the repaired RTL, with the clock-tree change that brings the
   memory clock pins into the skew spread, is still to run. Release 1.1's block figures in the
   README are of f86793e's RTL.
-* The new carry-bit survivor has no test yet that moves ``S`` against a threshold close to it.
+* A fault that lowers ``S`` skips blocks that should be walked and shows only where a winner
+  is skipped.

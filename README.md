@@ -12,7 +12,7 @@ Release 1.0's signed-off block, which make signoff at 97d6385, a0e9037 and f42fe
 
 Releases:
 - Release 1.0: signed off at commit f42fea2 (make signoff from an empty build folder, SIGNOFF PASS; runs/whole_signoff_f42fea2.txt). To rebuild it: git checkout f42fea2 && make signoff.
-- Release 1.1: in progress, not signed off. The term walker holds two prefetched blocks a cursor and meets its rate on the bench and in sign-off's goals (1.000, 1.000, 1.000 and 0.500 candidates a cycle for 1, 2, 4 and 8 cursors). `make signoff` at f86793e, beside the specification's lock, closed the ECO at +6.7 ps setup (SS) and +9.0 ps hold (FF) and built the views committed at 91f02ae; its sign-off failed only `rebuilt`, since the views committed then were release 1.0's. `make signoff` at 7079a85 rebuilt the same block through the ECO's first round and was stopped there, since the router ran 40% slower than in the f86793e run and the whole run would have ended about three hours later than planned (Kudus-HRS runs, Walker refill). A whole `make signoff` at 7079a85 or later, which must rebuild the committed views, is still to run. Utilization misses its band (see Open).
+- Release 1.1: in progress, not signed off. The term walker holds two prefetched blocks a cursor, grants a refill first to a cursor with no current block, and decides a block skip in two cycles. It meets its rate for every k from 1 to 8 on the bench and in sign-off's goals (1.000 up to four cursors, then 0.800, 0.667, 0.571 and 0.500; `make bench` at 9ed8d7b), also after a wait on a full candidate queue, and a skipped block takes 3 cycles against 4 to walk (Kudus-HRS runs, Walker repair). This RTL (82336ac and later) has been placed, where it fills 53.90% of the core at global placement, but not yet routed or signed off. The block that `make signoff` built at f86793e, whose figures the table gives, has the walker RTL before this repair; its sign-off failed only `rebuilt` (Kudus-HRS runs, Walker refill). A whole `make signoff` of the repaired RTL, which must rebuild the committed views, is still to run.
 
 ## Targets and results
 
