@@ -225,7 +225,7 @@ blocks' summed bound far below ``T`` and once with it equal to ``T``, where any 
 stops the skips. It measures 3.00 cycles a skipped
 block against 4.00 in every walk (``FIGURE walker_skip_cycles_per_block``,
 ``walker_walk_cycles_per_block``, their ``_two_``, ``_near_`` and ``_near_two_`` forms, ``make
-bench`` at d58b5c5).
+bench`` at 59a0151).
 
 The dense array needs one candidate every ``256 / LANES`` cycles (16 at 16 lanes), so the walker
 does not limit the dense rate. It sets the time of queries whose candidates are mostly pruned.

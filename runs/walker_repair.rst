@@ -87,7 +87,7 @@ Bench
 branches) and mutants (28 of 30 over all modules and 20 of 20 in control logic). One survivor
 was new, a carry bit of the bound sum's carry-save rows (``level2[26]``), which raised ``S`` by
 128 where the skip runs had ``S`` far below ``T``. The walker testbench's skip run now also walks
-blocks whose summed bound equals ``T`` (``_near_`` figures), and ``make bench`` at d58b5c5 catches
+blocks whose summed bound equals ``T`` (``_near_`` figures), and ``make bench`` at 59a0151 catches
 it there: 29 of 30 and 20 of 20. With that bit inverted by hand the near walks take 4.00 cycles a
 block and the run fails. The survivor left is release 1.0's bit of the prune bound's saturation
 value. A fault that lowers ``S`` is not caught (Kudus-HRS design review, weaknesses).
