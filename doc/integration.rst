@@ -320,8 +320,12 @@ Open items
 
 Release 1.1's block is not signed off yet. ``make signoff`` at f86793e, beside the
 specification's lock, passed every check but ``rebuilt`` [SIGNOFF], which failed because the views
-committed then were release 1.0's; its own views are committed at 91f02ae. A whole run that
-rebuilds them is still to end (Kudus-HRS runs, Walker refill). At the top these remain:
+committed then were release 1.0's; its own views are committed at 91f02ae. The walker's RTL has
+been repaired since (refill grant order and block-skip timing, Kudus-HRS runs, Walker repair),
+with the same ports, so the committed views and every [SIGNOFF] figure are of the block before
+the repair. The repaired RTL must be laid out, and its views rebuilt, by a whole run that is
+still to come, and the clock tree of that run also takes the memory clock pins into the skew
+spread. At the top these remain:
 
 * The memory views are typical only (see Memory views).
 * Sign-off compares the committed LEF, Liberty and SDC files with those that the run built, and
@@ -333,8 +337,9 @@ rebuilds them is still to end (Kudus-HRS runs, Walker refill). At the top these 
   port in mode ``func`` only, at the hand-off drivers and loads.
 * The abstract blocks every layer over the block. No top-level routing over it has been
   planned or checked.
-* The block fills 54.36% of the core at global placement, against the outline's 53% +-1%
-  (Kudus-HRS runs, Utilization in the frozen outline).
+* Release 1.1's f86793e block fills 54.36% of the core at global placement, against the
+  outline's 53% +-1%. The repaired RTL fills 53.90% at the placement of 82336ac (Kudus-HRS runs,
+  Walker repair).
 * The outline and each port's edge are release 1.0's, but the pin placer follows the placement,
   so the pins' positions and layers along their edges moved: a top laid out on release 1.0's LEF
   must take release 1.1's.

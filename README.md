@@ -16,50 +16,54 @@ Releases:
 
 ## Targets and results
 
-Release 1.0's figures are from `make signoff` at f42fea2 from an empty build folder, which ended SIGNOFF PASS (Closure run, Whole run at f42fea2). Release 1.1's are from `make signoff` at f86793e, whose sign-off failed only `rebuilt` (Walker refill, Whole run at f86793e); they are not signed off.
+Release 1.0's figures are from `make signoff` at f42fea2 from an empty build folder, which ended SIGNOFF PASS (Closure run, Whole run at f42fea2). Release 1.1's block figures are from `make signoff` at f86793e, whose sign-off failed only `rebuilt` (Walker refill, Whole run at f86793e); they are not signed off, and that block has the walker before its repair. The repaired RTL's figures are from `make bench` at 59a0151 and the flow of 82336ac up to global route (Walker repair); its routed block does not exist yet.
 
-| Target | Specification | Release 1.0, f42fea2 | Release 1.1 block, f86793e | Source |
-|---|---|---|---|---|
-| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | +6.3 ps at SS, +196.2 ps at TT; +6.51 ns in `scan_shift` | +6.7 ps at SS (a stall register to a tile memory's write data), +183.5 ps at TT; +6.48 ns in `scan_shift` | sign-off, slack |
-| Hold | every corner, 10 ps uncertainty | +16.7 ps SS, +14.9 ps TT, +8.6 ps FF | +15.6 ps SS, +13.8 ps TT, +9.0 ps FF (`s_axis_tdata[62]` into its port register) | sign-off, slack |
-| Walker rate | 1, 1, 1 and 0.5 candidates a cycle for 1, 2, 4 and 8 cursors | 1.000, 0.889, 0.727, 0.421 (below target) | 1.000, 1.000, 1.000, 0.500 | sign-off, goals |
-| Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | 16.073, ratio 1.0046 | sign-off, goals |
-| Rank safety | results equal exhaustive scoring | bench 14 of 14; gate simulation 22 of 22 | bench 15 of 15; gate simulation 24 of 24 on the synthesized and final netlists | sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
-| Size | about 100,000 synthesized, 112,000 placed | 101,998 synthesized, 118,244 placed | 105,385 synthesized, 121,406 placed | sign-off |
-| Outline | die at most 48,541 um2, 53% utilization | 48,541 um2; 52.9% at global placement, 58.4% routed | 48,541 um2; 54.36% at global placement (open); cells and macros 59.5% of the core routed | sign-off, goals; `scripts/utilization.tcl` |
-| Routing | M1 to M7 signals, M8 and M9 power | clean; LVS and DRC clean | clean (0 opens, shorts or rule violations); LVS and DRC clean | sign-off |
-| Electrical | Liberty's limits | 0 pins over; worst slew 0.2942 ns at SS | 0 pins over; worst slew 0.298 ns against 0.32 ns, at SS | sign-off |
-| IR drop | at most 3% per rail | 2.03% on VDD, 1.61% on VSS | 2.03% on VDD, 1.96% on VSS | sign-off, ir |
-| Clock slew | at most 60 ps at TT | 27.2 ps | 50.6 ps | sign-off, clocks |
-| Port skew | within 45.45 ps of the mean arrival | 30.5 ps at SS | 43.2 ps at SS | sign-off, clocks |
-| Power | reported | 95.74 mW on the workload at 909 ps, TT | 95.75 mW | sign-off, power |
-| Skew | within 80 ps | 79.1 ps at SS, 54.3 ps at FF | 79.5 ps at SS, 38.3 ps at FF | `scripts/clock_skew.tcl` |
-| SLVT | at most 28% of cells | 6.8% | 6.6% | `scripts/slvt_share.tcl` |
-| Clock gating | at least 80% of flops gated | 99.7% of 19,872 flops | 99.8% of 21,120 flops (`runs/clock_gating.txt`) | `scripts/gated_flops.tcl` |
-| Scan | 16 chains shift | 16 of 16 on the final netlist | 16 of 16 on the final netlist | `scripts/scan_shift.py` |
-| Reset | four-state and random start | 5 of 5, 30 of 30 | 5 of 5 four-state runs, 30 of 30 from a random start | `scripts/reset_x.py`, `scripts/reset_random.py` |
-| Hand-off models | no optimism against flat timing | output setup 25.5 ps SS, 13.4 ps FF | exact but for output setup: 25.0 ps SS, 12.7 ps FF, inside the top's 26 and 14 ps | `scripts/model_vs_flat.sh` (on the f86793e views, run after that run) |
+| Target | Specification | Release 1.0, f42fea2 | Release 1.1 block, f86793e | Repaired RTL, 82336ac and later | Source |
+|---|---|---|---|---|---|
+| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | +6.3 ps at SS, +196.2 ps at TT; +6.51 ns in `scan_shift` | +6.7 ps at SS (a stall register to a tile memory's write data), +183.5 ps at TT; +6.48 ns in `scan_shift` | placed -17.4 ps (ideal clock, dot-product array); clock-tree stage -26.9 ps after repair, 62 endpoints; GRT_SETUP | sign-off, slack |
+| Hold | every corner, 10 ps uncertainty | +16.7 ps SS, +14.9 ps TT, +8.6 ps FF | +15.6 ps SS, +13.8 ps TT, +9.0 ps FF (`s_axis_tdata[62]` into its port register) | not routed | sign-off, slack |
+| Walker rate | 1 candidate a cycle up to 4 cursors, 4/k for k cursors beyond | 1.000, 0.889, 0.727, 0.421 for 1, 2, 4 and 8 (below target) | 1.000, 1.000, 1.000, 0.500 for 1, 2, 4 and 8; 0.545 at 7 after a hold (below target) | 1.000 for 1 to 4, then 0.800, 0.667, 0.571, 0.500, also after a hold | sign-off, goals; walker testbench |
+| Block skip | skips blocks that cannot beat the threshold | not measured | no skip while the walker runs freely (4.00 cycles a block) | 3.00 cycles a skipped full block against 4.00 to walk it | walker testbench |
+| Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | 16.073, ratio 1.0046 | 16.073, ratio 1.0046 | sign-off, goals |
+| Rank safety | results equal exhaustive scoring | bench 14 of 14; gate simulation 22 of 22 | bench 15 of 15; gate simulation 24 of 24 on the synthesized and final netlists | bench 15 of 15, walker testbench 3 of 3; gate simulation not run | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30 (28 by the design's own bench), 20 of 20 | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off |
+| Size | about 100,000 synthesized, 112,000 placed | 101,998 synthesized, 118,244 placed | 105,385 synthesized, 121,406 placed | 104,196 synthesized | sign-off |
+| Outline | die at most 48,541 um2, 53% utilization | 48,541 um2; 52.9% at global placement, 58.4% routed | 48,541 um2; 54.36% at global placement (over the band); cells and macros 59.5% of the core routed | 48,541 um2; 53.90% at global placement | sign-off, goals; `scripts/utilization.tcl`, also in CI |
+| Routing | M1 to M7 signals, M8 and M9 power | clean; LVS and DRC clean | clean (0 opens, shorts or rule violations); LVS and DRC clean | not routed | sign-off |
+| Electrical | Liberty's limits | 0 pins over; worst slew 0.2942 ns at SS | 0 pins over; worst slew 0.298 ns against 0.32 ns, at SS | not routed | sign-off |
+| IR drop | at most 3% per rail | 2.03% on VDD, 1.61% on VSS | 2.03% on VDD, 1.96% on VSS | not routed | sign-off, ir |
+| Clock slew | at most 60 ps at TT | 27.2 ps | 50.6 ps | not routed | sign-off, clocks |
+| Port skew | within 45.45 ps of the mean arrival | 30.5 ps at SS | 43.2 ps at SS | not routed | sign-off, clocks |
+| Power | reported | 95.74 mW on the workload at 909 ps, TT | 95.75 mW | not routed | sign-off, power |
+| Skew | within 80 ps over every clock sink | registers 79.1 ps at SS, 54.3 ps at FF; every sink 113.9 ps at SS (memory clock pins from 266.1 ps, flops 302.5 to 380.0 ps) | registers 79.5 ps at SS, 38.3 ps at FF; every sink not measured | SKEW_ROW | `scripts/clock_skew.tcl` |
+| SLVT | at most 28% of cells | 6.8% | 6.6% | 8.1% placed | `scripts/slvt_share.tcl` |
+| Clock gating | at least 80% of flops gated | 99.7% of 19,872 flops | 99.8% of 21,120 flops (`runs/clock_gating.txt`) | not routed | `scripts/gated_flops.tcl` |
+| Scan | 16 chains shift | 16 of 16 on the final netlist | 16 of 16 on the final netlist | not routed | `scripts/scan_shift.py` |
+| Reset | four-state and random start | 5 of 5, 30 of 30 | 5 of 5 four-state runs, 30 of 30 from a random start | not run | `scripts/reset_x.py`, `scripts/reset_random.py` |
+| Hand-off models | no optimism against flat timing | output setup 25.5 ps SS, 13.4 ps FF | exact but for output setup: 25.0 ps SS, 12.7 ps FF, inside the top's 26 and 14 ps | not routed | `scripts/model_vs_flat.sh` (on the f86793e views, run after that run) |
 
 ## Closed and open
 
 Closed (more in [Release history and CI](runs/history.rst), What is closed):
 - Specification, reference model, testbench, RTL (frozen at 443147a), constraints, and the flow to GDS with a repeatable build.
 - Release 1.0's ECO in one round (95 hold buffers, 3 nets split, 17 leaf nets delayed), its hand-off views and sign-off; release 1.1's ECO in three rounds, above release 1.0's setup and hold margins.
-- The walker's rate at its target with two prefetched blocks a cursor and an empty-first grant (Kudus-HRS specification, Term walker), reviewed case by case (Kudus-HRS design review).
+- The walker's rate at its target for every k from 1 to 8, also after a wait on a full candidate queue, with two prefetched blocks a cursor and a grant that serves the cursors with no current block first, and block skips that take effect in a free walk (Kudus-HRS specification, Term walker; Kudus-HRS runs, Walker repair), reviewed case by case (Kudus-HRS design review, W1 to W9).
+- Utilization back inside 53% +-1 at global placement (53.90% at 82336ac), held in CI by `make check-utilization`.
 - Hand-off timing models corrected to flat timing at both corners and checked port by port.
 - The router's memory, with the f42fea2 run under jemalloc at 40.2 GB resident against 48.3 GB at a0e9037.
 
-Open (figures from release 1.1's f86793e run unless named):
-- Release 1.1 is not signed off: a whole `make signoff` that rebuilds the views committed at 91f02ae is still to run (see Releases).
-- Utilization is 54.36% of the core at global placement against the outline's 53% +-1%, because of the second prefetched block that the walker's rate needs in the frozen outline. Three attempts missed: removing the synthesis buffers (54.41%), freeing the platform's xp cells (51.93%, 136 ps of setup lost at placement) and a second block on four cursors only (0.473 candidates a cycle at 8 cursors); listed in `tb/pending` (Kudus-HRS runs, Utilization in the frozen outline).
-- Margins are small: setup +6.7 ps at SS, hold +9.0 ps at FF, skew 79.5 of 80 ps at SS, port skew 43.2 of 45.45 ps.
+Open:
+- Release 1.1 is not signed off. The repaired RTL has been placed and taken through the clock tree and global route, but not routed; a whole `make signoff` of it, which also rebuilds the views committed at 91f02ae, is still to run (about five hours on this machine).
+- SKEW_OPEN
+- A skipped full block takes 3 cycles, because the skip decision takes two cycles after its snapshot. A decision in one cycle, which the refill limit of one block every second cycle would allow, needs the product b x w x block maximum of every cursor's blocks ahead of time; it was not built.
+- The walker's tests catch the earlier grant at k = 7 (0.545 and 0.551) but not at k = 6, where the candidate queue's credits put both walks on their good phase; the cycle model shows the miss (0.595). A fault that lowers the bound sum S skips blocks that should be walked and shows only where a winner is skipped (Kudus-HRS design review).
+- Margins of release 1.1's f86793e block were small: setup +6.7 ps at SS, hold +9.0 ps at FF, port skew 43.2 of 45.45 ps.
 - The ECO routes the whole block again each round, because incremental routing stopped on pins without access points; release 1.1 took three rounds, each full route losing 9 to 14 ps of setup against its estimate. The router now runs at 14 threads (49 min a round against 76 at 8 on this machine) and peaks near 41 GB of the 47 GB machine, so two routers of this block cannot run side by side.
-- The global-route and routed databases differ between runs in id order, while their DEF, netlist and extraction are the same, and so did the ECO's first round in the 7079a85 run.
-- The final ABC pass maps with the platform's speed script and no delay target, so adders and compares off the longest path are ripple chains.
+- The global-route and routed databases differ between runs in id order, while their DEF, netlist and extraction are the same.
+- The final ABC pass maps with the platform's speed script and no delay target, so adders and compares off the longest path are ripple chains; the walker's skip decision keeps its carry-save and carry trees with kept signals for that reason.
 - The memories' views are typical only, so their timing, power and drop are estimates.
-- `write_timing_model` writes one clock-to-output arc, so setup at an output stays optimistic (25.0 ps at SS, 12.7 ps at FF; Kudus-HRS integration, Hand-off views); a top keeps 26 ps and 14 ps.
+- `write_timing_model` writes one clock-to-output arc, so setup at an output stays optimistic (25.0 ps at SS, 12.7 ps at FF in release 1.1's f86793e views; Kudus-HRS integration, Hand-off views); a top keeps 26 ps and 14 ps.
 - Two walker weaknesses are not observable at the ports: a slot capture or a block load that ignores the stall takes the same word, since the memories repeat their last read; and the refill case checks results only after its last reset (Kudus-HRS design review).
 
 ## Commands
@@ -74,6 +78,7 @@ The test command, which CI runs from a clean checkout:
 | `eco` | `flow/eco.tcl` on the routed block (repair, full detailed route on the kept guides, extraction in a session of its own), then its final report and GDS, the flow's `eco` variant; fails on any setup, hold or slew violation left |
 | `views` | hand-off views of the ECO's block in `build/views`, the timing models' arcs moved to flat timing by `flow/views_margin.sh`, each view read back by `scripts/check_views.sh`; the LEF, Liberty and SDC files are also committed under `views/` and compared by sign-off |
 | `signoff` | every stage from a clean checkout to the ECO's GDS, the views, the whole `signoff run` with `--record`, `scripts/own_checks.sh`, and `runs/clock_gating.txt` from the final block |
+| `check-utilization` | utilization at global placement against 53% +-1, in CI; a miss listed in `tb/pending` with its figure is open up to that figure |
 | `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift, four-state reset, reset from random start, and the timing models against flat timing (`scripts/model_vs_flat.sh`) |
 | `routed-picture`, `picture`, `congestion` | layout pictures with a legend, and the global route's congestion picture |
 
