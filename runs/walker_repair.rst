@@ -120,8 +120,33 @@ one cursor and with two on the same list. At 8c48861 both are 4.00 and the run f
 Layout
 ------
 
-Clock tree and global route of 82336ac with the clock-tree scripts of 8c48861 (8 threads):
-to be read from the run.
+The placed block of 82336ac went on through ``make cts`` and the flow's global route (8
+threads) with the clock-tree scripts of release 1.1. Release 1.1's figures are from the same
+stages at f9adeee (Walker refill, First synthesis, placement, clock tree and global route).
+
+==============================================  =============  =============
+Figure                                          Release 1.1    82336ac
+==============================================  =============  =============
+Synthesized cells                               105,394        104,196
+Placed cells (taps and fill left out)           102,757        101,149
+Flops                                           21,120         20,806
+Clock-tree stage, setup WNS after repair (ps)   -45.7          -26.9
+Clock-tree stage, endpoints left failing        579            62
+Clock-tree stage, hold buffers                  11,257         11,610
+Global route overflow                           0              0
+Global-route stage, setup after repair (ps)     -7.8           +6.7
+Global-route stage, hold buffers                829            945
+Setup WNS at SS on the global-route database    -16.80         +3.4
+Hold WNS at FF on the global-route database     not read       +2.3
+==============================================  =============  =============
+
+The last two rows come from one OpenSTA session on ``5_1_grt.odb`` with the stage's SDC and
+global-route parasitics. The worst setup paths end in the fusion unit's rounding registers and
+the dot-product array, none in the walker. With the same session's parasitics written out,
+``scripts/clock_skew.tcl`` reads 110.4 ps over every clock sink at SS (registers 73.9 ps) and
+71.6 ps at FF (registers 45.9 ps). The register file and the maxima memory are clocked 67 ps ahead
+of the flop mean (``runs/walker_repair_grt_skew_slow.txt``), so this tree misses the skew target
+over every sink, as release 1.0's did.
 
 What is open
 ------------

@@ -20,8 +20,8 @@ Release 1.0's figures are from `make signoff` at f42fea2 from an empty build fol
 
 | Target | Specification | Release 1.0, f42fea2 | Release 1.1 block, f86793e | Repaired RTL, 82336ac and later | Source |
 |---|---|---|---|---|---|
-| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | +6.3 ps at SS, +196.2 ps at TT; +6.51 ns in `scan_shift` | +6.7 ps at SS (a stall register to a tile memory's write data), +183.5 ps at TT; +6.48 ns in `scan_shift` | placed -17.4 ps (ideal clock, dot-product array); clock-tree stage -26.9 ps after repair, 62 endpoints; GRT_SETUP | sign-off, slack |
-| Hold | every corner, 10 ps uncertainty | +16.7 ps SS, +14.9 ps TT, +8.6 ps FF | +15.6 ps SS, +13.8 ps TT, +9.0 ps FF (`s_axis_tdata[62]` into its port register) | not routed | sign-off, slack |
+| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | +6.3 ps at SS, +196.2 ps at TT; +6.51 ns in `scan_shift` | +6.7 ps at SS (a stall register to a tile memory's write data), +183.5 ps at TT; +6.48 ns in `scan_shift` | placed -17.4 ps (ideal clock, dot-product array); clock-tree stage -26.9 ps after repair, 62 endpoints; global-route database +3.4 ps at SS, no overflow | sign-off, slack |
+| Hold | every corner, 10 ps uncertainty | +16.7 ps SS, +14.9 ps TT, +8.6 ps FF | +15.6 ps SS, +13.8 ps TT, +9.0 ps FF (`s_axis_tdata[62]` into its port register) | global-route database +2.3 ps at FF; not routed | sign-off, slack |
 | Walker rate | 1 candidate a cycle up to 4 cursors, 4/k for k cursors beyond | 1.000, 0.889, 0.727, 0.421 for 1, 2, 4 and 8 (below target) | 1.000, 1.000, 1.000, 0.500 for 1, 2, 4 and 8; 0.545 at 7 after a hold (below target) | 1.000 for 1 to 4, then 0.800, 0.667, 0.571, 0.500, also after a hold | sign-off, goals; walker testbench |
 | Block skip | skips blocks that cannot beat the threshold | not measured | no skip while the walker runs freely (4.00 cycles a block) | 3.00 cycles a skipped full block against 4.00 to walk it | walker testbench |
 | Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | 16.073, ratio 1.0046 | 16.073, ratio 1.0046 | sign-off, goals |
