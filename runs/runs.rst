@@ -422,10 +422,40 @@ name the RTL and flow the run used.
      - n/a
      - 102,757 placed
      - n/a
+   * - walker repair, first skip decision
+     - 02d439c, 8 threads
+     - placement report; decision register -33.2 ps, utilization 54.13% at global placement
+     - -33.2
+     - -35.5
+     - n/a
+     - n/a
+     - n/a
+     - 104,777 synthesized
+     - n/a
+   * - walker repair, carry-save bound sum
+     - 6f48edc, 8 threads
+     - placement report; decision register -75.8 ps, folded into ripple chains
+     - -75.8
+     - -152.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - walker repair, kept trees
+     - 82336ac, 8 threads
+     - placement, clock tree and global route; utilization 53.90% at global placement; global-route database +3.4 ps at SS, +2.3 ps hold at FF; skew over every sink 110.4 ps at SS
+     - -17.4 placed, -26.9 after the tree
+     - -40.1 placed
+     - -10.0 placed, +2.3 global route
+     - 0
+     - not routed
+     - 104,196 synthesized, 101,149 placed
+     - n/a
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
-``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``, ``utilization.rst``.
+``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``, ``utilization.rst``, ``walker_repair.rst`` (with ``walker_repair_grt_skew_slow.txt``).
 
 Release history and CI (``history.rst``) gathers the whole runs behind Release 1.0, their build
 times and every CI run.
