@@ -180,10 +180,12 @@ net from the gate to its flops. Clock wires are estimated on M5 (``set_wire_rc -
 
 After the tree:
 
-* Each memory clock pin gets a BUFx4 beside it. Its input joins the parent net of the nearest
-  leaf net, or a net higher up, until the memory is clocked at least 30 ps ahead of the flops
-  behind that leaf. The memories' 50 ps hold then needs fewer buffers, while their read data has
-  over 500 ps to spare.
+* Each memory clock pin gets a BUFx4 beside it, fed from the nearest leaf net, and is aimed
+  10 ps ahead of the registers' mean late arrival at SS, within 10 ps. A memory that comes later
+  is fed from higher up the tree, and one that comes earlier gets BUFx2 stages ahead of its
+  buffer. The skew limit covers the memory pins, which lie about 50 um from the tree's nets.
+  Hung on a leaf's parent net at least 30 ps ahead of that leaf's flops, as at first, they came
+  34 to 66 ps ahead of the flop mean after the tree stage and set the skew.
 * Inside each scan chain the flops are taken branch by branch, in the order in which the chain
   first reaches each branch, with both ends kept. Neighbours on one branch need no hold buffer.
 * The constraints are read again with ``::clock_tree_built`` set, so that port delays count
@@ -198,12 +200,15 @@ After the tree:
 * Early leaf nets are delayed. The skew check takes each flop's arrival midway between early and
   late at the slow corner, and only the late one is at hand here, 1.068 times the midway spread
   on the second release run. A leaf net of flops whose earliest flop is more than 70 ps (midway)
-  ahead of the latest gets a BUFx2 between its driver and its flops, if every flop there has
-  30 ps of setup slack to spare. The target is 10 ps inside the 80 ps limit, for the routed clock
+  ahead of the latest sink, macro clock pins included, gets a BUFx2 between its driver and its
+  flops, if every flop there has 30 ps of setup slack to spare. A memory clock pin that early
+  gets up to three BUFx2 right before it, if the memory's outputs have as much to spare. The target is 10 ps inside the 80 ps limit, for the routed clock
   wires that the placement estimate does not see. At 840bcdd four nets were delayed, and the
   flops' late arrivals spanned 336.8 to 411.1 ps. The routed block's skew was 71.4 ps at SS.
 * Timing is repaired at both corners (``SKIP_CTS_REPAIR_TIMING`` keeps the stage's own repair
-  from running first), at 10 ps margins for setup and hold.
+  from running first), at 10 ps margins for setup and hold. Every clock buffer is dont_touch from
+  here on, because repair's VT swap moved 24 of the tree's BUFx12 to SLVT, the root among them,
+  and widened the register spread at SS from 59.8 to 84.4 ps.
 
 Hold is repaired after the tree at a 15 ps aim (``CTS_HOLD_SLACK_MARGIN``), on placement
 estimates, and at global route at the flow's 10 ps. The second release run repaired both to

@@ -383,9 +383,10 @@ Clock tree
 
 The clock enters at the middle of the south edge, where ``clk`` and ``rst_n`` are placed. The
 clock gates are split to sit among their flops, the tree is built to the gates and the free
-flops, and each SRAM clock pin has its own buffer, fed so that the memory is clocked at least
-30 ps before its neighbouring registers. The register skew must stay within 80 ps at every
-corner. The physical design note below gives the steps.
+flops, and each SRAM clock pin has its own buffer, fed so that the memory is clocked about
+10 ps before the registers' mean arrival. The skew over every clock sink, the registers and the
+macro clock pins, must stay within 80 ps at every corner. The physical design note below gives
+the steps.
 
 .. include:: physical.rst
    :start-line: 2

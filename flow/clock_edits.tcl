@@ -63,6 +63,41 @@ proc clock_flop_arrivals {} {
     return [list $earliest $latest $mean]
 }
 
+# Macro clock pins on the tree
+proc clock_memory_sinks {} {
+    set sinks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Repair keeps off the tree. Its speed-VT move swapped 24 of the tree's BUFx12, the root among
+# them, to SLVT after the tree was built, and the register spread at SS grew from 59.8 to 84.4 ps
+# (Kudus-HRS runs, Clock skew over every sink). Every buffer that drives a clock net is therefore
+# dont_touch from the clock-tree stage's repair on, and an edit that removes one clears it first.
+proc clock_keep_buffers {} {
+    set kept 0
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [clock_driver $net]
+        if {[$net getSigType] eq "CLOCK" && $driver ne ""
+                && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            [$driver getInst] setDoNotTouch 1
+            incr kept
+        }
+    }
+    utl::info FLW 979 "$kept clock buffers kept from repair"
+    return $kept
+}
+
 # insert_buffer may number the names that it is given, so the new net is found from the buffer.
 proc clock_output {buffer} {
     set inst [sta::sta_to_db_inst $buffer]
@@ -74,17 +109,24 @@ proc clock_output {buffer} {
 }
 
 # SKEW
-# The skew check takes each arrival midway between early and late. Only the late arrival is at
-# hand here, and on the second release run it was 6.8% above the midway one at both ends of the
-# spread, so the target is scaled by that. A leaf net of flops whose earliest flop lies more than
-# the target ahead of the latest flop gets a delay buffer between its driver and its flops, if
-# every flop there launches with setup_room of setup slack to spare. Returns the count.
+# The skew check takes each arrival midway between early and late, over the flops and the macro
+# clock pins. Only the late arrival is at hand here, and on the second release run it was 6.8%
+# above the midway one at both ends of the spread, so the target is scaled by that. A leaf net of
+# flops whose earliest flop lies more than the target ahead of the latest sink gets a delay buffer
+# between its driver and its flops, if every flop there launches with setup_room of setup slack
+# to spare. A macro clock pin that early gets delay stages of the same cell ahead of its buffer,
+# up to three, if the macro's outputs have setup_room to spare. Returns the count of nets delayed.
 proc clock_delay_early_leaves {target setup_room cell prefix} {
     set late_derate 1.068
-    lassign [clock_flop_arrivals] earliest latest mean
+    lassign [clock_flop_arrivals] earliest last_flop mean
+    set memories [clock_memory_sinks]
+    set latest $last_flop
+    foreach iterm $memories {
+        set latest [expr {max($latest, [clock_arrival $iterm])}]
+    }
     set floor [expr {$latest - $target * $late_derate}]
-    utl::info FLW 948 [format "register clock arrivals %.1f to %.1f ps (slow, late); leaf nets ahead of %.1f ps are delayed" \
-        $earliest $latest $floor]
+    utl::info FLW 948 [format "register clock arrivals %.1f to %.1f ps, latest sink %.1f ps (slow, late); sinks ahead of %.1f ps are delayed" \
+        $earliest $last_flop $latest $floor]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set delayed 0
     set kept 0
@@ -119,7 +161,43 @@ proc clock_delay_early_leaves {target setup_room cell prefix} {
         clock_output $buffer
         incr delayed
     }
-    utl::info FLW 950 "$delayed leaf nets delayed, $kept kept for setup"
+
+    foreach iterm $memories {
+        set pin [clock_sta_pin $iterm]
+        set arrival [clock_arrival $iterm]
+        if {$arrival >= $floor} {
+            continue
+        }
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set room 1e9
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+            set room [expr {min($room, [get_property $output slack_max])}]
+        }
+        if {$room < $setup_room} {
+            utl::info FLW 949 [format "%s at %.1f ps, left as it is (setup slack %.1f ps)" $name $arrival $room]
+            incr kept
+            continue
+        }
+        # A BUFx2 right at the macro pin added about 50 ps, so the stages go ahead of the memory's
+        # own buffer, about 18 ps each.
+        set driver [clock_driver [$iterm getNet]]
+        set load $pin
+        if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            [$driver getInst] setDoNotTouch 0
+            set load [clock_sta_pin [[$driver getInst] findITerm A]]
+        }
+        lassign [$driver getAvgXY] found x y
+        for {set stage 0} {$stage < 3 && $arrival < $floor} {incr stage} {
+            set stage_name "${prefix}_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_delay_$stage"
+            clock_output [insert_buffer -buffer_cell $cell -load_pins $load \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $stage_name -net_name $stage_name]
+            set arrival [clock_arrival $iterm]
+        }
+        utl::info FLW 961 [format "%s delayed by %d stages to %.1f ps" $name $stage $arrival]
+        incr delayed
+    }
+    utl::info FLW 950 "$delayed leaf nets and macro clock pins delayed, $kept kept for setup"
     return $delayed
 }
 
@@ -231,6 +309,7 @@ proc clock_split_slow_nets {slew_limit reach_um span_um feed_um group_delay cell
         if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0
                 && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
             utl::info FLW 962 "[[$driver getInst] getName] removed, without a load"
+            [$driver getInst] setDoNotTouch 0
             odb::dbInst_destroy [$driver getInst]
             odb::dbNet_destroy $net
         }

@@ -130,10 +130,12 @@ while {[llength $nets]} {
     }
 }
 
-# Each memory gets a buffer of its own beside its clock pin, fed from the parent of the nearest
-# leaf net, or from higher up the tree, until the memory is clocked at least 30 ps before the
-# registers behind that leaf. The memories' 50 ps hold then needs fewer buffers, while their read
-# data has over 500 ps to spare.
+# Each memory gets a BUFx4 of its own beside its clock pin, fed from the nearest leaf net, and is
+# aimed memory_lead ps ahead of the mean register arrival, give or take memory_tolerance, so that
+# the skew limit holds over the memory pins too. Hung on a leaf's parent net 30 ps ahead of that
+# leaf's flops, as at first, they came 34 to 66 ps ahead of the flop mean and set the skew. The
+# small lead still saves hold buffers at the memories' 50 ps hold, while their read data has over
+# 500 ps to spare.
 proc driver_of {net} {
     if {$net eq "" || $net eq "NULL"} {
         return ""
@@ -155,14 +157,16 @@ proc parent_of {net} {
     return [expr {$net eq "NULL" ? "" : $net}]
 }
 
-proc pin_arrival {inst pin} {
-    return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
-}
-
+source $::env(FLOW_DIR)/clock_edits.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+lassign [clock_flop_arrivals] earliest latest mean
+set memory_lead 10
+set memory_tolerance 10
+set target [expr {$mean - $memory_lead}]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
+set memories {}
 foreach iterm [memory_clock_pins] {
     if {[$iterm getNet] ne "NULL"} {
         utl::error FLW 931 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is still connected"
@@ -190,20 +194,6 @@ foreach iterm [memory_clock_pins] {
         utl::error FLW 932 "no register tree net found for [$memory getName]"
     }
 
-    set registers {}
-    foreach sink [$best getITerms] {
-        set master [[[$sink getInst] getMaster] getName]
-        if {[[$sink getMTerm] getIoType] ne "INPUT"} {
-            continue
-        }
-        if {[regexp {^(SDF|DFF)} $master]} {
-            lappend registers [pin_arrival [$sink getInst] CLK]
-        } elseif {[regexp {^ICG} $master]} {
-            lappend registers [pin_arrival [$sink getInst] GCLK]
-        }
-    }
-    set target [expr {[::tcl::mathop::+ {*}$registers] / double([llength $registers]) - 30}]
-
     set name "[$memory getName]_[[$iterm getMTerm] getName]"
     set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
     set side [expr {$x < ([[$memory getBBox] xMin] + [[$memory getBBox] xMax]) / 2 ? -1 : 1}]
@@ -213,24 +203,51 @@ foreach iterm [memory_clock_pins] {
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $iterm connect $output
+    [$buffer findITerm A] connect $best
+    lappend memories [dict create iterm $iterm buffer $buffer name $name feed $best stages 0 done 0]
+}
 
-    set feed [parent_of $best]
-    if {$feed eq ""} {
-        set feed $best
-    }
-    while 1 {
-        [$buffer findITerm A] connect $feed
-        estimate_parasitics -placement
-        set arrival [pin_arrival $memory [[$iterm getMTerm] getName]]
-        set higher [parent_of $feed]
-        if {$arrival <= $target || $higher eq ""} {
-            break
+# The memories move together, a step each a round, since each estimate takes the whole block, and
+# every arrival of a round is read before any memory moves. A late memory climbs to its feed's
+# parent, and an early one gets a BUFx2 stage beside its buffer (about 18 ps at SS). A stage
+# beside the feed's driver instead, to take the long wire off the tree net, added about 50 ps,
+# more than the tolerance allows.
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [lmap memory $memories {get_property [clock_sta_pin [dict get $memory iterm]] arrival_max_rise}]
+    set moved 0
+    set updated {}
+    foreach memory $memories arrival $arrivals {
+        if {[dict get $memory done]} {
+            lappend updated $memory
+            continue
         }
-        [$buffer findITerm A] disconnect
-        set feed $higher
+        set buffer [dict get $memory buffer]
+        set higher [parent_of [dict get $memory feed]]
+        if {$arrival > $target + $memory_tolerance && [dict get $memory stages] == 0 && $higher ne ""} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $higher
+            dict set memory feed $higher
+            incr moved
+        } elseif {$arrival < $target - $memory_tolerance && [dict get $memory stages] < 4} {
+            lassign [$buffer getLocation] buffer_x buffer_y
+            set stage_name "[dict get $memory name]_delay_[dict get $memory stages]"
+            clock_output [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [clock_sta_pin [$buffer findITerm A]] \
+                -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+                -buffer_name $stage_name -net_name $stage_name]
+            dict incr memory stages
+            incr moved
+        } else {
+            dict set memory done 1
+            utl::info FLW 933 [format "%s clocked at %.1f ps from %s through %d delay stages, aimed at %.1f ps" \
+                [dict get $memory name] $arrival [[dict get $memory feed] getName] [dict get $memory stages] $target]
+        }
+        lappend updated $memory
     }
-    utl::info FLW 933 [format "%s clocked at %.1f ps from %s, registers of %s at %.1f ps" \
-        [$memory getName] $arrival [$feed getName] [$best getName] [expr {$target + 30}]]
+    set memories $updated
+    if {$moved == 0} {
+        break
+    }
 }
 detailed_placement
 
@@ -316,7 +333,6 @@ estimate_parasitics -placement
 # SLEW AND SKEW ON THE BUILT TREE
 # Long leaf nets are split, then early leaf nets delayed (flow/clock_edits.tcl). The skew target
 # is 10 ps inside the 80 ps limit, for the routed clock wires that the estimate does not see.
-source $::env(FLOW_DIR)/clock_edits.tcl
 lassign [clock_flop_arrivals] earliest latest mean
 utl::info FLW 963 [format "tree as built: flops clocked %.1f to %.1f ps, mean %.1f ps (slow, late)" $earliest $latest $mean]
 clock_split_slow_nets 60 45 20 30 25 BUFx12_ASAP7_75t_L cts
@@ -333,6 +349,7 @@ utl::info FLW 964 [format "tree after the edits: flops clocked %.1f to %.1f ps, 
 # 25 ps found 23,021 endpoints and stopped at the buffer limit (RSZ-0060, 22,000); 15 ps is
 # taken, and global route keeps the flow's 10 ps.
 # Hold buffers crowd the channel mouths, where the legalizer's default reach can fall short.
+clock_keep_buffers
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 repair_timing_helper

@@ -261,8 +261,9 @@ set before [snapshot]
 
 # 1. SUPPLY STRAPS AND CLOCK EDITS
 # The base flow makes both. Here they act only where the routed block still shows a need: a macro
-# under one strap of a net, a leaf net of flops clocked too early for the skew target, or a leaf
-# net whose register pins see an edge over the clock slew limit.
+# under one strap of a net, a leaf net of flops or a macro clock pin clocked too early for the skew
+# target (which spans every sink, macros included), or a leaf net whose register pins see an edge
+# over the clock slew limit.
 set ::macro_straps_procs_only 1
 source $::env(FLOW_DIR)/macro_straps.tcl
 set added_straps [add_macro_straps]
@@ -274,6 +275,7 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/clock_edits.tcl
 clock_delay_early_leaves $skew_target $skew_setup_room BUFx2_ASAP7_75t_L eco
 clock_split_slow_nets $clock_slew_limit 1e9 $group_span 30 25 BUFx12_ASAP7_75t_L eco
+clock_keep_buffers
 state "after the clock edits"
 
 # 2. DATA SLEW, HOLD AND SETUP

@@ -80,20 +80,14 @@ proc arrival {pin edge} {
     return [expr {($early + $late) / 2}]
 }
 
-# A memory's write clock has only checks and is no register clock pin, so every input of the
-# macro that the clock reaches is listed.
+# Every clock pin of a macro counts as a sink, read or write. A macro clock pin that the clock
+# does not reach fails the check like an unclocked flop.
 set flops {}
 set memories {}
 set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[[[ord::get_db] findMaster $master] isBlock]} {
-        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-            if {[get_property $input clocks] ne "" && [get_full_name $input] ni [lmap memory $memories {lindex $memory 0}]} {
-                lappend memories [list [get_full_name $input] [arrival $input rise]]
-            }
-        }
         continue
     }
     set time [arrival $pin [expr {[regexp {^(DFFL|SDFL)} $master] ? "fall" : "rise"}]]
@@ -103,28 +97,60 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         lappend flops [list [get_full_name $pin] $time]
     }
 }
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set port [get_lib_pins -quiet "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"]
+        if {$port eq "" || ![get_property $port is_clock]} {
+            continue
+        }
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set time [arrival [get_pins $name] rise]
+        if {$time eq ""} {
+            lappend unclocked $name
+        } else {
+            lappend memories [list $name $time]
+        }
+    }
+}
 if {[llength $flops] == 0} {
     puts "clock_skew: no flop clock pin found"
     exit 2
 }
-set flops [lsort -real -index 1 $flops]
-lassign [lindex $flops 0] first_pin first
-lassign [lindex $flops end] last_pin last
-set mean [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / [llength $flops]}]
+
+# SPREAD
+# The limit holds over every sink. The register-only figure is kept beside it for comparison with
+# earlier runs.
+proc span {sinks} {
+    set sorted [lsort -real -index 1 $sinks]
+    set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    return [list {*}[lindex $sorted 0] {*}[lindex $sorted end] $mean]
+}
+lassign [span $flops] first_pin first last_pin last mean
+lassign [span [concat $flops $memories]] sink_first_pin sink_first sink_last_pin sink_last sink_mean
 set spread [expr {$last - $first}]
-set pass [expr {$spread <= $limit && [llength $unclocked] == 0}]
+set sink_spread [expr {$sink_last - $sink_first}]
+set pass [expr {$sink_spread <= $limit && [llength $unclocked] == 0}]
 
 # REPORT
 file mkdir $report_dir
 set report [open $report_dir/clock_skew_$corner.txt w]
-puts $report "Clock arrival at the register clock pins, corner $corner ($process), [file tail $odb] with [file tail $spef]"
+puts $report "Clock arrival at every clock sink, corner $corner ($process), [file tail $odb] with [file tail $spef]"
 puts $report "Propagated clock, [file tail $sdc] read with the tree built. Times in ps, midway between early and late.\n"
-puts $report [format "Flops          %d" [llength $flops]]
-puts $report [format "Earliest       %.1f  %s" $first $first_pin]
-puts $report [format "Latest         %.1f  %s" $last $last_pin]
-puts $report [format "Mean           %.1f" $mean]
-puts $report [format "Spread         %.1f, at most %s" $spread $limit]
-puts $report [format "No arrival     %d  %s" [llength $unclocked] [lrange $unclocked 0 9]]
+puts $report "                     Every sink  Registers"
+puts $report [format "Sinks            %10d %10d" [expr {[llength $flops] + [llength $memories]}] [llength $flops]]
+puts $report [format "Earliest         %10.1f %10.1f" $sink_first $first]
+puts $report [format "Latest           %10.1f %10.1f" $sink_last $last]
+puts $report [format "Mean             %10.1f %10.1f" $sink_mean $mean]
+puts $report [format "Spread           %10.1f %10.1f" $sink_spread $spread]
+puts $report [format "\nLimit            %10s ps, over every sink" $limit]
+puts $report [format "Earliest sink    %s" $sink_first_pin]
+puts $report [format "Latest sink      %s" $sink_last_pin]
+puts $report [format "Earliest flop    %s" $first_pin]
+puts $report [format "Latest flop      %s" $last_pin]
+puts $report [format "No arrival       %d  %s" [llength $unclocked] [lrange $unclocked 0 9]]
 
 puts $report "\nFlops by arrival"
 set bin 20
@@ -136,16 +162,13 @@ foreach start [lsort -integer [dict keys $histogram]] {
     puts $report [format "  %5d to %5d  %6d" $start [expr {$start + $bin}] [dict get $histogram $start]]
 }
 
-puts $report "\nMemory clock pins (not in the spread)"
+puts $report "\nMacro clock pins"
 foreach memory [lsort -index 0 $memories] {
     lassign $memory name time
-    if {$time eq ""} {
-        puts $report [format "  %-50s  no arrival" $name]
-    } else {
-        puts $report [format "  %-50s %7.1f  %+7.1f from the flop mean" $name $time [expr {$time - $mean}]]
-    }
+    puts $report [format "  %-50s %7.1f  %+7.1f from the flop mean" $name $time [expr {$time - $mean}]]
 }
 close $report
 
-puts [format "%s clock_skew_%s %.1fps" [expr {$pass ? "PASS" : "FAIL"}] $corner $spread]
+puts [format "%s clock_skew_%s %.1fps over every sink (registers %.1fps)" [expr {$pass ? "PASS" : "FAIL"}] \
+    $corner $sink_spread $spread]
 exit [expr {!$pass}]
