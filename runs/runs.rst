@@ -452,10 +452,30 @@ name the RTL and flow the run used.
      - not routed
      - 104,196 synthesized, 101,149 placed
      - n/a
+   * - clock tree, macro clock pins hung on leaf parents
+     - 8c48861, trial at 4 threads
+     - clock tree, placement parasitics; skew over every sink 107.5 ps at SS (registers 84.4 ps), 60.8 ps at FF
+     - -45.7
+     - -3,623
+     - -18.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - clock tree, macro clock pins aimed at the register mean, tree kept from repair
+     - db56961 (``make cts``, and a trial at 4 threads with the same database)
+     - clock tree, placement parasitics; skew over every sink 60.6 ps at SS, 37.6 ps at FF, equal to the registers'
+     - -38.7
+     - -1,401
+     - -22.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
-``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``, ``utilization.rst``, ``walker_repair.rst`` (with ``walker_repair_grt_skew_slow.txt``).
+``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``, ``utilization.rst``, ``walker_repair.rst`` (with ``walker_repair_grt_skew_slow.txt``), ``clock_skew_every_sink.rst``.
 
 Release history and CI (``history.rst``) gathers the whole runs behind Release 1.0, their build
 times and every CI run.
