@@ -106,8 +106,9 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {$port eq "" || ![get_property $port is_clock]} {
             continue
         }
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        set time [arrival [get_pins $name] rise]
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set name [get_full_name $pin]
+        set time [arrival $pin rise]
         if {$time eq ""} {
             lappend unclocked $name
         } else {
