@@ -138,6 +138,22 @@ earliest sink::
 Without a final block in the build folder, the check as ``scripts/own_checks.sh`` runs it stops
 with ORD-0007 and exits 1, so it counts as a failure.
 
+Global route
+------------
+
+The flow's global-route stage was started on the ``make cts`` database at db56961, at 8 threads,
+after the figures above. It did not stop on the dont_touch clock buffers. Its repair with
+global-route parasitics read::
+
+   final |  1 | 533 | 73 | 14 | 42 | +0.0% | -37.718 | -1122.3 | -92.6 | 4 | u_back.u_dot.group\[0\]\[18\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 660 endpoints with hold violations.
+     520 | 0 | 700 | 0 | +0.2% | 5.726 | 0.000 | u_front.u_candidate_queue.candidate[2]$_DFF_P_/SI
+
+Hold was clean at FF, the register file and the scan ports included, when this record was
+written, with the stage still running. Setup was 37.7 ps short. No global route of the baseline
+was run, so that figure has nothing to be compared with.
+
 Not checked
 -----------
 
@@ -150,4 +166,5 @@ Not checked
   stages ran only in the scratch session above, on the tree stage's database, and the slew
   split's removal of a dont_touch driver did not run at all.
 * Hold at FF after the stage is 4.1 ps worse on the scan input port, and the register file's
-  -4.3 ps is new. Both are left to global route's repair and the ECO, which were not run here.
+  -4.3 ps is new. Global route's repair mended both, but the end of that stage, detailed routing
+  and the ECO were not seen.
