@@ -150,9 +150,9 @@ global-route parasitics read::
    [INFO RSZ-0046] Found 660 endpoints with hold violations.
      520 | 0 | 700 | 0 | +0.2% | 5.726 | 0.000 | u_front.u_candidate_queue.candidate[2]$_DFF_P_/SI
 
-Hold was clean at FF, the register file and the scan ports included, when this record was
-written, with the stage still running. Setup was 37.7 ps short. No global route of the baseline
-was run, so that figure has nothing to be compared with.
+Hold had no violation left at either corner, the register file and the scan ports included, when
+this record was written, with the stage still running. Setup was 37.7 ps short. No global route of
+the baseline was run, so that figure has nothing to be compared with.
 
 Not checked
 -----------
