@@ -154,6 +154,15 @@ Hold had no violation left at either corner, the register file and the scan port
 this record was written, with the stage still running. Setup was 37.7 ps short. No global route of
 the baseline was run, so that figure has nothing to be compared with.
 
+The repaired RTL
+----------------
+
+The same scripts on the placed block of 82336ac, the repaired walker, ran through ``make cts`` and
+the whole global-route stage. Its setup repair ended at +4.2 ps, and the global-route database
+read +2.9 ps of setup at SS and +9.2 ps of hold at FF, and 70.2 ps of skew over every sink at SS
+and 42.3 ps at FF, every memory clock pin within 16.1 ps of the flop mean (Kudus-HRS runs, Walker
+repair).
+
 Not checked
 -----------
 

@@ -472,10 +472,20 @@ name the RTL and flow the run used.
      - n/a
      - n/a
      - n/a
+   * - walker repair, clock tree over every sink
+     - placed block of 82336ac, clock-tree scripts of 7a1441f, 8 threads
+     - clock tree and global route; setup +2.9 ps at SS and hold +9.2 ps at FF on the global-route database; skew over every sink 70.2 ps at SS, 42.3 ps at FF
+     - -69.3 after the tree, +4.2 after global-route repair
+     - n/a
+     - +9.2 global route
+     - 0
+     - not routed
+     - n/a
+     - n/a
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
-``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``, ``utilization.rst``, ``walker_repair.rst`` (with ``walker_repair_grt_skew_slow.txt``), ``clock_skew_every_sink.rst``.
+``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``, ``utilization.rst``, ``walker_repair.rst`` (with ``walker_repair_grt_skew_slow_before.txt``, ``walker_repair_grt_skew_slow_after.txt`` and ``walker_repair_grt_skew_fast_after.txt``), ``clock_skew_every_sink.rst``.
 
 Release history and CI (``history.rst``) gathers the whole runs behind Release 1.0, their build
 times and every CI run.

@@ -145,14 +145,39 @@ global-route parasitics. The worst setup paths end in the fusion unit's rounding
 the dot-product array, none in the walker. With the same session's parasitics written out,
 ``scripts/clock_skew.tcl`` reads 110.4 ps over every clock sink at SS (registers 73.9 ps) and
 71.6 ps at FF (registers 45.9 ps). The register file and the maxima memory are clocked 67 ps ahead
-of the flop mean (``runs/walker_repair_grt_skew_slow.txt``), so this tree misses the skew target
-over every sink, as release 1.0's did.
+of the flop mean (``runs/walker_repair_grt_skew_slow_before.txt``), so this tree misses the skew
+target over every sink, as release 1.0's did.
+
+The clock tree that aims every memory clock pin 10 ps ahead of the register mean and keeps the
+tree's buffers from repair (Kudus-HRS runs, Clock skew over every sink) was then run on the same
+placed block, with the scripts of 7a1441f, through ``make cts`` and global route:
+
+==============================================  =============  =============
+Figure                                          Earlier tree   7a1441f tree
+==============================================  =============  =============
+Clock-tree stage, setup WNS after repair (ps)   -26.9          -69.3
+Clock-tree stage, endpoints left failing        62             45
+Clock-tree stage, hold buffers                  11,610         8,075
+Global route overflow                           0              0
+Global-route stage, setup after repair (ps)     +6.7           +4.2
+Global-route stage, hold buffers                945            847
+Setup WNS at SS on the global-route database    +3.4           +2.9
+Hold WNS at FF on the global-route database     +2.3           +9.2
+Skew over every sink, SS (registers)            110.4 (73.9)   70.2 (70.2)
+Skew over every sink, FF (registers)            71.6 (45.9)    42.3 (42.3)
+==============================================  =============  =============
+
+The clock-tree stage's worst paths are the enables of the return port's split clock gates, fed
+from ``m_axi_rvalid`` through one AO21 to 64 gates (295.7 ps on that net), which the global-route
+stage's repair buffers. Every memory clock pin then lies within 16.1 ps of the flop mean
+(``runs/walker_repair_grt_skew_slow_after.txt``, ``runs/walker_repair_grt_skew_fast_after.txt``).
+Detailed routing, the ECO and sign-off of this block are still to run.
 
 What is open
 ------------
 
-* The whole ``make signoff`` of the repaired RTL, with the clock-tree change that brings the
-  memory clock pins into the skew spread, is still to run. Release 1.1's block figures in the
-  README are of f86793e's RTL.
+* The whole ``make signoff`` of the repaired RTL with the 7a1441f clock tree is still to run,
+  and with it the skew over every sink on a routed and extracted block. Release 1.1's block
+  figures in the README are of f86793e's RTL.
 * A fault that lowers ``S`` skips blocks that should be walked and shows only where a winner
   is skipped.

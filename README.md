@@ -20,8 +20,8 @@ Release 1.0's figures are from `make signoff` at f42fea2 from an empty build fol
 
 | Target | Specification | Release 1.0, f42fea2 | Release 1.1 block, f86793e | Repaired RTL, 82336ac and later | Source |
 |---|---|---|---|---|---|
-| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | +6.3 ps at SS, +196.2 ps at TT; +6.51 ns in `scan_shift` | +6.7 ps at SS (a stall register to a tile memory's write data), +183.5 ps at TT; +6.48 ns in `scan_shift` | placed -17.4 ps (ideal clock, dot-product array); clock-tree stage -26.9 ps after repair, 62 endpoints; global-route database +3.4 ps at SS, no overflow | sign-off, slack |
-| Hold | every corner, 10 ps uncertainty | +16.7 ps SS, +14.9 ps TT, +8.6 ps FF | +15.6 ps SS, +13.8 ps TT, +9.0 ps FF (`s_axis_tdata[62]` into its port register) | global-route database +2.3 ps at FF; not routed | sign-off, slack |
+| Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | +6.3 ps at SS, +196.2 ps at TT; +6.51 ns in `scan_shift` | +6.7 ps at SS (a stall register to a tile memory's write data), +183.5 ps at TT; +6.48 ns in `scan_shift` | placed -17.4 ps (ideal clock, dot-product array); with the 7a1441f clock tree, -69.3 ps after the clock-tree stage's repair (split clock-gate enables, buffered at global route) and +2.9 ps at SS on the global-route database, no overflow; not routed | sign-off, slack |
+| Hold | every corner, 10 ps uncertainty | +16.7 ps SS, +14.9 ps TT, +8.6 ps FF | +15.6 ps SS, +13.8 ps TT, +9.0 ps FF (`s_axis_tdata[62]` into its port register) | global-route database +9.2 ps at FF; not routed | sign-off, slack |
 | Walker rate | 1 candidate a cycle up to 4 cursors, 4/k for k cursors beyond | 1.000, 0.889, 0.727, 0.421 for 1, 2, 4 and 8 (below target) | 1.000, 1.000, 1.000, 0.500 for 1, 2, 4 and 8; 0.545 at 7 after a hold (below target) | 1.000 for 1 to 4, then 0.800, 0.667, 0.571, 0.500, also after a hold | sign-off, goals; walker testbench |
 | Block skip | skips blocks that cannot beat the threshold | not measured | no skip while the walker runs freely (4.00 cycles a block) | 3.00 cycles a skipped full block against 4.00 to walk it | walker testbench |
 | Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | 16.073, ratio 1.0046 | 16.073, ratio 1.0046 | sign-off, goals |
@@ -36,7 +36,7 @@ Release 1.0's figures are from `make signoff` at f42fea2 from an empty build fol
 | Clock slew | at most 60 ps at TT | 27.2 ps | 50.6 ps | not routed | sign-off, clocks |
 | Port skew | within 45.45 ps of the mean arrival | 30.5 ps at SS | 43.2 ps at SS | not routed | sign-off, clocks |
 | Power | reported | 95.74 mW on the workload at 909 ps, TT | 95.75 mW | not routed | sign-off, power |
-| Skew | within 80 ps over every clock sink | registers 79.1 ps at SS, 54.3 ps at FF; every sink 113.9 ps at SS (memory clock pins from 266.1 ps, flops 302.5 to 380.0 ps) | registers 79.5 ps at SS, 38.3 ps at FF; every sink not measured | SKEW_ROW | `scripts/clock_skew.tcl` |
+| Skew | within 80 ps over every clock sink | registers 79.1 ps at SS, 54.3 ps at FF; every sink 113.9 ps at SS (memory clock pins from 266.1 ps, flops 302.5 to 380.0 ps) | registers 79.5 ps at SS, 38.3 ps at FF; every sink not measured | every sink 70.2 ps at SS, 42.3 ps at FF on the global-route database with the 7a1441f tree (registers the same); not routed | `scripts/clock_skew.tcl` |
 | SLVT | at most 28% of cells | 6.8% | 6.6% | 8.1% placed | `scripts/slvt_share.tcl` |
 | Clock gating | at least 80% of flops gated | 99.7% of 19,872 flops | 99.8% of 21,120 flops (`runs/clock_gating.txt`) | not routed | `scripts/gated_flops.tcl` |
 | Scan | 16 chains shift | 16 of 16 on the final netlist | 16 of 16 on the final netlist | not routed | `scripts/scan_shift.py` |
@@ -55,7 +55,7 @@ Closed (more in [Release history and CI](runs/history.rst), What is closed):
 
 Open:
 - Release 1.1 is not signed off. The repaired RTL has been placed and taken through the clock tree and global route, but not routed; a whole `make signoff` of it, which also rebuilds the views committed at 91f02ae, is still to run (about five hours on this machine).
-- SKEW_OPEN
+- Skew over every clock sink, memory clock pins included, is 70.2 ps at SS on the global-route database of the repaired RTL with the clock tree of 7a1441f, which aims every memory 10 ps ahead of the register mean and keeps the tree's buffers from repair. It is yet to be measured on a routed and extracted block; release 1.0's signed-off block read 113.9 ps over every sink (Kudus-HRS runs, Clock skew over every sink).
 - A skipped full block takes 3 cycles, because the skip decision takes two cycles after its snapshot. A decision in one cycle, which the refill limit of one block every second cycle would allow, needs the product b x w x block maximum of every cursor's blocks ahead of time; it was not built.
 - The walker's tests catch the earlier grant at k = 7 (0.545 and 0.551) but not at k = 6, where the candidate queue's credits put both walks on their good phase; the cycle model shows the miss (0.595). A fault that lowers the bound sum S skips blocks that should be walked and shows only where a winner is skipped (Kudus-HRS design review).
 - Margins of release 1.1's f86793e block were small: setup +6.7 ps at SS, hold +9.0 ps at FF, port skew 43.2 of 45.45 ps.
