@@ -12,11 +12,11 @@ Release 1.0's signed-off block, which make signoff at 97d6385, a0e9037 and f42fe
 
 Releases:
 - Release 1.0: signed off at commit f42fea2 (make signoff from an empty build folder, SIGNOFF PASS; runs/whole_signoff_f42fea2.txt). To rebuild it: git checkout f42fea2 && make signoff.
-- Release 1.1: in progress, not signed off. The term walker holds two prefetched blocks a cursor, grants a refill first to a cursor with no current block, and decides a block skip in two cycles. It meets its rate for every k from 1 to 8 on the bench and in sign-off's goals (1.000 up to four cursors, then 0.800, 0.667, 0.571 and 0.500; `make bench` at 9ed8d7b), also after a wait on a full candidate queue, and a skipped block takes 3 cycles against 4 to walk (Kudus-HRS runs, Walker repair). This RTL (82336ac and later) has been placed, where it fills 53.90% of the core at global placement, but not yet routed or signed off. The block that `make signoff` built at f86793e, whose figures the table gives, has the walker RTL before this repair; its sign-off failed only `rebuilt` (Kudus-HRS runs, Walker refill). A whole `make signoff` of the repaired RTL, which must rebuild the committed views, is still to run.
+- Release 1.1: in progress, not signed off. The term walker holds two prefetched blocks a cursor, grants a refill first to a cursor with no current block, and decides a block skip in two cycles. It meets its rate for every k from 1 to 8 on the bench and in sign-off's goals (1.000 up to four cursors, then 0.800, 0.667, 0.571 and 0.500; `make bench` at 9ed8d7b), also after a wait on a full candidate queue, and a skipped block takes 3 cycles against 4 to walk (Kudus-HRS runs, Walker repair). This RTL (82336ac and later) has been placed, where it fills 53.90% of the core at global placement, and taken through the clock tree of 7a1441f, which brings the memory clock pins inside the skew target, and global route; it is not yet routed or signed off. The block that `make signoff` built at f86793e, whose figures the table gives, has the walker RTL before this repair; its sign-off failed only `rebuilt` (Kudus-HRS runs, Walker refill). A whole `make signoff` of the repaired RTL, which must rebuild the committed views, is still to run.
 
 ## Targets and results
 
-Release 1.0's figures are from `make signoff` at f42fea2 from an empty build folder, which ended SIGNOFF PASS (Closure run, Whole run at f42fea2). Release 1.1's block figures are from `make signoff` at f86793e, whose sign-off failed only `rebuilt` (Walker refill, Whole run at f86793e); they are not signed off, and that block has the walker before its repair. The repaired RTL's figures are from `make bench` at 59a0151 and the flow of 82336ac up to global route (Walker repair); its routed block does not exist yet.
+Release 1.0's figures are from `make signoff` at f42fea2 from an empty build folder, which ended SIGNOFF PASS (Closure run, Whole run at f42fea2). Release 1.1's block figures are from `make signoff` at f86793e, whose sign-off failed only `rebuilt` (Walker refill, Whole run at f86793e); they are not signed off, and that block has the walker before its repair. The repaired RTL's figures are from `make bench` at 59a0151 and the flow of 82336ac with the clock-tree scripts of 7a1441f up to global route (Walker repair); its routed block does not exist yet.
 
 | Target | Specification | Release 1.0, f42fea2 | Release 1.1 block, f86793e | Repaired RTL, 82336ac and later | Source |
 |---|---|---|---|---|---|
