@@ -244,10 +244,10 @@ The decision takes two cycles. ``S``, the mask of the cursors at ``Lmin``, ``b``
 registered in the cycle of the snapshot. In the next cycle ``U(S) <= T`` is decided as
 ``b' x S < ((T - B + 1) x 2^14) - 2^13`` with ``b' = max(b, 0)``, or ``T`` at the largest score,
 which is the same test without the rounding and saturation (``rnd(b x S)`` stays below 2^20),
-and the decision is registered. It compares the same threshold copy as before, so a top-K insert still
-reaches it within 4 cycles. A skip therefore applies in the second cycle after its snapshot. A
-block that cannot win is left after 3 cycles at one candidate a cycle, against 4 to walk a full
-block. A block of 3 postings or fewer is walked to its end.
+and the decision is registered. A skip therefore applies in the second cycle after its
+snapshot. A block that cannot win is left after 3 cycles at one candidate a cycle, against 4 to
+walk a full block, and a block of 3 postings or fewer is walked to its end. The test reads the
+front's registered copy of the threshold, so a top-K insert reaches it within 4 cycles.
 
 The decision carries the walker's block epoch, a count that moves whenever any cursor replaces
 its current block (at a block change, a skip or a first block) or a query starts. A refill
