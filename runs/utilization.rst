@@ -10,9 +10,11 @@ the f42fea2 whole run. Release 1.1's second prefetched block a cursor
 it to 54.36% in the same outline, 0.36 points over the band. To come inside it, about 170 um2 of
 standard-cell area at global placement must go.
 
-This record holds three attempts, each on a different cause of area. All three miss, so the
-item stays open in ``tb/pending`` with the best figure, 54.36% (whole runs at f86793e and
-7079a85, which built the same placement, sha1 of ``3_5_place_dp.odb`` 736de653b7058f4f5320).
+This record holds three attempts, each on a different cause of area. All three missed, and the
+item stayed open in ``tb/pending`` with the best figure, 54.36% (whole runs at f86793e and
+7079a85, which built the same placement, sha1 of ``3_5_place_dp.odb`` 736de653b7058f4f5320), until
+the walker repair took the skip decision's own fused-bound pipeline out and the placement of
+82336ac filled 53.90% (Kudus-HRS runs, Walker repair). The row has left ``tb/pending``.
 
 Runs
 ----
@@ -94,3 +96,7 @@ rest of ``rtl/`` is frozen, so the area cannot be found elsewhere in the RTL, an
 changes either return the area at placement or give away more setup than the block has. The own
 check stays failing at 54.36%, listed in ``tb/pending``. Release 1.0's RTL, the freeze that the
 requirement names, filled 53.0%.
+
+The walker repair changed the skip decision's arithmetic (Kudus-HRS runs, Walker repair), which
+removed four pipeline stages of sliced products, rounding and saturation, about 160 um2
+synthesized. The placement of 82336ac fills 53.90% at global placement, inside the band.
