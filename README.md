@@ -54,7 +54,7 @@ Closed (more in [Release history and CI](runs/history.rst), What is closed):
 - The router's memory, with the f42fea2 run under jemalloc at 40.2 GB resident against 48.3 GB at a0e9037.
 
 Open:
-- Release 1.1 is not signed off. The repaired RTL has been placed and taken through the clock tree and global route, but not routed; a whole `make signoff` of it, which also rebuilds the views committed at 91f02ae, is still to run (about five hours on this machine).
+- Release 1.1 is not signed off. The repaired RTL has been placed and taken through the clock tree and global route; a detailed route of it was stopped in its second pass (38,533 violations after pass 0), to land the changes. A whole `make signoff` of it, which also rebuilds the views committed at 91f02ae, is still to run (about five hours on this machine).
 - Skew over every clock sink, memory clock pins included, is 70.2 ps at SS on the global-route database of the repaired RTL with the clock tree of 7a1441f, which aims every memory 10 ps ahead of the register mean and keeps the tree's buffers from repair. It is yet to be measured on a routed and extracted block; release 1.0's signed-off block read 113.9 ps over every sink (Kudus-HRS runs, Clock skew over every sink).
 - A skipped full block takes 3 cycles, because the skip decision takes two cycles after its snapshot. A decision in one cycle, which the refill limit of one block every second cycle would allow, needs the product b x w x block maximum of every cursor's blocks ahead of time; it was not built.
 - The walker's tests catch the earlier grant at k = 7 (0.545 and 0.551) but not at k = 6, where the candidate queue's credits put both walks on their good phase; the cycle model shows the miss (0.595). A fault that lowers the bound sum S skips blocks that should be walked and shows only where a winner is skipped (Kudus-HRS design review).
