@@ -171,7 +171,8 @@ The clock-tree stage's worst paths are the enables of the return port's split cl
 from ``m_axi_rvalid`` through one AO21 to 64 gates (295.7 ps on that net), which the global-route
 stage's repair buffers. Every memory clock pin then lies within 16.1 ps of the flop mean
 (``runs/walker_repair_grt_skew_slow_after.txt``, ``runs/walker_repair_grt_skew_fast_after.txt``).
-A detailed route of this global-route database was started with the flow's router at 14
+``runs/walker_repair_grt.png`` pictures this global-route database (``make routed-picture
+LAYOUT=base/5_1_grt``, macros dark, registers coloured by unit). A detailed route of it was started with the flow's router at 14
 threads under jemalloc. Pass 0 took 26 min and left 38,533 violations, and pass 1 stood at 27,950
 at its half after 12 min with 37.6 GB in use. It was stopped there, in pass 1, so that the changes
 could land within the day's time, and its count has no earlier base route of this machine to be

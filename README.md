@@ -8,7 +8,7 @@ top-32 list that equals exhaustive scoring bit for bit. It is one flat ASAP7 blo
 
 ![Release 1.1's block, which make signoff at f86793e built and the 7079a85 run rebuilt through its first ECO round: macros dark, registers coloured by unit as the legend names them, other cells grey](runs/release_1_1_route.png)
 
-Release 1.0's signed-off block, which make signoff at 97d6385, a0e9037 and f42fea2 built, is pictured in runs/eco_6_final_route.png.
+Release 1.0's signed-off block, which make signoff at 97d6385, a0e9037 and f42fea2 built, is pictured in runs/eco_6_final_route.png. The repaired RTL's global-route database (82336ac with the clock-tree scripts of 7a1441f, not routed) is pictured in runs/walker_repair_grt.png, drawn by `make routed-picture LAYOUT=base/5_1_grt`.
 
 Releases:
 - Release 1.0: signed off at commit f42fea2 (make signoff from an empty build folder, SIGNOFF PASS; runs/whole_signoff_f42fea2.txt). To rebuild it: git checkout f42fea2 && make signoff.
