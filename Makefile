@@ -13,7 +13,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_A
 ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(WORK_HOME) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place-db check-func check-scan-shift place place-report early check-floorplan check-utilization bench goals ci clean picture routed-picture congestion cts route finish eco views signoff own-checks
+.PHONY: synth floorplan place-db check-func check-scan-shift place place-report early check-floorplan check-utilization bench goals ci clean picture routed-picture congestion cts route finish eco eco-supply views signoff own-checks
 
 # STAMPS
 # The flow's make follows file dates, and a new checkout dates every file anew. Each part of the
@@ -165,6 +165,14 @@ eco: finish
 	    echo "ECO left violations:"; cat $(ECO_RESULTS)/6_0_eco_misses.txt; exit 1; \
 	fi
 
+# The kept clock buffers' supply pins, which global_connect skips while they are dont_touch
+# (flow/eco_supply.tcl). It runs on every call, since a second call finds nothing to connect.
+eco-supply: eco
+	ECO_SUPPLY_ODB=$(ECO_RESULTS)/6_final.odb openroad -exit -no_init -no_splash -threads 4 \
+	    flow/eco_supply.tcl > $(WORK_HOME)/logs/asap7/kudus_hrs/eco/6_9_eco_supply.log 2>&1 || \
+	    { tail -20 $(WORK_HOME)/logs/asap7/kudus_hrs/eco/6_9_eco_supply.log; exit 1; }
+	grep "^eco_supply:" $(WORK_HOME)/logs/asap7/kudus_hrs/eco/6_9_eco_supply.log
+
 # HAND-OFF VIEWS
 # The timing views are written one corner a session, because with both loaded the fast view takes
 # the slow clock-to-output, and from constraints without their driving cells (flow/views.tcl).
@@ -177,7 +185,7 @@ eco: finish
 # so that a miss there does not hold back the sign-off run.
 VIEWS := $(CURDIR)/build/views
 
-views: eco
+views: eco-supply
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_func CORNERS=slow VIEWS_MODE=func
@@ -197,7 +205,7 @@ views: eco
 # SIGN-OFF
 # The whole sign-off of the routed block, then the project's own checks. Figures are recorded in
 # runs/signoff.csv.
-signoff: eco views
+signoff: eco-supply views
 	signoff run signoff/kudus_hrs.toml --out build/signoff-full --record; echo $$? > build/signoff-full.status
 	scripts/own_checks.sh
 	cp build/reports/gated_flops.txt runs/clock_gating.txt

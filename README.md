@@ -76,8 +76,9 @@ The test command, which CI runs from a clean checkout:
 |---|---|
 | `cts`, `route`, `finish` | clock tree, routing (the router under jemalloc; fails on any violation left), fill, final report and GDS of the base flow |
 | `eco` | `flow/eco.tcl` on the routed block (repair, full detailed route on the kept guides, extraction in a session of its own), then its final report and GDS, the flow's `eco` variant; fails on any setup, hold or slew violation left |
+| `eco-supply` | `flow/eco_supply.tcl` on the ECO's `6_final.odb`: connects the supply pins of the kept clock buffers, which `global_connect` skips while they are dont_touch, and fails if a supply pin is left on no net |
 | `views` | hand-off views of the ECO's block in `build/views`, the timing models' arcs moved to flat timing by `flow/views_margin.sh`, each view read back by `scripts/check_views.sh`; the LEF, Liberty and SDC files are also committed under `views/` and compared by sign-off |
-| `signoff` | every stage from a clean checkout to the ECO's GDS, the views, the whole `signoff run` with `--record`, `scripts/own_checks.sh`, and `runs/clock_gating.txt` from the final block |
+| `signoff` | every stage from a clean checkout to the ECO's GDS, the supply stage, the views, the whole `signoff run` with `--record`, `scripts/own_checks.sh`, and `runs/clock_gating.txt` from the final block |
 | `check-utilization` | utilization at global placement against 53% +-1, in CI; a miss listed in `tb/pending` with its figure is open up to that figure |
 | `own-checks` | utilization, skew at SS and FF, gated-flop share, SLVT share, scan shift, four-state reset, reset from random start, and the timing models against flat timing (`scripts/model_vs_flat.sh`) |
 | `routed-picture`, `picture`, `congestion` | layout pictures with a legend, and the global route's congestion picture |
