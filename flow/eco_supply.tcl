@@ -44,4 +44,6 @@ if {[llength $left] > 0} {
   }
   exit 1
 }
-write_db $odb
+# Written beside it and renamed, so that a session reading the old database keeps a whole file.
+write_db $odb.supply
+file rename -force $odb.supply $odb
