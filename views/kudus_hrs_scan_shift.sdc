@@ -9,8 +9,8 @@ current_design kudus_hrs
 ###############################################################################
 # Port delays count from the registers' mean clock arrival. Measured from the clk pin
 # with an ideal edge, on the routed block and its extraction:
-#   SS (slow)  mean 309.4 ps, registers 273.0 to 349.9 ps
-#   FF (fast)  mean 197.4 ps, registers 176.5 to 214.8 ps
+#   SS (slow)  mean 328.2 ps, registers 302.0 to 372.1 ps
+#   FF (fast)  mean 203.3 ps, registers 186.8 to 230.6 ps
 # With a propagated clock, add the corner's mean to every input delay and subtract it
 # from every output delay: the registers beyond the ports see the edge the mean after clk.
 create_clock -name clk -period 10000.0000 [get_ports {clk}]
@@ -1673,14 +1673,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin {Y} -input_transition_rise 0.0
 set_case_analysis 1 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x256/fakeram7_64x256}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 ###############################################################################
 # Design Rules
 ###############################################################################
