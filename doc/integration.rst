@@ -10,9 +10,10 @@ note (Kudus-HRS interface), and the floorplan is in the physical design note (Ku
 design).
 
 Measured figures name the run that gave them. Those of release 1.1's block (the ECO variant's
-``6_final`` that ``make signoff`` at commit f86793e built from an empty build folder, beside the
-specification's lock, and whose views are committed at 91f02ae; its sign-off run passed every
-check but ``rebuilt``) carry the tag [SIGNOFF]. A few
+``6_final`` that ``make signoff`` at commit dddfa5f built from an empty build folder, beside the
+specification's lock, with the supply stage of f404b67 run on it; its views are committed at
+8e3b0b2, and the sign-off run on it at 8e3b0b2 is in Kudus-HRS runs, Walker repair) carry the
+tag [SIGNOFF]. A few
 older figures, of release 1.0's block from its second ECO run (``make signoff`` at commit
 b96d01b), carry the tag [ECO-2]. Positions,
 pitches and budgets come from the flow settings and constraints and carry no tag.
@@ -53,7 +54,8 @@ tie them to its supply nets.
 **Timing models.** ``write_timing_model`` leaves the constraints' derates out of every arc,
 times the clock from an ideal edge at ``clk``, and writes one clock-to-output arc for early and
 late paths. Its models were therefore optimistic against flat timing on every port, by up to
-37.7 ps of hold at SS and 22.0 ps at FF at the inputs of release 1.1's block. ``flow/views_margin.sh`` corrects them
+37.7 ps of hold at SS and 22.0 ps at FF at the inputs of the f86793e block (release 1.1's RTL
+before the walker repair). ``flow/views_margin.sh`` corrects them
 after the writer. It times each port of the writer's model and of the flat block (netlist and
 SPEF) at each corner with the hand-off SDC of mode ``func``, the derates included and the clock
 propagated, in the sessions that ``scripts/model_vs_flat.sh`` uses. For each port and each data
@@ -63,12 +65,13 @@ transition, the difference between model and flat slack is then added to the arc
 * at an output, to the clock-to-output arc, divided by the derate that the top applies to it.
 
 At an output the flat block's early and late arrivals lie further apart than the 5% derates on
-one arc can place them, by 16.4 to 25.0 ps of slack at SS and 8.5 to 12.7 ps at FF, so a single
+one arc can place them, by 16.4 to 25.0 ps of slack at SS and 8.5 to 12.7 ps at FF on the f86793e
+block, so a single
 arc cannot match both checks.
 The arc is set to match hold, because a hold miss at the top does not go away with a slower clock,
 and setup at the outputs is left optimistic. The figures below are from ``scripts/model_vs_flat.sh``
-on the views that ``make signoff`` at f86793e built from release 1.1's block and that are committed
-at 91f02ae, run once with the corrected models and once with the writer's own
+on the views that ``make signoff`` at f86793e built from the block before the walker repair and
+that were committed at 91f02ae, run once with the corrected models and once with the writer's own
 (``kudus_hrs_*_raw.lib`` of the same run, on which the check fails with 1,876 port checks beyond
 its bars at FF); model minus flat slack, worst rise or fall edge:
 
@@ -162,13 +165,13 @@ taken midway between early and late.
 =======  =================  ==================  ===================================
 Corner   From the pin (ps)  With driver (ps)    Run
 =======  =================  ==================  ===================================
-SS       309.4              327.9               [SIGNOFF], views step and sign-off
-TT                          249.2               [SIGNOFF], sign-off
-FF       197.4              205.1               [SIGNOFF], views step and sign-off
+SS       328.2              349.5               [SIGNOFF], views step and sign-off
+TT                          262.0               [SIGNOFF], sign-off
+FF       203.3              212.0               [SIGNOFF], views step and sign-off
 =======  =================  ==================  ===================================
 
 The views step measures from an ideal edge at the pin, and its figures, which the hand-off SDC
-files quote with the registers' range (273.0 to 349.9 ps at SS, 176.5 to 214.8 ps at FF), are
+files quote with the registers' range (302.0 to 372.1 ps at SS, 186.8 to 230.6 ps at FF), are
 the ones that match the timing models. Sign-off's figures include the BUFx4 driver that the
 constraints put on ``clk``. The memories are clocked ahead of the registers, by 4 to 71 ps at SS
 in release 1.0's block [ECO-2]; release 1.1's block was not measured for this.
@@ -197,8 +200,8 @@ all ports                                         scan_shift   10,000       3,00
 ================================================  ===========  ===========  ============  ==========
 
 The registers on port paths stay within 45.45 ps (5% of the period) of the mean arrival, and
-measured 43.2 ps at SS [SIGNOFF], 2.3 ps inside the bar. The block's worst hold slack at FF is
-+9.0 ps, on ``s_axis_tdata[62]`` into its port register [SIGNOFF], which leaves the top little
+measured 30.7 ps at SS [SIGNOFF], 14.8 ps inside the bar. The block's worst hold slack at FF is
++8.5 ps, on ``s_axis_tdata[38]`` into its port register [SIGNOFF], which leaves the top little
 hold margin to spend at the ports.
 
 Every output comes from a register except the constants ``m_axi_arlen``, ``m_axi_arsize``,
@@ -230,8 +233,8 @@ memories are not scanned.
 =========================  ==========================================  ==========================
 Item                       Value                                       Run
 =========================  ==========================================  ==========================
-Chains                     16, of 1,320 flops each                     [SIGNOFF], own checks
-Flops                      21,120                                      [SIGNOFF]
+Chains                     16, of 1,300 or 1,301 flops                 [SIGNOFF], own checks
+Flops                      20,806                                      [SIGNOFF]
 Shift in simulation        16 of 16 chains shift, final netlist        [SIGNOFF], own checks
 ``scan_en`` in ``func``    held at 0
 ``scan_en`` in shift       held at 1, clock at 10 ns
@@ -254,7 +257,7 @@ Power and IR drop
 =================================  ==============================================  ===========
 Figure                             Value                                           Run
 =================================  ==============================================  ===========
-Power on the workload              95.75 mW at TT, bench workload, 909 ps          [SIGNOFF]
+Power on the workload              95.04 mW at TT, bench workload, 909 ps          [SIGNOFF]
 IR drop, VDD                       2.03% of the supply, 68% of the 3% budget       [SIGNOFF]
 IR drop, VSS                       1.96% of the supply, 65% of the 3% budget       [SIGNOFF]
 =================================  ==============================================  ===========
@@ -302,13 +305,13 @@ difference passes one of these bars:
 * Optimism (model slack above flat) of more than 0.05 ps, half the last digit of the report, so
   only rounding passes. Setup at an output may instead reach the margin above, 26 ps at SS and
   14 ps at FF, release 1.0's measured 25.5 ps and 13.4 ps rounded up; release 1.1's block
-  measures 25.0 ps and 12.7 ps.
+  measures 21.95 ps and 11.49 ps, at ``scan_out[4]`` [SIGNOFF], own checks.
 * Pessimism of more than the corner's smallest flat slack of that check over all ports. A top can
   absorb pessimism as long as the model still meets every port budget that the block meets, and
   that slack is what the block has to spare against the budgets. On release 1.1's block it is
-  105.9 ps (setup) and 20.1 ps (hold) at SS, and 279.1 ps and 15.2 ps at FF.
+  139.3 ps (setup) and 22.6 ps (hold) at SS, and 252.5 ps and 14.3 ps at FF [SIGNOFF], own checks.
 
-The flat hold slack here, +15.2 ps at FF, is higher than sign-off's +9.0 ps because the port
+The flat hold slack here, +14.3 ps at FF, is higher than sign-off's +8.5 ps because the port
 delays count from the mean arrival, not from a reference register's derated arrival (see
 above).
 
@@ -318,28 +321,22 @@ the check to fail on it. Its record is in Kudus-HRS runs, Views read-back.
 Open items
 ----------
 
-Release 1.1's block is not signed off yet. ``make signoff`` at f86793e, beside the
-specification's lock, passed every check but ``rebuilt`` [SIGNOFF], which failed because the views
-committed then were release 1.0's; its own views are committed at 91f02ae. The walker's RTL has
-been repaired since (refill grant order and block-skip timing, Kudus-HRS runs, Walker repair),
-with the same ports, so the committed views and every [SIGNOFF] figure are of the block before
-the repair. The repaired RTL must be laid out, and its views rebuilt, by a whole run that is
-still to come, and the clock tree of that run also takes the memory clock pins into the skew
-spread. At the top these remain:
+Release 1.1's block is laid out, with the same ports as before the walker repair, and its
+views are committed at 8e3b0b2. Its sign-off status is in the README and in Kudus-HRS runs,
+Walker repair, Whole run at dddfa5f. At the top these remain:
 
 * The memory views are typical only (see Memory views).
 * Sign-off compares the committed LEF, Liberty and SDC files with those that the run built, and
-  the read-back check passed on release 1.1's block (``make views`` in the f86793e run).
-* The timing models remain optimistic in setup at the outputs, by up to 25.0 ps at SS and
-  12.7 ps at FF on release 1.1's block (25.5 and 13.4 ps on release 1.0's), because
+  the read-back check passed on release 1.1's block (``make views`` in the dddfa5f run).
+* The timing models remain optimistic in setup at the outputs, by up to 21.95 ps at SS and
+  11.49 ps at FF on release 1.1's block (25.5 and 13.4 ps on release 1.0's), because
   ``write_timing_model`` writes one clock-to-output arc for early and late paths. The top keeps
   26 ps and 14 ps of setup margin there (see Hand-off views). The models were compared port by
   port in mode ``func`` only, at the hand-off drivers and loads.
 * The abstract blocks every layer over the block. No top-level routing over it has been
   planned or checked.
-* Release 1.1's f86793e block fills 54.36% of the core at global placement, against the
-  outline's 53% +-1%. The repaired RTL fills 53.90% at the placement of 82336ac (Kudus-HRS runs,
-  Walker repair).
+* Release 1.1's block fills 53.90% of the core at global placement, inside the outline's
+  53% +-1% [SIGNOFF].
 * The outline and each port's edge are release 1.0's, but the pin placer follows the placement,
   so the pins' positions and layers along their edges moved: a top laid out on release 1.0's LEF
   must take release 1.1's.

@@ -163,17 +163,28 @@ read +2.9 ps of setup at SS and +9.2 ps of hold at FF, and 70.2 ps of skew over 
 and 42.3 ps at FF, every memory clock pin within 16.1 ps of the flop mean (Kudus-HRS runs, Walker
 repair).
 
+On the routed block
+-------------------
+
+The whole run of dddfa5f laid out the same placed block with these scripts, routed it and ran the
+ECO, whose skew step delayed one leaf net and kept 1,301 clock buffers from repair (Kudus-HRS
+runs, Walker repair, Whole run at dddfa5f). ``scripts/own_checks.sh`` on its final block and
+extraction read 72.0 ps over every sink at SS (registers 70.1 ps), the earliest sink the posting
+memory's clock pin at 321.4 ps against the latest flop at 393.4 ps, and 44.9 ps at FF (registers
+43.8 ps); the memory clock pins lie from 28.1 ps ahead of the flop mean (the high posting memory, aimed at
+10 ps ahead) to 9.6 ps after it at SS
+(``runs/walker_repair_skew_slow.txt``, ``runs/walker_repair_skew_fast.txt``). The routed spread
+is 1.8 ps over the global-route database's 70.2 ps.
+
+The tree buffers' dont_touch has one cost found there: ``global_connect`` skips dont_touch cells
+(ODB-0383), and 2,602 supply pins of the kept buffers were on no net until the supply stage
+(``flow/eco_supply.tcl``) connected them.
+
 Not checked
 -----------
 
-* The block was not routed, extracted or signed off with the change, and ``scripts/own_checks.sh``
-  was not run on a final block, since none was built in this checkout. The check was run only on
-  placement-estimate SPEF files given through ``SKEW_ODB`` and ``SKEW_SPEF``. The routed clock
-  wires, which the estimate does not see, are what the 10 ps between the stage's 70 ps target and
-  the limit is kept for.
-* The ECO's skew step and ``clock_keep_buffers`` were not run on a routed block. The memory
-  stages ran only in the scratch session above, on the tree stage's database, and the slew
-  split's removal of a dont_touch driver did not run at all.
-* Hold at FF after the stage is 4.1 ps worse on the scan input port, and the register file's
-  -4.3 ps is new. Global route's repair mended both, but the end of that stage, detailed routing
-  and the ECO were not seen.
+* The slew split's removal of a dont_touch driver did not run: the ECO split no clock net on
+  the routed block.
+* Hold at FF after the tree stage was 4.1 ps worse on the scan input port, and the register
+  file's -4.3 ps was new. Global route's repair mended both; on the routed block sign-off's worst
+  hold at FF is +8.5 ps, at ``s_axis_tdata[38]``, and the scan ports were not looked at apart.

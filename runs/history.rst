@@ -5,8 +5,8 @@ Kudus-HRS is signed off as Release 1.0 at f42fea2, on the block that ``make sign
 from an empty build folder. For that release the RTL and macro models were frozen at 443147a.
 The only later RTL change (665e686) is simulation-only code that guards the assertions after a
 random start. The outline at freeze, the 4:1 die of 440.64 x 110.16 um (48,541 um2), is a goal
-of the locked limits and passes. Release 1.1, with the term walker at its specified rate, is in
-progress.
+of the locked limits and passes. Release 1.1, with the term walker at its specified rate, is
+described below.
 
 Release 1.0
 -----------
@@ -45,6 +45,26 @@ The 97d6385 run failed only because the committed views came from another block.
 views committed at 1974c2d the same block passed, and ``--release`` on it passed too
 (``runs/release_1_0_signoff.txt``). The a0e9037 run is recorded in
 ``runs/whole_signoff_a0e9037.txt`` and ``runs/whole_release_a0e9037.txt``.
+
+Release 1.1
+-----------
+
+``make signoff`` at dddfa5f ran in a fresh clone from an empty build folder, 8 threads, from
+20:33 to 03:25 UTC, own checks included (all passed) (Kudus-HRS runs, Walker repair, Whole run at dddfa5f).
+Its sign-off run failed ``rebuilt``, as it had to, and ``grid`` and ``ir`` on 2,602 supply pins
+of the kept clock buffers, which ``global_connect`` skips while they are dont_touch. The supply
+stage (``make eco-supply``, f404b67) connected them in the same build folder, and the views that
+the run built were committed at 8e3b0b2. ``signoff run signoff/kudus_hrs.toml --record`` at
+8e3b0b2 on that block then ended:
+
+.. code-block:: text
+
+   (not ended when this was written)
+
+No ``--release`` run and no whole ``make signoff`` from an empty folder at 8e3b0b2 or later has
+been made. The supply stage ran on the dddfa5f run's block; that a new run from an empty folder
+rebuilds the same block, since no stage's input content changed, is reasoned from the stamps
+and was not run.
 
 Build time
 ----------

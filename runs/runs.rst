@@ -482,6 +482,16 @@ name the RTL and flow the run used.
      - not routed
      - n/a
      - n/a
+   * - whole run of the walker repair, ECO and sign-off
+     - dddfa5f, 8 threads (ECO route 14); supply stage f404b67; sign-off run at 8e3b0b2
+     - ``make signoff``, ``make eco-supply``, ``signoff run --record``; verdict in Walker repair
+     - +10.1 at SS after the ECO's one round (+0.9 on entry)
+     - 0.0
+     - +8.5 at FF
+     - 0
+     - 0 (router and deck)
+     - 104,187 synthesized, 120,219 placed
+     - 18,237 cells
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,

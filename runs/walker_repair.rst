@@ -5,8 +5,8 @@ Two faults of the term walker cost walk time at the ports while every result sta
 walk that resumed after a wait on the candidate queue, with every cursor holding its current
 block and two prefetched blocks, missed ``4/k`` at ``k = 7`` (and at ``k = 6`` in the cycle
 model), and a block skip never took effect while the walker ran freely. Both are repaired in
-the RTL, and the changes are measured here up to placement and global route. The whole layout
-and sign-off of the repaired RTL are still to run.
+the RTL, measured here at placement and global route, and then laid out once by a whole
+``make signoff`` (Whole run at dddfa5f).
 
 Refill grant
 ------------
@@ -175,14 +175,67 @@ stage's repair buffers. Every memory clock pin then lies within 16.1 ps of the f
 LAYOUT=base/5_1_grt``, macros dark, registers coloured by unit). A detailed route of it was started with the flow's router at 14
 threads under jemalloc. Pass 0 took 26 min and left 38,533 violations, and pass 1 stood at 27,950
 at its half after 12 min with 37.6 GB in use. It was stopped there, in pass 1, so that the changes
-could land within the day's time, and its count has no earlier base route of this machine to be
-compared with. The ECO and sign-off of this block are still to run.
+could land within the day's time. The whole run below routed the same database to the end.
+
+Whole run at dddfa5f
+--------------------
+
+``make signoff`` at dddfa5f (the repaired RTL of 82336ac with the clock tree of 7a1441f), from
+an empty build folder in a clone beside the specification's lock, 8 threads, the router under
+jemalloc, started at 20:33 UTC. The placed and clock-tree databases equal those of the scratch
+build above byte for byte (``3_place.odb`` sha1 8b7dd436bb08…, ``4_cts.odb`` 92bc211ab2d5…); the
+global-route database differs only as the flow's always do, with the same 8,075 and 847 hold
+buffers. Stage ends: synthesis 20:38, placement 21:07, clock tree 21:33, global route 22:10,
+detailed route 00:20 (2 h 10 min at 8 threads, 38,533, 4,585, 3,031, 27 and 0 violations after
+passes 0 to 4), base GDS 00:28.
+
+The ECO took one round (00:28 to 02:03), with a full detailed route at 14 threads (39,170,
+4,699, 3,125, 55 and 0 violations, peak 41.1 GB):
+
+====================================  ==================  ==================
+ECO step                              f86793e (SS)        dddfa5f (SS)
+====================================  ==================  ==================
+On entry, setup / hold at FF          -4.7 / -8.3         +0.9 / -5.8
+Leaf nets delayed for skew            41                  1
+Round 0, after setup repair           +11.4 (estimate)    +11.0 (estimate)
+After round 0, extracted              -2.3                +10.1, hold FF +8.5
+Final, extracted: setup / hold at FF  +6.7 / +9.0         +10.1 / +8.5
+Rounds                                3                   1
+====================================  ==================  ==================
+
+On entry the base block had 12 pins over the slew limit. Round 0 split one data net into nine
+load groups for slew, inserted 201 hold buffers and 2 setup buffers, and added no strap and
+split no clock net; 1,301 clock buffers were kept from repair. After round 0 the extraction had no setup, hold or
+slew violation (FLW-0968).
+
+Views followed and read back (VIEWS PASS). The sign-off run of ``make signoff`` failed
+``rebuilt``, as it had to (the committed views were release 1.1's), and also ``grid`` and
+``ir``:
+
+.. code-block:: text
+
+   FAIL  grid         6 of 7 items passed, 191 s
+           fail pins: 2602 supply pins are on no net of their kind (global_connect ties cells
+           that were added late): cts_clknet_leaf_863_clk_group_1_buffer14029/VDD, ...
+   ERROR ir           0 of 1 items passed, 1293 s
+           error run: the current of cts_clknet_leaf_863_clk_group_1_buffer14029, ... and 1298
+           more cannot be counted, since their supply pins are on no supply net
+
+The 2,602 pins are the VDD and VSS pins of exactly the 1,301 clock buffers that the clock-tree
+stage now keeps dont_touch (``clock_keep_buffers``, 7a1441f): ``global_connect`` skips a
+dont_touch cell (ODB-0383), so the group buffers that the clock edits add after the flow's last
+supply connection kept no supply net. Placement, routing and the rails were not affected (LVS,
+DRC and routing passed in the same run). ``flow/eco_supply.tcl`` (``make eco-supply``, bac7e79
+and f404b67) clears dont_touch on each such cell, connects the supplies, sets dont_touch again
+and rewrites the ECO's ``6_final.odb``; on this run's block it connected all 2,602 pins (0
+left), and with the clearing taken out it failed with 2,602 left (exit 1). The views that this
+run built are committed at 8e3b0b2.
+
+``signoff run signoff/kudus_hrs.toml --record`` on the connected block at 8e3b0b2 had not ended
+when this was written.
 
 What is open
 ------------
 
-* The whole ``make signoff`` of the repaired RTL with the 7a1441f clock tree is still to run,
-  and with it the skew over every sink on a routed and extracted block. Release 1.1's block
-  figures in the README are of f86793e's RTL.
 * A fault that lowers ``S`` skips blocks that should be walked and shows only where a winner
   is skipped.
