@@ -259,7 +259,7 @@ Figure                             Value                                        
 =================================  ==============================================  ===========
 Power on the workload              95.04 mW at TT, bench workload, 909 ps          [SIGNOFF]
 IR drop, VDD                       2.03% of the supply, 68% of the 3% budget       [SIGNOFF]
-IR drop, VSS                       1.96% of the supply, 65% of the 3% budget       [SIGNOFF]
+IR drop, VSS                       1.62% of the supply, 54% of the 3% budget       [SIGNOFF]
 =================================  ==============================================  ===========
 
 Power is counted with the sign-off workload (the bench's traffic on the final netlist, clocked
@@ -321,9 +321,8 @@ the check to fail on it. Its record is in Kudus-HRS runs, Views read-back.
 Open items
 ----------
 
-Release 1.1's block is laid out, with the same ports as before the walker repair, and its
-views are committed at 8e3b0b2. Its sign-off status is in the README and in Kudus-HRS runs,
-Walker repair, Whole run at dddfa5f. At the top these remain:
+Release 1.1's block, with the same ports as before the walker repair, ended SIGNOFF PASS at
+8e3b0b2 [SIGNOFF], and its views are committed at 8e3b0b2. At the top these remain:
 
 * The memory views are typical only (see Memory views).
 * Sign-off compares the committed LEF, Liberty and SDC files with those that the run built, and

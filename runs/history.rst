@@ -59,7 +59,12 @@ the run built were committed at 8e3b0b2. ``signoff run signoff/kudus_hrs.toml --
 
 .. code-block:: text
 
-   (not ended when this was written)
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  grid         7 of 7 items passed, 147 s
+   PASS  ir           2 of 2 items passed, 1803 s
+   SIGNOFF PASS kudus_hrs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+(``runs/whole_signoff_dddfa5f.txt``). Release 1.1 is signed off on that block.
 
 No ``--release`` run and no whole ``make signoff`` from an empty folder at 8e3b0b2 or later has
 been made. The supply stage ran on the dddfa5f run's block; that a new run from an empty folder

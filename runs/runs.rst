@@ -484,7 +484,7 @@ name the RTL and flow the run used.
      - n/a
    * - whole run of the walker repair, ECO and sign-off
      - dddfa5f, 8 threads (ECO route 14); supply stage f404b67; sign-off run at 8e3b0b2
-     - ``make signoff``, ``make eco-supply``, ``signoff run --record``; verdict in Walker repair
+     - ``make signoff``, ``make eco-supply``, ``signoff run --record``; SIGNOFF PASS, 29 checks
      - +10.1 at SS after the ECO's one round (+0.9 on entry)
      - 0.0
      - +8.5 at FF

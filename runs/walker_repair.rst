@@ -231,8 +231,33 @@ and rewrites the ECO's ``6_final.odb``; on this run's block it connected all 2,6
 left), and with the clearing taken out it failed with 2,602 left (exit 1). The views that this
 run built are committed at 8e3b0b2.
 
-``signoff run signoff/kudus_hrs.toml --record`` on the connected block at 8e3b0b2 had not ended
-when this was written.
+``signoff run signoff/kudus_hrs.toml --record`` on the connected block at 8e3b0b2, in the same
+build folder, then ended (``runs/whole_signoff_dddfa5f.txt``):
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  grid         7 of 7 items passed, 147 s
+   PASS  slack        36 of 36 items passed, 885 s
+   PASS  ir           2 of 2 items passed, 1803 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS kudus_hrs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures: setup +10.1 ps at SS (``u_back.u_fusion.product[47]`` to ``rounded[0]``), +182.1 ps at
+TT, hold +19.4 ps SS, +15.9 ps TT, +8.5 ps FF (``s_axis_tdata[38]``), port skew 30.7 ps at SS,
+clock slew 31.2 ps at TT, worst data slew 0.2995 ns at SS, IR drop 2.03% on VDD and 1.62% on
+VSS, power 95.04 mW at TT on the workload, 104,187 synthesized and 120,219 placed cells, cell
+area 18,237 um2, wire 925,128 um, DRC and LVS clean; walker goals 1.000 for k = 1 to 4, then
+0.800, 0.667, 0.571, 0.500. ``runs/signoff.csv`` holds the run's record.
+
+Own checks of the dddfa5f run, all passed: utilization 53.90% at global placement, skew over
+every sink 72.0 ps at SS and 44.9 ps at FF (registers 70.1 and 43.8 ps;
+``runs/walker_repair_skew_slow.txt``, ``runs/walker_repair_skew_fast.txt``), gated flops 99.8%
+(``runs/clock_gating.txt``), SLVT 7.4%, scan 16 of 16, reset 5 of 5 and 30 of 30, and the timing
+models against flat timing (MODEL VS FLAT PASS; output setup optimistic by up to 21.95 ps at SS
+and 11.49 ps at FF, at ``scan_out[4]``). ``runs/walker_repair_route.png`` pictures the final
+block (the commands of ``make routed-picture`` on ``eco/6_final.odb``).
 
 What is open
 ------------

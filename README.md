@@ -12,7 +12,7 @@ Release 1.0's signed-off block, which make signoff at 97d6385, a0e9037 and f42fe
 
 Releases:
 - Release 1.0: signed off at commit f42fea2 (make signoff from an empty build folder, SIGNOFF PASS; runs/whole_signoff_f42fea2.txt). To rebuild it: git checkout f42fea2 && make signoff.
-- Release 1.1: laid out by `make signoff` at dddfa5f, whose sign-off run failed `rebuilt` (views of the earlier block), `grid` and `ir` (supply pins of the kept clock buffers, connected since by `make eco-supply`) and passed every other check; the sign-off run on the connected block at 8e3b0b2 had not ended when this was written (Kudus-HRS runs, Walker repair, Whole run at dddfa5f). The term walker holds two prefetched blocks a cursor, grants a refill first to a cursor with no current block, and decides a block skip in two cycles. It meets its rate for every k from 1 to 8 on the bench and in sign-off's goals (1.000 up to four cursors, then 0.800, 0.667, 0.571 and 0.500), also after a wait on a full candidate queue, and a skipped block takes 3 cycles against 4 to walk (Kudus-HRS runs, Walker repair). The clock tree aims every memory clock pin 10 ps ahead of the register mean, so that skew over every clock sink is 72.0 ps at SS on the routed block.
+- Release 1.1: signed off on the block that `make signoff` at dddfa5f built from an empty build folder, with the supply stage of f404b67 (`make eco-supply`) run on it and its views committed at 8e3b0b2: `signoff run signoff/kudus_hrs.toml --record` at 8e3b0b2 ended SIGNOFF PASS, 29 checks passed (runs/whole_signoff_dddfa5f.txt; Kudus-HRS runs, Walker repair, Whole run at dddfa5f). The dddfa5f run's own sign-off run had failed `rebuilt` (views of the earlier block), `grid` and `ir` (supply pins of the kept clock buffers), which the supply stage and the committed views mend. No whole `make signoff` from an empty folder and no `--release` run have been made at 8e3b0b2 or later. The term walker holds two prefetched blocks a cursor, grants a refill first to a cursor with no current block, and decides a block skip in two cycles. It meets its rate for every k from 1 to 8 on the bench and in sign-off's goals (1.000 up to four cursors, then 0.800, 0.667, 0.571 and 0.500), also after a wait on a full candidate queue, and a skipped block takes 3 cycles against 4 to walk (Kudus-HRS runs, Walker repair). The clock tree aims every memory clock pin 10 ps ahead of the register mean, so that skew over every clock sink is 72.0 ps at SS on the routed block.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Release 1.0's figures are from `make signoff` at f42fea2 from an empty build fol
 | Outline | die at most 48,541 um2, 53% utilization | 48,541 um2; 52.9% at global placement, 58.4% routed | 48,541 um2; 53.90% at global placement; cells and macros 59.5% of the core routed | sign-off, goals; `scripts/utilization.tcl`, also in CI |
 | Routing | M1 to M7 signals, M8 and M9 power | clean; LVS and DRC clean | clean (0 opens, shorts or rule violations); LVS and DRC clean | sign-off |
 | Electrical | Liberty's limits | 0 pins over; worst slew 0.2942 ns at SS | 0 pins over; worst slew 0.2995 ns against 0.32 ns, at SS | sign-off |
-| IR drop | at most 3% per rail | 2.03% on VDD, 1.61% on VSS | from the sign-off run at 8e3b0b2, not yet ended | sign-off, ir |
+| IR drop | at most 3% per rail | 2.03% on VDD, 1.61% on VSS | 2.03% on VDD, 1.62% on VSS | sign-off, ir |
 | Clock slew | at most 60 ps at TT | 27.2 ps | 31.2 ps | sign-off, clocks |
 | Port skew | within 45.45 ps of the mean arrival | 30.5 ps at SS | 30.7 ps at SS | sign-off, clocks |
 | Power | reported | 95.74 mW on the workload at 909 ps, TT | 95.04 mW | sign-off, power |
@@ -47,6 +47,7 @@ Release 1.0's figures are from `make signoff` at f42fea2 from an empty build fol
 
 Closed (more in [Release history and CI](runs/history.rst), What is closed):
 - Specification, reference model, testbench, RTL (frozen at 443147a), constraints, and the flow to GDS with a repeatable build.
+- Release 1.1's block signed off (SIGNOFF PASS at 8e3b0b2 on the block of the dddfa5f run), with the repaired walker and the clock tree over every sink; every own check passed.
 - Release 1.0's ECO in one round (95 hold buffers, 3 nets split, 17 leaf nets delayed), its hand-off views and sign-off; release 1.1's ECO in one round (201 hold buffers, 1 net split, 1 leaf net delayed), with setup +10.1 ps at SS and hold +8.5 ps at FF on its extraction.
 - The walker's rate at its target for every k from 1 to 8, also after a wait on a full candidate queue, with two prefetched blocks a cursor and a grant that serves the cursors with no current block first, and block skips that take effect in a free walk (Kudus-HRS specification, Term walker; Kudus-HRS runs, Walker repair), reviewed case by case (Kudus-HRS design review, W1 to W9).
 - Utilization back inside 53% +-1 at global placement (53.90% at 82336ac and in the dddfa5f run), held in CI by `make check-utilization`.
@@ -55,7 +56,7 @@ Closed (more in [Release history and CI](runs/history.rst), What is closed):
 - The router's memory, with the f42fea2 run under jemalloc at 40.2 GB resident against 48.3 GB at a0e9037.
 
 Open:
-- Release 1.1 is signed off only when the sign-off run at 8e3b0b2 on the connected block ends SIGNOFF PASS; IR drop of the block is measured only there.
+- Release 1.1's sign-off comes from two steps in one build folder (`make signoff` at dddfa5f, then `make eco-supply` and `signoff run` at 8e3b0b2), not from one `make signoff` from an empty folder, and no `signoff run --release` was made (it compares with the record, which the `--record` run had to write first). Both take about seven hours on this machine together.
 - A skipped full block takes 3 cycles, because the skip decision takes two cycles after its snapshot. A decision in one cycle, which the refill limit of one block every second cycle would allow, needs the product b x w x block maximum of every cursor's blocks ahead of time; it was not built.
 - The walker's tests catch the earlier grant at k = 7 (0.545 and 0.551) but not at k = 6, where the candidate queue's credits put both walks on their good phase; the cycle model shows the miss (0.595). A fault that lowers the bound sum S skips blocks that should be walked and shows only where a winner is skipped (Kudus-HRS design review).
 - Margins of release 1.1's block are small: setup +10.1 ps at SS and hold +8.5 ps at FF (Kudus-HRS integration keeps 26 and 14 ps at the outputs for the timing models).
