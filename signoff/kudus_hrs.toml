@@ -54,7 +54,7 @@ min = 0.5
 [[extra_bench]]
 top = "kudus_hrs_walker_tb"
 files = ["tb/kudus_hrs_axi_memory.sv", "tb/kudus_hrs_stream_source.sv", "tb/kudus_hrs_walker_tb.sv"]
-plusargs = ["+test=rate", "+test=resume", "+test=skip"]
+plusargs = ["+test=rate", "+test=resume", "+test=skip", "+test=phases"]
 timescale = "1ns/1ps"
 
 [files]

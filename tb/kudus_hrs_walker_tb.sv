@@ -8,8 +8,8 @@ module kudus_hrs_walker_tb;
   // SIZES AND TIME-OUTS
   localparam int INPUT_DEPTH     = 16384;
   localparam int RESULT_DEPTH    = 4096;
-  localparam int WINDOW_DEPTH    = 32;
-  localparam int PAIR_DEPTH      = 16;
+  localparam int WINDOW_DEPTH    = 64;
+  localparam int PAIR_DEPTH      = 32;
   localparam int RESET_CYCLES    = 8;
   localparam int DRAIN_CYCLES    = 256;
   localparam int WATCHDOG_CYCLES = 20000;
@@ -398,14 +398,29 @@ module kudus_hrs_walker_tb;
   // posting of a block and list B at the third, so k - 1 terms on A and one on B give a summed
   // block bound (110k) above the threshold (100k + 10) while no loser reaches it. One cursor
   // alone cannot do that, so k = 1 adds a spacer term whose block lies past the list.
-  function automatic void rate_lists(input int list_blocks);
+  // Losing documents of impact 1 placed ahead of the winners (lead) move the last winners into
+  // a ninth block. The threshold is then first valid at the losers' score, which prunes only the
+  // later postings of impact 1, and it reaches the winners' score once the last winners are
+  // scored. The walk is released in steps and runs free from another posting and refill state.
+  function automatic void rate_lists(input int list_blocks, input int lead);
+    int lead_blocks;
+    lead_blocks = WINNER_BLOCKS + (lead + 3) / 4;
     clear_blocks(0, 2 * list_blocks + 1);
     for (int block = 0; block < list_blocks; block++)
       for (int p = 0; p < 4; p++) begin
-        int doc;
-        doc = FIRST_DOC + 4 * block + p;
-        set_posting(block, p, doc, block < WINNER_BLOCKS ? 100 : p == 0 ? 110 : 1);
-        set_posting(list_blocks + block, p, doc, block < WINNER_BLOCKS ? 110 : p == 2 ? 110 : 1);
+        int   position;
+        int   doc;
+        logic winner;
+        position = 4 * block + p;
+        doc      = FIRST_DOC + position;
+        winner   = position >= lead && position < lead + TOP_K;
+        if (block < lead_blocks) begin
+          set_posting(block, p, doc, winner ? 100 : 1);
+          set_posting(list_blocks + block, p, doc, winner ? 110 : 1);
+        end else begin
+          set_posting(block, p, doc, p == 0 ? 110 : 1);
+          set_posting(list_blocks + block, p, doc, p == 2 ? 110 : 1);
+        end
       end
     set_posting(2 * list_blocks, 0, SPACER_DOC, SPACER_IMPACT);
     push_load(0, 2 * list_blocks + 1);
@@ -427,8 +442,8 @@ module kudus_hrs_walker_tb;
   // nothing is pruned. The resumed walks are held by the full queue while the winners are
   // scored, and go on with full cursors once the threshold is valid.
   function automatic void build_rate(input string prefix, input int list_blocks, input int short_blocks,
-                                     input int long_blocks);
-    rate_lists(list_blocks);
+                                     input int long_blocks, input int lead);
+    rate_lists(list_blocks, lead);
     for (int cursors = 1; cursors <= TERMS; cursors++) begin
       int short_window;
       int long_window;
@@ -549,6 +564,7 @@ module kudus_hrs_walker_tb;
   initial begin
     int period_ps;
     int high_ps;
+    int resume_leads [$];
 
     foreach (block_size[i])
       block_size[i] = 0;
@@ -558,11 +574,18 @@ module kudus_hrs_walker_tb;
       fail("no +test given");
 
     case (test_name)
-      "rate":   build_rate("walker_rate", 20, 8, 20);
-      "resume": build_rate("walker_resumed_rate", 110, 60, 110);
+      "rate":   build_rate("walker_rate", 20, 8, 20, 0);
+      "resume": resume_leads = '{0};
+      "phases": resume_leads = '{1, 2, 3};
       "skip":   build_skip(60, 100);
       default:  fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Resumed walks behind each number of leading losers
+    foreach (resume_leads[i])
+      build_rate(resume_leads[i] == 0 ? "walker_resumed_rate" : $sformatf("walker_phase%0d_rate", resume_leads[i]),
+                 110, 60, 110, resume_leads[i]);
+
     if (fail_count != 0)
       finish_run();
     $display("%s: %0d input beats, %0d result beats, %0d windows", test_name, beat_count, expected_count,
