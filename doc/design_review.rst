@@ -244,7 +244,9 @@ refill).
      - Asking cursors with no current block are granted first (``head_valid``, a register).
        The cycle model gives 4/k from an empty start and after 400 random holds for each k.
      - Walker testbench ``test=resume`` (k = 1 to 8, fails below target) and ``test=walker
-       +case=walker_rates``, both 0.545 to 0.551 at k = 7 under the grant of W1.
+       +case=walker_rates``, both 0.545 to 0.551 at k = 7 under the grant of W1. Walker
+       testbench ``test=phases`` (three more resume states), 0.604 at k = 6 and 0.543 and 0.545
+       at k = 7 under the grant of W1.
    * - W9
      - One term whose blocks after the winners cannot win, walked freely. The skip decision
        took 7 cycles from its snapshot and a full block is current for 4, so the epoch check
@@ -262,6 +264,18 @@ Weaknesses that no test here shows:
   results stay exact wherever the skipped documents would have lost anyway, and the rate runs
   check only a lower bound (with one carry bit of ``S`` inverted by hand the walker testbench's
   resume run gave 1.333 at ``k = 3`` and passed). Only a skipped winner shows it.
+
+* The cycle model gives the grant of W1 0.496 at k = 8 as the lowest of its resumed walks, but
+  that walk takes 6 cycles more than 4/k allows over 400, 2,000 or 10,000 candidates alike, so
+  its long-run rate is 0.500. No resume state that the walker testbench reaches (zero to eight
+  leading losers) makes that grant miss at k = 8, and its miss at k = 6 is seen in one resume
+  state only (three leading losers).
+* For k = 5 to 8 the rate is exactly at its target in every run, so one cycle more in a long walk
+  fails a run. With lists of 123 blocks and a long walk of 123 blocks behind one leading loser,
+  the walk took one cycle more and read 0.797, 0.665, 0.570 and 0.499 for k = 5 to 8, against
+  exact figures for the 60 and 110 block walks of the runs (and for 60 and 100, 50 and 110, 80
+  and 120). The cause of that cycle was not found, so it is not known whether it is an effect of
+  the walk's end or a lost grant inside the walk. That probe is not among the runs.
 
 * A prefetched-slot capture or a block load that ignored the stall is not seen at the ports,
   because during a stall the memories repeat their last read and no index write can reach a

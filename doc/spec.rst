@@ -217,7 +217,12 @@ The walker testbench (``kudus_hrs_walker_tb``, an extra bench of sign-off) check
 in two more ways and fails a run below a target. Its ``test=rate`` walks end before the
 candidate queue fills, so they start empty and are never held (``FIGURE walker_rate_kN``). Its
 ``test=resume`` walks are held by the full queue until every cursor has its current block and two
-prefetched blocks (``FIGURE walker_resumed_rate_kN``). Both give the first row of the table. Its
+prefetched blocks (``FIGURE walker_resumed_rate_kN``). Its ``test=phases`` walks are those of
+``test=resume`` behind one, two and three losing documents (impact 1) placed ahead of the
+winners (``FIGURE walker_phaseN_rate_kK``). The threshold is then first valid at the losers'
+score, which prunes only the later postings of impact 1, and reaches the winners' score once the
+last winners have been scored, so the walk is released in steps and runs free from another
+posting and refill state. Every run gives the first row of the table. Its
 ``test=skip`` run times a one-term walk whose blocks after the winners can all be skipped
 against a twin whose blocks cannot, with one cursor and with two on the same list, and fails
 unless a skipped block takes fewer cycles than a walked one. It does so once with the skippable

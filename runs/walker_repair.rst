@@ -117,6 +117,46 @@ queue comes back a few entries at a time and puts the walk on its good phase. Re
 The walker bench's skip run measures 3.00 cycles a skipped block against 4.00 for its twin, with
 one cursor and with two on the same list. At 8c48861 both are 4.00 and the run fails.
 
+Resume states
+-------------
+
+The walker bench's ``test=phases`` run repeats the resume walks behind one, two and three losing
+documents of impact 1 placed ahead of the winners. The threshold is first valid at the losers'
+score and reaches the winners' score only once the last winners are scored, 16 cycles each, so
+the walk is released in steps and runs free from another posting and refill state. At ``k = 6``
+with three leading losers the threshold is valid at 6 from cycle 600 and at 610 from cycle 648,
+against 610 from cycle 600 with none.
+
+================================  ======  ======  ======  ======  ======  ======  ======  ======
+k                                 1       2       3       4       5       6       7       8
+================================  ======  ======  ======  ======  ======  ======  ======  ======
+Phases 1 to 3, present walker     1.000   1.000   1.000   1.000   0.800   0.667   0.571   0.500
+Phase 1, 8c48861 walker           1.000   1.000   1.000   1.000   0.800   0.667   0.545   0.500
+Phase 2, 8c48861 walker           1.000   1.000   1.000   1.000   0.800   0.667   0.571   0.500
+Phase 3, 8c48861 walker           1.000   1.000   1.000   1.000   0.800   0.604   0.543   0.500
+================================  ======  ======  ======  ======  ======  ======  ======  ======
+
+The present walker's row is from ``signoff run --only lock,design,bench,coverage,mutants`` at
+1cfaefc, whose coverage and mutants checks run the walker bench (``BENCH PASS``; coverage 100%,
+mutants 29 of 30 and 20 of 20, the same survivor as before). The 8c48861 rows are the walker
+bench of 1cfaefc built with the sign-off command's own Verilator line and the two RTL files of
+8c48861 in the file list, run by hand and not committed::
+
+   BENCH FAIL walker_phase1_rate_k7 is 0.545 candidates a cycle, below the target of 0.571
+   BENCH FAIL walker_phase3_rate_k6 is 0.604 candidates a cycle, below the target of 0.667
+   BENCH FAIL walker_phase3_rate_k7 is 0.543 candidates a cycle, below the target of 0.571
+   BENCH FAIL 0 failures, 3 figures off target
+
+With that RTL, ``test=resume`` still fails only at ``k = 7`` and ``test=skip`` fails. No count of
+leading losers from 0 to 8 made the old grant miss at ``k = 8``. The cycle model's lowest
+resumed figure there (0.496) comes from where its window ends. Its worst walk takes 6 cycles
+more than ``4/k`` allows over a window of 400, 2,000 or 10,000 candidates alike (0.496, 0.499 and
+0.4999, ``rate()`` of ``model/walker_rate.py`` with a longer window, run by hand), so the old
+grant's long-run rate at ``k = 8`` is 0.500. The present walker is exactly at ``4/k`` in every
+state for ``k`` = 5 to 8. One probe with lists of 123 blocks and a long walk of 123 blocks
+behind one leading loser took one cycle more and read 0.797, 0.665, 0.570 and 0.499, and its
+cause was not found (Kudus-HRS design review, weaknesses).
+
 Layout
 ------
 
