@@ -270,12 +270,14 @@ Weaknesses that no test here shows:
   its long-run rate is 0.500. No resume state that the walker testbench reaches (zero to eight
   leading losers) makes that grant miss at k = 8, and its miss at k = 6 is seen in one resume
   state only (three leading losers).
-* For k = 5 to 8 the rate is exactly at its target in every run, so one cycle more in a long walk
-  fails a run. With lists of 123 blocks and a long walk of 123 blocks behind one leading loser,
-  the walk took one cycle more and read 0.797, 0.665, 0.570 and 0.499 for k = 5 to 8, against
-  exact figures for the 60 and 110 block walks of the runs (and for 60 and 100, 50 and 110, 80
-  and 120). The cause of that cycle was not found, so it is not known whether it is an effect of
-  the walk's end or a lost grant inside the walk. That probe is not among the runs.
+* For k = 5 to 8 the rate is exactly at its target in every run, with no margin. The walk runs
+  in a pattern two blocks long (8 candidates every 2k cycles), so the drain after a walk's last
+  read takes 6 or 7 cycles by the parity of its length. A pair of walks whose lengths differ by
+  an odd number of blocks therefore reads one cycle off (0.797, 0.665, 0.570 and 0.499 for 60
+  and 123 blocks behind one leading loser, and a cycle better with three). Traces of those walks
+  showed a read on every cycle of the steady walk, and the offset stayed one cycle for every
+  odd difference from 1 to 83 blocks. Every run uses an even difference (12, 50 or 60 blocks). Longer walks
+  do not fit in the posting memories.
 
 * A prefetched-slot capture or a block load that ignored the stall is not seen at the ports,
   because during a stall the memories repeat their last read and no index write can reach a

@@ -153,9 +153,19 @@ resumed figure there (0.496) comes from where its window ends. Its worst walk ta
 more than ``4/k`` allows over a window of 400, 2,000 or 10,000 candidates alike (0.496, 0.499 and
 0.4999, ``rate()`` of ``model/walker_rate.py`` with a longer window, run by hand), so the old
 grant's long-run rate at ``k = 8`` is 0.500. The present walker is exactly at ``4/k`` in every
-state for ``k`` = 5 to 8. One probe with lists of 123 blocks and a long walk of 123 blocks
-behind one leading loser took one cycle more and read 0.797, 0.665, 0.570 and 0.499, and its
-cause was not found (Kudus-HRS design review, weaknesses).
+state for ``k`` = 5 to 8.
+
+A probe with walks of 60 and 123 blocks behind one leading loser read 0.797, 0.665, 0.570 and
+0.499 for ``k`` = 5 to 8, each long window one cycle longer than ``k x 63`` past the short one.
+Traces of that testbench, a scratch copy with a line per walk and per cycle, run by hand, showed
+the two walks equal up to the short walk's end and a read on every cycle of the long walk's
+steady part. The walk moves in a pattern two blocks long, two blocks at one candidate a cycle and
+then a wait of ``2k - 8`` cycles for the last cursor's two refills, so the drain from the last
+read to the last candidate is 6 cycles for a walk of even length and 7 for odd. Over long walks of
+61 to 123 blocks against a short one of 60, and short walks of 40 to 100 against 123, the offset
+was one cycle for every odd difference and none for every even one, at every ``k``. It is an
+effect of the walk's end, and every run uses an even difference (12, 50 or 60 blocks). Walks longer than 123
+blocks do not fit in the posting memories (2L + 1 blocks below the marker loads).
 
 Layout
 ------

@@ -58,7 +58,7 @@ Closed (more in [Release history and CI](runs/history.rst), What is closed):
 Open:
 - Release 1.1's sign-off comes from two steps in one build folder (`make signoff` at dddfa5f, then `make eco-supply` and `signoff run` at 8e3b0b2), not from one `make signoff` from an empty folder, and no `signoff run --release` was made (it compares with the record, which the `--record` run had to write first). Both take about seven hours on this machine together.
 - A skipped full block takes 3 cycles, because the skip decision takes two cycles after its snapshot. A decision in one cycle, which the refill limit of one block every second cycle would allow, needs the product b x w x block maximum of every cursor's blocks ahead of time; it was not built.
-- The walker's tests catch the earlier grant at k = 7 (0.543 to 0.551) and at k = 6 in one resume state of the walker testbench (`test=phases`, 0.604); at k = 8 its long-run rate is 0.500, in the cycle model too. For k = 5 to 8 the rates are exactly at target with no margin, and one probe (a 123-block walk behind one leading loser) took one cycle more and read 0.797 to 0.499, for a cause not yet found (Kudus-HRS design review, weaknesses). A fault that lowers the bound sum S skips blocks that should be walked and shows only where a winner is skipped (Kudus-HRS design review).
+- The walker's tests catch the earlier grant at k = 7 (0.543 to 0.551) and at k = 6 in one resume state of the walker testbench (`test=phases`, 0.604); at k = 8 its long-run rate is 0.500, in the cycle model too. For k = 5 to 8 the rates are exactly at target with no margin, and a pair of walks whose lengths differ by an odd number of blocks reads one cycle off, because a walk's drain after its last read depends on the parity of its length (Kudus-HRS design review, weaknesses). A fault that lowers the bound sum S skips blocks that should be walked and shows only where a winner is skipped (Kudus-HRS design review).
 - Margins of release 1.1's block are small: setup +10.1 ps at SS and hold +8.5 ps at FF (Kudus-HRS integration keeps 26 and 14 ps at the outputs for the timing models).
 - The ECO routes the whole block again each round, because incremental routing stopped on pins without access points; the f86793e block took three rounds, each full route losing 9 to 14 ps of setup against its estimate, and the dddfa5f block one round, which lost 0.9 ps. The router now runs at 14 threads (49 min a round against 76 at 8 on this machine) and peaks near 41 GB of the 47 GB machine, so two routers of this block cannot run side by side.
 - The clock buffers that the tree keeps dont_touch are skipped by `global_connect`, so their supply pins are connected by a stage of their own after the ECO (`make eco-supply`); the ECO's own `global_connect` still leaves them open, and the supply stage fails if it cannot connect them.
