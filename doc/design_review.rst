@@ -276,8 +276,8 @@ Weaknesses that no test here shows:
   an odd number of blocks therefore reads one cycle off (0.797, 0.665, 0.570 and 0.499 for 60
   and 123 blocks behind one leading loser, and a cycle better with three). Traces of those walks
   showed a read on every cycle of the steady walk, and the offset stayed one cycle for every
-  odd difference from 1 to 83 blocks. Every run uses an even difference (12, 50 or 60 blocks). Longer walks
-  do not fit in the posting memories.
+  odd difference from 1 to 83 blocks. Every run uses an even difference (12, 50, 60 and 100
+  blocks). Longer walks do not fit in the posting memories.
 
 * A prefetched-slot capture or a block load that ignored the stall is not seen at the ports,
   because during a stall the memories repeat their last read and no index write can reach a

@@ -164,8 +164,9 @@ then a wait of ``2k - 8`` cycles for the last cursor's two refills, so the drain
 read to the last candidate is 6 cycles for a walk of even length and 7 for odd. Over long walks of
 61 to 123 blocks against a short one of 60, and short walks of 40 to 100 against 123, the offset
 was one cycle for every odd difference and none for every even one, at every ``k``. It is an
-effect of the walk's end, and every run uses an even difference (12, 50 or 60 blocks). Walks longer than 123
-blocks do not fit in the posting memories (2L + 1 blocks below the marker loads).
+effect of the walk's end, and every run uses an even difference (12, 50, 60 and 100 blocks).
+Walks longer than 123 blocks do not fit in the posting memories (2L + 1 blocks below the marker
+loads).
 
 Layout
 ------
