@@ -170,6 +170,7 @@ bd5ea2d   16 min 23 s   pass     idle
 4b1aaa2   30 min 21 s   pass     a clock-tree and global-route stage at 8 threads; bench with the walker testbench
 39dab64   26 min 10 s   pass     idle
 6f07e31   42 min 12 s   pass     the synthesis, placement and clock tree of a whole run; CI held to 7 of the 15 cores
+b5efc3e   35 min 50 s   pass     a whole run's detailed route; CI held to 7 of the 15 cores; walker bench with test=phases
 ========  ============  =======  ==========================================================
 
 The run at 82864b0 failed its mutants check because the sign-off command could not start its own
