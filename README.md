@@ -22,7 +22,7 @@ Release 1.0's figures are from `make signoff` at f42fea2 from an empty build fol
 |---|---|---|---|---|
 | Clock | 909 ps at SS, 5% OCV, 30 ps setup uncertainty | +6.3 ps at SS, +196.2 ps at TT; +6.51 ns in `scan_shift` | +10.1 ps at SS (fusion product to its rounding register), +182.1 ps at TT; +6.56 ns in `scan_shift` | sign-off, slack |
 | Hold | every corner, 10 ps uncertainty | +16.7 ps SS, +14.9 ps TT, +8.6 ps FF | +19.4 ps SS, +15.9 ps TT, +8.5 ps FF (`s_axis_tdata[38]` into its port register) | sign-off, slack |
-| Walker rate | 1 candidate a cycle up to 4 cursors, 4/k for k cursors beyond | 1.000, 0.889, 0.727, 0.421 for 1, 2, 4 and 8 (below target) | 1.000 for 1 to 4, then 0.800, 0.667, 0.571, 0.500, also after a hold | sign-off, goals; walker testbench |
+| Walker rate | 1 candidate a cycle up to 4 cursors, 4/k for k cursors beyond | 1.000, 0.889, 0.727, 0.421 for 1, 2, 4 and 8 (below target) | 1.000 for 1 to 4, then 0.800, 0.667, 0.571, 0.500, also after a hold, from four resume states | sign-off, goals; walker testbench |
 | Block skip | skips blocks that cannot beat the threshold | not measured | 3.00 cycles a skipped full block against 4.00 to walk it | walker testbench |
 | Dense rate | X x LANES / 256 <= 1.03 | 16.072 cycles a document at 16 lanes, ratio 1.0045 | 16.073 cycles a document, ratio 1.0046 | sign-off, goals |
 | Rank safety | results equal exhaustive scoring | bench 14 of 14; gate simulation 22 of 22 | bench 15 of 15 (walker testbench among them); gate simulation 24 of 24 on the synthesized and final netlists | sign-off |
