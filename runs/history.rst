@@ -67,9 +67,11 @@ the run built were committed at 8e3b0b2. ``signoff run signoff/kudus_hrs.toml --
 (``runs/whole_signoff_dddfa5f.txt``). Release 1.1 is signed off on that block.
 
 No ``--release`` run and no whole ``make signoff`` from an empty folder at 8e3b0b2 or later has
-been made. The supply stage ran on the dddfa5f run's block; that a new run from an empty folder
-rebuilds the same block, since no stage's input content changed, is reasoned from the stamps
-and was not run.
+ended. The supply stage ran on the dddfa5f run's block. A repeat of ``make signoff`` at 6f07e31
+from an empty folder matched the dddfa5f run through the ECO's first routing pass (equal placed
+and clock-tree databases, equal hold-buffer and violation counts, the same ECO entry and repair)
+and was stopped there (Kudus-HRS runs, Walker repair, Repeat at 6f07e31). That it rebuilds the
+same final block is reasoned from the stamps and from that match, and was not run to the end.
 
 Build time
 ----------

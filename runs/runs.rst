@@ -492,6 +492,16 @@ name the RTL and flow the run used.
      - 0 (router and deck)
      - 104,187 synthesized, 120,219 placed
      - 18,237 cells
+   * - repeat of the whole run
+     - 6f07e31, 8 threads (ECO route 14)
+     - ``make signoff`` from an empty folder, stopped in the ECO's full route; placed and clock-tree databases equal to the dddfa5f run's, every count up to there the same
+     - +0.9 at SS on the ECO's entry
+     - n/a
+     - -5.8 at FF on the ECO's entry
+     - 0
+     - 0 after the base route
+     - 104,187 synthesized, 120,219 placed
+     - n/a
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,

@@ -310,6 +310,32 @@ models against flat timing (MODEL VS FLAT PASS; output setup optimistic by up to
 and 11.49 ps at FF, at ``scan_out[4]``). ``runs/walker_repair_route.png`` pictures the final
 block (the commands of ``make routed-picture`` on ``eco/6_final.odb``).
 
+Repeat at 6f07e31
+-----------------
+
+``make signoff`` at 6f07e31, which runs the supply stage inside the flow, started from an empty
+build folder in a fresh clone at 04:14 UTC, 8 threads, the router under jemalloc. Up to where it
+was stopped it repeated the dddfa5f run step for step:
+
+==========================================  ====================  ====================
+Step                                        dddfa5f               6f07e31
+==========================================  ====================  ====================
+``3_place.odb``, sha1                       8b7dd436bb08…         8b7dd436bb08…
+``4_cts.odb``, sha1                         92bc211ab2d5…         92bc211ab2d5…
+Hold buffers, clock tree / global route     8,075 / 847           8,075 / 847
+Detailed route, violations after passes     38,533 ... 27, 0      38,533 ... 27, 0
+ECO on entry, setup SS / hold FF            +0.9 / -5.8 ps        +0.9 / -5.8 ps
+ECO on entry, slew violations               12                    12
+ECO round 0, hold buffers                   201                   201
+ECO round 0, setup SS after repair          +11.0 ps (estimate)   +11.0 ps (estimate)
+ECO full route, violations after pass 0     39,170                39,170
+==========================================  ====================  ====================
+
+Its detailed route took 2 h 17 min (06:05 to 08:22), beside a CI run and bench runs on the
+other seven cores. The run was stopped at 10:05 UTC inside the ECO's full route, so its supply
+stage, views and sign-off run were not reached, and no whole ``make signoff`` from an empty
+folder has ended at 6f07e31 or later.
+
 What is open
 ------------
 

@@ -56,7 +56,7 @@ Closed (more in [Release history and CI](runs/history.rst), What is closed):
 - The router's memory, with the f42fea2 run under jemalloc at 40.2 GB resident against 48.3 GB at a0e9037.
 
 Open:
-- Release 1.1's sign-off comes from two steps in one build folder (`make signoff` at dddfa5f, then `make eco-supply` and `signoff run` at 8e3b0b2), not from one `make signoff` from an empty folder, and no `signoff run --release` was made (it compares with the record, which the `--record` run had to write first). Both take about seven hours on this machine together.
+- Release 1.1's sign-off comes from two steps in one build folder (`make signoff` at dddfa5f, then `make eco-supply` and `signoff run` at 8e3b0b2), not from one `make signoff` from an empty folder, and no `signoff run --release` was made (it compares with the record, which the `--record` run had to write first). A whole `make signoff` takes about seven hours on this machine. A repeat at 6f07e31 matched the dddfa5f run through the ECO's first routing pass and was stopped there (Kudus-HRS runs, Walker repair, Repeat at 6f07e31).
 - A skipped full block takes 3 cycles, because the skip decision takes two cycles after its snapshot. A decision in one cycle, which the refill limit of one block every second cycle would allow, needs the product b x w x block maximum of every cursor's blocks ahead of time; it was not built.
 - The walker's tests catch the earlier grant at k = 7 (0.543 to 0.551) and at k = 6 in one resume state of the walker testbench (`test=phases`, 0.604); at k = 8 its long-run rate is 0.500, in the cycle model too. For k = 5 to 8 the rates are exactly at target with no margin, and a pair of walks whose lengths differ by an odd number of blocks reads one cycle off, because a walk's drain after its last read depends on the parity of its length (Kudus-HRS design review, weaknesses). A fault that lowers the bound sum S skips blocks that should be walked and shows only where a winner is skipped (Kudus-HRS design review).
 - Margins of release 1.1's block are small: setup +10.1 ps at SS and hold +8.5 ps at FF (Kudus-HRS integration keeps 26 and 14 ps at the outputs for the timing models).
