@@ -21,15 +21,15 @@ The grant now has a first level for asking cursors with no current block (``head
 register, so the grant stays off the compare matrix). ``model/walker_rate.py`` gives the rate
 from an empty start and the lowest rate over 400 walks resumed after random holds on the advance:
 
-========  ======  ===================  ===================  =====================
-k         Target  Empty first, start   Empty first, resumed  Waiting first, both
-========  ======  ===================  ===================  =====================
-1 to 4    1.000   1.000                1.000                1.000
-5         0.800   0.800                0.800                0.800
-6         0.667   0.667                0.595                0.667
-7         0.571   0.571                0.541                0.571
-8         0.500   0.500                0.496                0.500
-========  ======  ===================  ===================  =====================
+======  ======  ==================  ====================  ===================
+k       Target  Empty first, start  Empty first, resumed  Waiting first, both
+======  ======  ==================  ====================  ===================
+1 to 4  1.000   1.000               1.000                 1.000
+5       0.800   0.800               0.800                 0.800
+6       0.667   0.667               0.595                 0.667
+7       0.571   0.571               0.541                 0.571
+8       0.500   0.500               0.496                 0.500
+======  ======  ==================  ====================  ===================
 
 Block skip
 ----------
