@@ -332,9 +332,9 @@ ECO full route, violations after pass 0     39,170                39,170
 ==========================================  ====================  ====================
 
 Its detailed route took 2 h 17 min (06:05 to 08:22), beside a CI run and bench runs on the
-other seven cores. The run was stopped at 10:02 UTC in the second pass of the ECO's full route, so its supply
-stage, views and sign-off run were not reached, and no whole ``make signoff`` from an empty
-folder has ended at 6f07e31 or later.
+other seven cores. The run was stopped at 10:02 UTC in the second pass of the ECO's full
+route, so its supply stage, views and sign-off run were not reached, and no whole ``make
+signoff`` from an empty folder has ended at 6f07e31 or later.
 
 What is open
 ------------
