@@ -283,5 +283,8 @@ Weaknesses that no test here shows:
   because during a stall the memories repeat their last read and no index write can reach a
   block that a query holds. Both faults, made by hand in a scratch copy of the RTL, passed every
   bench run.
-* ``test=stalls +case=refill`` checks results only after its last reset, so its six resets in
-  walks are checked for port behaviour and recovery only.
+* ``test=stalls +case=refill`` checks results only after its last reset, so its first six
+  resets (one on a held stall, four in walks and one after beats through the input buffer) are
+  checked for port behaviour and recovery only. Its last two resets land with the input buffer
+  two places on and with three beats held in it, which is what shows a reset that leaves the
+  buffer's places, count or head flag alone (Kudus-HRS runs, Resets of the input buffer).

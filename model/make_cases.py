@@ -1095,10 +1095,27 @@ def refill_reset(case):
 
     # Resets in walks
     # Each reset lands on the first read of the walk before it, while its cursors refill.
-    for cursors, partial in ((2, True), (8, False), (5, True), (3, False), (4, True)):
+    for cursors, partial in ((2, True), (8, False), (5, True), (3, False)):
         walk(cursors, partial)
         case.reset()
 
+    # Resets with beats gone through and held in the input buffer
+    # The second bad packet waits a cycle for the first one's status, so the two configuration
+    # beats behind it pass through the input buffer. They are the last beats before the reset
+    # point, so the buffer then stands empty two places on, and the reset lands with no read
+    # outstanding. The last walk has a two-block index load behind it whose header waits for the
+    # walk, so the last reset lands with the header and both blocks held in the buffer.
+    case.send(unknown_packet(0, 0x31))
+    case.send(unknown_packet(4, 0x32))
+    case.send(config_packet(0x00DE_F000))
+    case.send(config_packet(0x00DE_E000))
+    case.reset()
+    walk(4, True)
+    side = random.Random(13)        # a generator of its own leaves the case's other draws as they were
+    held = [Block(tuple(postings(side, 4, 9000 + 100 * i, 9100 + 100 * i)), (), side.getrandbits(128))
+            for i in range(2)]
+    case.send(index_packet(0, held))
+    case.reset()
 
 
 def refill_index(case):

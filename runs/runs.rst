@@ -505,7 +505,7 @@ name the RTL and flow the run used.
 
 Records: ``trial_synthesis.rst``, ``trial_place.rst``, ``trial_cts.rst``, ``bench_mutants.rst``,
 ``clock_tree_structure.rst``, ``release.rst``, ``release_second.rst``, ``eco.rst``,
-``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``, ``utilization.rst``, ``walker_repair.rst`` (with ``walker_repair_grt_skew_slow_before.txt``, ``walker_repair_grt_skew_slow_after.txt``, ``walker_repair_grt_skew_fast_after.txt``, ``walker_repair_skew_slow.txt``, ``walker_repair_skew_fast.txt`` and the picture ``walker_repair_route.png``), ``clock_skew_every_sink.rst``.
+``closure.rst`` (with ``closure_final_setup_ss.txt``, ``closure_final_hold_ff.txt`` and ``router_heap_profile.txt``), ``workload.rst``, ``reset_random.rst``, ``views_check.rst``, ``walker_refill.rst``, ``utilization.rst``, ``walker_repair.rst`` (with ``walker_repair_grt_skew_slow_before.txt``, ``walker_repair_grt_skew_slow_after.txt``, ``walker_repair_grt_skew_fast_after.txt``, ``walker_repair_skew_slow.txt``, ``walker_repair_skew_fast.txt`` and the picture ``walker_repair_route.png``), ``clock_skew_every_sink.rst``, ``input_buffer_reset.rst``.
 
 Release history and CI (``history.rst``) gathers the whole runs behind Release 1.0, their build
 times and every CI run.

@@ -38,12 +38,13 @@ The first version of the change kept the plain fixed-priority grant. Uncommitted
 0.429 candidates a cycle at k = 8 in a bench run, which the cycle model (``model/walker_rate.py``)
 predicts as 0.431. The model gives 4/k exactly with the empty-first grant, and so did the bench.
 
-The refill case (``+test=stalls +case=refill``) holds six resets in walks, 20 queries of 2 to 8
-cursors on full, partial, ragged and offset block partitions, six queries whose skips drop
-blocks of several cursors together, 24 queries around index loads behind running queries, and
-42 full queries each followed by seven short ones, so that result-side stalls meet refills. The
-bench allows 12 runs, so these parts share one case. Two faults made by hand in a scratch copy of
-the RTL at be8d6c2 fail it:
+The refill case (``+test=stalls +case=refill``) held six resets in this run; it now holds seven,
+the last two for the input buffer (Kudus-HRS runs, Resets of the input buffer). It holds 20
+queries of 2 to 8 cursors on full, partial, ragged and offset block partitions, six queries
+whose skips drop blocks of several cursors together, 24 queries around index loads behind
+running queries, and 42 full queries each followed by seven short ones, so that result-side
+stalls meet refills. The bench allows 12 runs, so these parts share one case. Two faults made by
+hand in a scratch copy of the RTL at be8d6c2 fail it:
 
 ==========================================================  ==============================
 Fault in the cursor                                          Run that fails

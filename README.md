@@ -53,6 +53,7 @@ Closed (more in [Release history and CI](runs/history.rst), What is closed):
 - Utilization back inside 53% +-1 at global placement (53.90% at 82336ac and in the dddfa5f run), held in CI by `make check-utilization`.
 - Skew over every clock sink, memory clock pins included: 72.0 ps at SS and 44.9 ps at FF on the routed, extracted block of the dddfa5f run (registers 70.1 and 43.8 ps), with the clock tree of 7a1441f, which aims every memory 10 ps ahead of the register mean and keeps the tree's buffers from repair; release 1.0's signed-off block read 113.9 ps over every sink (Kudus-HRS runs, Clock skew over every sink).
 - Hand-off timing models corrected to flat timing at both corners and checked port by port.
+- Resets of the input buffer: a reset that left the buffer's read place, write place, count or head flag alone passed every bench run, since beats pass through its queue three at a time on a steady input. The refill case now ends with a reset after two beats have passed through the queue and one with three beats held in the buffer, and fails with any of the four (Kudus-HRS runs, Resets of the input buffer).
 - The router's memory, with the f42fea2 run under jemalloc at 40.2 GB resident against 48.3 GB at a0e9037.
 
 Open:
@@ -66,6 +67,7 @@ Open:
 - The final ABC pass maps with the platform's speed script and no delay target, so adders and compares off the longest path are ripple chains; the walker's skip decision keeps its carry-save and carry trees with kept signals for that reason.
 - The memories' views are typical only, so their timing, power and drop are estimates.
 - `write_timing_model` writes one clock-to-output arc, so setup at an output stays optimistic (21.95 ps at SS, 11.49 ps at FF in release 1.1's views; Kudus-HRS integration, Hand-off views); a top keeps 26 ps and 14 ps.
+- The refill case changed after release 1.1 was signed off. Gate simulation with it passed on the synthesized netlist (12 of 12 runs, from three random starts and all ones); on release 1.1's final netlist it has not been run, since that needs the routed block, which takes a whole run (Kudus-HRS runs, Resets of the input buffer).
 - Two walker weaknesses are not observable at the ports: a slot capture or a block load that ignores the stall takes the same word, since the memories repeat their last read; and the refill case checks results only after its last reset (Kudus-HRS design review).
 
 ## Commands
