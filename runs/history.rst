@@ -173,6 +173,7 @@ bd5ea2d   16 min 23 s   pass     idle
 39dab64   26 min 10 s   pass     idle
 6f07e31   42 min 12 s   pass     the synthesis, placement and clock tree of a whole run; CI held to 7 of the 15 cores
 b5efc3e   35 min 50 s   pass     a whole run's detailed route; CI held to 7 of the 15 cores; walker bench with test=phases
+1fe7e9a   13 min 13 s   pass     idle, CI held to 14 of the 15 cores; refill case with the input-buffer resets
 ========  ============  =======  ==========================================================
 
 The run at 82864b0 failed its mutants check because the sign-off command could not start its own
