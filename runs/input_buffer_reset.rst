@@ -33,8 +33,8 @@ with two more (``refill_reset`` in ``model/make_cases.py``):
 * After the fifth reset, two one-beat packets of unknown type and two configuration packets.
   The second bad packet waits a cycle for the first one's status, so the two configuration beats
   behind it pass through the queue. They are the last beats before the reset point, so the queue
-  then stands empty two places on, and the sixth reset lands 64 cycles later with no read
-  outstanding.
+  then stands empty two places on, and the sixth reset lands after the testbench's 64-cycle wait,
+  with no read outstanding.
 * The last walk, of four cursors, has an index load of two blocks behind it. The load's header
   waits in the head register for the walk, and both block beats wait in the queue, when the
   seventh reset lands on the walk's first read.
